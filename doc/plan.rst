@@ -1,0 +1,552 @@
+Woldgate-TAP plan
+=================
+
+Woldgate-TAP is a passive tap for four ASA Motion Link lanes. Each lane arrives
+on the recovered word clock of its PHY. The block finds the frames of each lane,
+stamps every codeword with the core-cycle count, and moves the words into the
+core clock through an elastic buffer. In the core, each link has an RS(255,239)
+decoder, a link-layer follower that parses the headers and splits video from
+control, and its own queues. A merge sends the oldest waiting record of all links
+on one 64-bit credit-based output stream, together with configuration replies and
+periodic time records.
+
+The block is one flat level, ``woldgate_tap``, laid out in ASAP7. The RTL stays
+hierarchical with one module per file. What you see at the ports and registers is
+specified in the Woldgate-TAP interface. This plan gives the structure, derives the
+sizes and margins, and sets out the floorplan, the clock plan and the power plan.
+
+Design
+------
+
+Every link is an identical chain of units. The units below are named as in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - unit
+     - domain
+     - function
+   * - ``lane_link``
+     - both
+     - Lane front end (sync search, slot tracking, codeword stamps), elastic buffer
+       of 8 words with Gray pointers, count synchronizer, lane settings receiver
+       and the lane's reset synchronizer
+   * - ``rs_decoder``
+     - core
+     - Gearbox to ``SYMBOLS_PER_CYCLE`` bytes a cycle, syndromes, key-equation
+       solver (reformulated inversionless Berlekamp-Massey, 25 processing
+       elements, 16 iterations), Chien search and Forney, correction from a
+       codeword buffer in one ``regfile_64x64``
+   * - ``link_follower``
+     - core
+     - Frame, security and encapsulation headers, slot rules, record building,
+       admission to the queues, stamp correction
+   * - ``link_queues``
+     - core
+     - Video queue in two ``ram_256x64`` banks interleaved by word, control and
+       uplink queue in one ``ram_128x64``
+   * - ``merge``
+     - core
+     - Oldest record first among ten sources, credit counter, output registers
+   * - ``time_record``
+     - core
+     - Time records from ``time_base`` and the core count
+   * - ``config_unit``
+     - core
+     - Configuration packets, register file, event counters, replies
+
+The parameter ``SYMBOLS_PER_CYCLE`` sets the bytes that the decoder handles in a
+core cycle. It works at 2, 3 and 4 and is set to 4, because only 4 meets the
+latency bound (see Latency below). The first synthesis counts instances at all
+three values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SYMBOLS_PER_CYCLE``
+     - 2
+     - 3
+     - 4
+   * - instances after synthesis
+     - to be filled from the first synthesis run
+     - to be filled from the first synthesis run
+     - to be filled from the first synthesis run
+
+The decode path never stalls. The decoder drains its elastic buffer at
+``SYMBOLS_PER_CYCLE`` bytes a core cycle, and back-pressure ends at the queues,
+which refuse whole records when they lack room. The elastic buffers therefore
+cannot overflow while the core clock runs.
+
+Clocks and crossings
+--------------------
+
+``core_clk`` has a period of 677.9 ps (1.475 GHz rounded down). Each lane clock
+runs at 250 MHz within 300 ppm, and the constraints use the fastest lane period,
+3998.8 ps. One lane word takes 5.899 core cycles at that rate, and a codeword
+(2040 line bits, 32 lane words counting the sync word's share) arrives every
+188.76 core cycles. The five clocks are asynchronous to each other.
+
+Every crossing goes through the ``synchronizer`` wrapper (two flops) or is
+qualified by a synchronized pointer. Each is bounded by a maximum delay of 678 ps
+without clock latency and has no hold check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - scheme
+   * - core count to the four lanes
+     - Gray code of the count's 12 low bits, one launch register, a two-stage
+       synchronizer in each lane
+   * - elastic buffer write pointer, lane to core
+     - 4-bit Gray code, synchronizer
+   * - elastic buffer read pointer, core to lane
+     - 4-bit Gray code, synchronizer
+   * - elastic buffer words, lane to core
+     - read from the flops under the synchronized write pointer
+   * - flush request and acknowledge
+     - level handshake, synchronizer each way
+   * - lane settings (22 bits) and their acknowledge
+     - level handshake on a held register that never changes under a request
+   * - lane reset into the core
+     - synchronizer, so that the core sees a lane reset with the lane clock
+       stopped
+
+Latency
+-------
+
+Latency is counted from the core edge R at which the elastic buffer word that
+holds a codeword's last symbol (byte 254) leaves the buffer, to the core edge at
+which ``out_data`` starts holding the record's first payload word, with no other
+traffic. The requirement allows 40 cycles, the same for every codeword.
+
+The decoder presents its first beat after edge R + D_DEC, whatever the error
+count and whatever byte of its buffer word the last symbol occupies. D_DEC holds
+the buffer read and the gearbox padded to the worst byte position (3 cycles, 4 at
+2 symbols a cycle), the solver's load and 16 iterations (17), and the Chien search
+and Forney up to the first corrected position (5). Beat *b* carries codeword
+bytes *S·b* to *S·b + S − 1*. The first payload word (bytes 24 to 31 of an opening
+codeword) is complete in beat ⌈32/S⌉ − 1. A codeword that continues a packet has
+payload from byte 0, and the follower holds it back by 24 bytes so that its first
+payload word is written in the same cycle as that of an opening codeword.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (core cycles)
+     - S = 4
+     - S = 3
+     - S = 2
+   * - decoder, R to the first beat (D_DEC)
+     - 25
+     - 25
+     - 26
+   * - beats until the first payload word is complete
+     - 7
+     - 10
+     - 15
+   * - follower register and queue write
+     - 3
+     - 3
+     - 3
+   * - queue write to a valid head
+     - 2
+     - 2
+     - 2
+   * - merge to ``out_data``
+     - 2
+     - 2
+     - 2
+   * - total
+     - 39
+     - 42
+     - 48
+
+Only ``SYMBOLS_PER_CYCLE = 4`` meets the bound, with one cycle of margin. A
+one-cycle bypass in an empty queue would bring the figure to 38. The merge needs
+3 cycles to choose a record and send its header word, so the header word must be
+written at least 2 cycles ahead of the first payload word. At 4 symbols a cycle
+the last header field (stream id, byte 17) arrives in beat 4, three beats ahead of
+the first payload word, which meets this. The latency run measures the figure over
+opening and continuing codewords, 0 to 8 errors, uncorrectable codewords and every
+byte position of the last symbol, and requires the largest and smallest figures to
+be equal.
+
+Output capacity
+---------------
+
+The output carries one 64-bit word a core cycle, 94.4 Gb/s. Each link at the top
+rate finishes a codeword every 188.76 core cycles, and its longest record is 32
+words (header, 30 payload words for 239 bytes, trailer). Four links at full load
+therefore need 128 words in 188.76 cycles, 68% of the output.
+
+The merge loses time only on a record that it sends while the decoder is still
+producing it. Such a live record receives a payload word every 2 cycles at 4
+symbols a cycle and holds the output for at most 64 cycles (255 positions at 4 a
+cycle, then the trailer). A record that is complete in its queue takes 32 cycles
+and one more for the merge's choice. When the merge sends one live record and
+three complete ones in one codeword period, it needs 64 + 3 × 33 = 163 of the
+188.76 cycles, which leaves 25 cycles for time records and configuration replies
+(4 cycles each). A record can only be live when every older record has gone, so a
+backlog always consists of complete records, which clear at 33 cycles each. The
+workload run measures the tapped rate with all four lanes at the top rate.
+
+Stamps and deskew
+-----------------
+
+Each lane samples the Gray count through its synchronizer at every lane edge. A
+codeword's stamp is the count at the edge that captured the PHY word holding the
+codeword's first bit, less the time from that bit to the edge (its distance from
+the word's end times ``bit_time``). The stamp carries four fraction bits. The core
+extends it to 32 integer bits when the word leaves the elastic buffer, the
+follower subtracts the link's cable delay, and the result is rounded once, in the
+record header.
+
+The requirement is that one event seen on all four links gives corrected stamps
+within 2 core cycles of each other. The error between two links is budgeted below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 15 25
+
+   * - term
+     - bound (core cycles)
+     - reason
+   * - sampling of the count at a lane edge
+     - under 1.00
+     - the count moves once a cycle, and a lane edge can fall anywhere in it
+   * - spread of the count bus over all 48 first-stage pins
+     - 0.50
+     - 340 ps of a 677.9 ps cycle
+   * - difference of lane clock insertion delays
+     - 0.20
+     - lane trees within 135 ps of each other
+   * - truncation of the bit-time correction, and line rates 600 ppm apart
+     - 0.07
+     - 1/16 cycle, and 64 bit times × 600 ppm
+   * - resolution of the programmed cable delay
+     - 0.06
+     - 1/32 cycle on each link
+   * - total before rounding
+     - under 1.83
+     -
+
+Rounding moves each stamp by at most half a cycle, so two rounded stamps differ by
+less than their true difference plus 1. With a true difference under 2 cycles, the
+rounded stamps differ by 2 at most. The synchronizer's fixed delay of about two
+lane periods shifts every link's stamp alike and drops out of the comparison. The
+deskew run checks the spread with lane clocks at different phases and up to 600
+ppm apart, and the count bus spread is reported from the routed layout.
+
+Elastic buffer depth
+--------------------
+
+The buffer has 8 entries. An entry written at lane edge *t* is visible to the core
+after the second core edge after *t* and leaves it at the third when the decoder
+is ready, so it leaves no later than 3 × 677.9 = 2,034 ps after *t*, within one
+lane period. The decoder can take a word every 8/S core cycles (4 cycles at 2
+symbols a cycle, 2,712 ps), which is faster than the lane writes (3,999 ps), so
+words never wait at the reader.
+
+The lane side learns that an entry is free through its two-stage read-pointer
+synchronizer. The read happens before lane edge *t* + 1, the synchronizer holds it
+after edge *t* + 2, and the write logic counts the entry free from edge *t* + 3. In
+the lane's view at most 3 entries are in use (those written at *t* to *t* + 2), or
+4 when either synchronizer resolves one edge late. A 4-entry buffer would leave no
+margin, and Gray pointers need a power of two, so the buffer has 8. Pointers are 4
+bits wide (0 to 15), so that full and empty differ.
+
+Codeword buffer reuse
+---------------------
+
+The codeword buffer holds two codewords of 32 words. Codeword *k* goes into half
+*k* mod 2, so codeword *k* + 2 overwrites codeword *k*. Writes follow the lane.
+
+The last read of codeword *k* for correction precedes its last data beat, which the
+decoder presents after edge R + D_DEC + ⌈239/S⌉ − 1. The first bit of codeword
+*k* + 2 lies 2041 line bits after the last bit of codeword *k*, at least 31 lane
+words later, so it leaves the elastic buffer no earlier than R + 181 (31 × 5.899
+cycles, less one cycle for the crossing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - core cycles after R
+     - S = 4
+     - S = 3
+     - S = 2
+   * - last correction read of codeword *k*, before
+     - 84
+     - 104
+     - 145
+   * - first write of codeword *k* + 2, not before
+     - 181
+     - 181
+     - 181
+   * - margin
+     - 97
+     - 77
+     - 36
+
+This holds only because the corrector never stalls. A codeword that the decoder
+abandons (a cut, a lane going down or a new frame) gives its half back, and the
+next codeword is written into that same half. A new codeword that starts soon
+after a cut therefore never lands on a codeword still being corrected.
+
+Resets
+------
+
+Each domain has a ``reset_sync`` that asserts its reset at once and releases it
+after two clock edges. All other registers take a synchronous reset from it.
+
+The minimum low time of ``core_rst_n`` is 8 core cycles (5.42 ns). The core logic
+is then held in reset for at least 10 core edges, and one edge is enough to clear
+every control register. The flush request of every elastic buffer is held high
+through the reset. Ten core cycles (6.78 ns) are more than one lane period at the
+top rate, so a lane with a running clock always samples the request and stops
+forwarding. The length counts core cycles only, because the handshake does not
+need lane edges to finish. A lane whose clock is stopped completes the flush when
+its clock returns, and its link stays empty until then.
+
+The minimum low time of ``lane_rst_n{n}`` is 4 lane cycles (16 ns). The lane logic
+is then held in reset for at least 6 lane edges, more than the 3 stages from the
+capture edge to the elastic buffer write. The core's synchronizer needs the low
+level for one core cycle to see it, and 16 ns is 23 core cycles. With the lane
+clock stopped, the lane logic resets on the first edges after the clock returns.
+
+After ``core_rst_n`` rises, the core logic leaves reset within 3 core edges (two
+for the release and one if the synchronizer's first stage goes metastable), and a
+credit pulse after that is counted. The output receiver is required to wait 16
+core cycles, which leaves a wide margin over the release.
+
+Port budgets
+------------
+
+The lane inputs are valid from 1,400 ps after the lane clock edge at the pin and
+are held 100 ps after the next edge. With 120 ps of setup uncertainty, the input
+path from the pin to the capturing flop, plus that flop's setup, has 3998.8 − 1400
+− 120 = 2,478.8 ps plus the flop's clock insertion. The hold side is tight. The
+data changes 100 ps after the edge, less 8 ps of hold uncertainty, while the flop
+sees the edge only after the lane tree's insertion *I*. The input path must
+therefore be slower than *I* − 92 ps plus the flop's hold time at the fast corner.
+The lane trees are kept to 150 ps of insertion so that this needs only a few delay
+cells.
+
+East-edge ports are timed from the mean arrival of the core clock. Their registers
+are built as one group within 25 ps of the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside delay
+     - left inside the block, ps
+   * - ``cfg_data``, ``cfg_valid``, ``cfg_last``
+     - 305 ps in
+     - 677.9 − 305 − 20 = 352.9, or 327.9 with the register 25 ps early
+   * - ``time_base``, ``out_credit``
+     - 373 ps in
+     - 284.9, or 259.9 with the register early
+   * - ``out_data``, ``out_valid``, ``out_sop``, ``out_eop``, ``cfg_ready``
+     - 340 ps out
+     - 317.9 for clock to output, or 292.9 with the register late
+   * - ``core_rst_n``, ``lane_rst_n{n}``
+     - none
+     - 678 to the reset synchronizers
+
+Gray buses
+----------
+
+The count to the lanes is one Gray bus (12 bits to each of four lanes, counted as
+one bus of 48 first-stage pins), and each link has two more, its elastic buffer
+pointers. Each must reach its first synchronizer stage within 678
+ps of its launch, and the bits of one bus must arrive within 340 ps of each other,
+at the slow and the fast corner.
+
+A Gray code changes one bit a step, so a sample is right as long as no two steps
+are in flight at once. The count and the read pointer step at most once every 677.9
+ps, so a spread of 340 ps keeps one step at a time with half a cycle to spare. The write pointer steps once a lane period and has far more room.
+The launch bound of one core cycle keeps the crossing's latency to the
+synchronizer's two edges plus one. For the count bus the spread is also a term of
+the deskew budget.
+
+The count launch register sits at the middle of the west column, between links 1
+and 2, so that the four branches are short and alike. The project's spread script
+reports each bus from the routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - launch to first stage, ps
+     - spread, ps
+   * - count to the lanes
+     - to be filled from the first routed run
+     - to be filled from the first routed run
+   * - write pointers
+     - to be filled from the first routed run
+     - to be filled from the first routed run
+   * - read pointers
+     - to be filled from the first routed run
+     - to be filled from the first routed run
+
+Floorplan
+---------
+
+The sixteen macros take 7,999 um² by their LEF sizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - role
+     - size (um)
+     - count
+     - area (um²)
+   * - ``fakeregfile_64x64``
+     - codeword buffer
+     - 8.36 × 28.0
+     - 4
+     - 936.3
+   * - ``fakeram_256x64``
+     - video banks
+     - 16.72 × 42.0
+     - 8
+     - 5,617.9
+   * - ``fakeram7_128x64``
+     - control and uplink queue
+     - 16.72 × 21.6
+     - 4
+     - 1,444.6
+
+The standard cells with scan are estimated at 10,000 um² before synthesis. At 63%
+starting utilization the core needs 28,570 um², which is 193 × 148.5 um at 1.3:1
+(62.8%). The first synthesis replaces the cell estimate, and the outline is then
+derived again from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - cell area (um²)
+     - core (um)
+     - utilization
+   * - estimate
+     - 10,000
+     - 193 × 148.5
+     - 62.8%
+   * - first synthesis
+     - to be filled from the first synthesis run
+     - to be filled from the first synthesis run
+     - to be filled from the first synthesis run
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - region
+     - contents
+   * - west column, 25 um wide, full height
+     - the four lane front ends and elastic buffers, link 0 at the north, and the
+       count launch register at mid-height
+   * - north edge, east of x = 70 um
+     - the macros of links 0 and 1
+   * - south edge, mirrored
+     - the macros of links 2 and 3
+   * - middle band, west to east
+     - decoders, followers, queues' logic, then merge, configuration and the
+       east-edge port registers
+
+Each macro row holds two codeword buffers, two ``fakeram7_128x64`` stacked, and
+four ``fakeram_256x64`` as back-to-back pairs. The row is 2 × 8.36 + 5 × 16.72 =
+100.3 um of macros and 45.2 um deep (the stacked pair with its halo). In the
+estimated outline, 122.7 um lie east of x = 70 um, which leaves 22.4 um for the
+pin channels, halos and the east margin of a row. A larger outline from the first
+synthesis widens this margin. The two rows take 90.4 um of the height and leave
+58 um for the middle band, which carries the decode path, the count bus and the
+core clock trunk west to east without crossing a macro.
+
+The macro pins are all on one side, on M4. Macros are mirrored so that facing
+pins share one channel, and each pin side faces the logic that uses it. The
+scripts find the macros by master and link.
+
+.. Figure of the floorplan, to be filled from the first placement run.
+
+*Floorplan figure: to be filled from the first placement run.*
+
+Clock plan
+----------
+
+``core_clk`` enters at the middle of the east edge. Its tree has one trunk running
+west along the middle band, with branches north and south to the macro rows and
+the decoders. Insertion is at most 380 ps (the tree is built for 320 ps) and skew
+at most 60 ps. The east-edge port registers form one balanced group within 25 ps
+of the domain's mean arrival at the slow and fast corners, because sign-off holds
+port registers within 5% of the period (33.9 ps) of the mean. The SRAM clock pins
+are left out while the tree is built and are joined to the register tree
+afterwards, so that the tree balances the registers and the macros get their
+clock from the nearest branch.
+
+Each lane clock has a small tree of its own inside its link's part of the west
+column, at most 150 ps of insertion and 60 ps of skew, with the clock pin in the
+middle of the link's pins. The count launch register is clocked from the core
+trunk's west end.
+
+In shift mode one 100 MHz clock drives all five clock pins. Chains stay within one
+domain, so no lockup latch is needed. Clock gates are the kit's integrated clock
+gates with their scan enable tied to ``scan_en``, and SRAM enables are forced off
+while ``scan_en`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - insertion, ps
+     - skew, ps
+   * - ``core_clk``
+     - to be filled from the first clock tree run
+     - to be filled from the first clock tree run
+   * - ``lane_clk0`` to ``lane_clk3``
+     - to be filled from the first clock tree run
+     - to be filled from the first clock tree run
+
+Power plan
+----------
+
+Signals route on M1 to M7. M8 and M9 carry only power and form the supply pins.
+The grid has M1 and M2 rails along the rows, M5 and M6 straps (the M5 straps
+reach the macros' M4 pins), a sparse M7 strap and the M8 and M9 mesh.
+
+Static drop is held within 3% per rail, which is 18.9 mV at 0.63 V. The macros draw
+42 mW (8 × 3.0 + 4 × 2.0 + 4 × 2.5 mW), 66.7 mA at 0.63 V, and they sit in the two
+macro rows. A back-to-back pair of video banks draws 9.5 mA from the straps above
+it. The standard cells' power comes from the workload run's activity after
+placement. The drop is shared out along the supply path as below, and the strap
+widths are set by the drop analysis against it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path
+     - share of the drop
+     - mV
+   * - M9 and M8 mesh from the pins
+     - 25%
+     - 4.7
+   * - M7, M6 and M5 straps
+     - 35%
+     - 6.6
+   * - vias and M1 and M2 rails to the cells and macro pins
+     - 40%
+     - 7.6
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - standard-cell power, workload activity
+     - to be filled from the first placement run
+   * - worst static drop, VDD and VSS
+     - to be filled from the first routed run
