@@ -14,7 +14,7 @@ module ram_128x64 (
   logic macro_enable;
   assign macro_enable = enable && !scan_en;
 
-  fakeram_128x64 u_macro (
+  fakeram7_128x64 u_macro (
     .clk     (clk),
     .ce_in   (macro_enable),
     .we_in   (write),
