@@ -1,0 +1,91 @@
+# Woldgate-TAP build
+
+DESIGN := woldgate_tap
+SYMBOLS_PER_CYCLE ?= 4
+FLOW_THREADS ?= 4
+BUILD := build/flow
+FLOW_BUILD := $(abspath $(BUILD))
+export FLOW_BUILD FLOW_THREADS SYMBOLS_PER_CYCLE
+
+include tools/tools.mk
+
+RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC := constraints/$(DESIGN)_func.sdc
+SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
+COMMON := flow/settings.tcl flow/common.tcl $(FUNC_SDC) $(SHIFT_SDC)
+
+STAGES := floorplan pdn scan place cts groute route eco final
+.PHONY: all synth $(STAGES) signoff checks clean FORCE
+all: final checks
+
+# Content of each stage's inputs
+# A stage runs again only when the sum over its inputs changes, so a date
+# alone never restarts the flow.
+$(BUILD)/hash/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "SYMBOLS_PER_CYCLE=$(SYMBOLS_PER_CYCLE)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
+
+$(BUILD)/hash/synth.sha: $(RTL_FILES) tools/synth.tcl $(FUNC_SDC)
+$(BUILD)/hash/floorplan.sha: flow/floorplan.tcl $(COMMON) $(BUILD)/synth/$(DESIGN).v
+$(BUILD)/hash/pdn.sha: flow/pdn.tcl $(COMMON) $(BUILD)/1_floorplan.odb
+$(BUILD)/hash/scan.sha: flow/scan.tcl $(COMMON) $(BUILD)/2_pdn.odb
+$(BUILD)/hash/place.sha: flow/place.tcl $(COMMON) $(BUILD)/3_scan.odb
+$(BUILD)/hash/cts.sha: flow/cts.tcl $(COMMON) $(BUILD)/4_place.odb
+$(BUILD)/hash/groute.sha: flow/groute.tcl $(COMMON) $(BUILD)/5_cts.odb
+$(BUILD)/hash/route.sha: flow/route.tcl $(COMMON) $(BUILD)/6_groute.odb
+$(BUILD)/hash/eco.sha: flow/eco.tcl $(COMMON) $(BUILD)/7_route.odb
+$(BUILD)/hash/final.sha: flow/final.tcl flow/gds.py $(COMMON) $(BUILD)/8_eco.odb
+
+# Synthesis
+synth: $(BUILD)/synth/$(DESIGN).v
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/hash/synth.sha
+	@mkdir -p $(BUILD)/logs $(@D)
+	@echo "synthesis, SYMBOLS_PER_CYCLE=$(SYMBOLS_PER_CYCLE)"
+	$(call synth_run,$(BUILD)/synth,$(BUILD)/logs/synth.log)
+	@tail -n 3 $(BUILD)/logs/synth.log
+
+# Layout stages, each saving its database and DEF
+define stage
+$(1): $(BUILD)/$(2).odb
+$(BUILD)/$(2).odb: $(BUILD)/hash/$(1).sha
+	@mkdir -p $(BUILD)/logs
+	@echo "stage $(1)"
+	@$$(call pnr_run,flow/$(1).tcl,$(BUILD)/logs/$(1).log) || { tail -n 20 $(BUILD)/logs/$(1).log; exit 1; }
+	@grep -h "^stage \|^saved \|WARNING: \|^core " $(BUILD)/logs/$(1).log || true
+endef
+$(eval $(call stage,floorplan,1_floorplan))
+$(eval $(call stage,pdn,2_pdn))
+$(eval $(call stage,scan,3_scan))
+$(eval $(call stage,place,4_place))
+$(eval $(call stage,cts,5_cts))
+$(eval $(call stage,groute,6_groute))
+$(eval $(call stage,route,7_route))
+$(eval $(call stage,eco,8_eco))
+$(eval $(call stage,final,9_final))
+
+# Project checks
+checks: final
+	python3 scripts/check_floorplan.py $(BUILD)
+	python3 scripts/slvt_share.py $(BUILD)/final/$(DESIGN).v
+	python3 scripts/gray_report.py $(BUILD)
+	python3 scripts/clock_report.py $(BUILD)
+
+check-placed: place
+	python3 scripts/check_floorplan.py $(BUILD)
+
+signoff: checks
+	signoff run signoff/$(DESIGN).toml
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
+
+# GDS of the final layout
+KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+final: $(BUILD)/final/$(DESIGN).gds
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/9_final.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd def=$(BUILD)/final/$(DESIGN).def -rd out=$@ -rd platform=$(PLATFORM_DIR) -rd lefs="$(KIT_LEFS)" > $(BUILD)/logs/gds.log 2>&1 || { tail -n 20 $(BUILD)/logs/gds.log; exit 1; }
+	@grep "^gds:" $(BUILD)/logs/gds.log

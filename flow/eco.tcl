@@ -1,0 +1,29 @@
+# Woldgate-TAP routed repair
+
+source flow/common.tcl
+open_stage 7_route
+set ::clock_tree_built 1
+read_constraints
+
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+
+# Time the routed layout
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+puts "eco: routed setup $setup_slack ps, hold $hold_slack ps"
+
+# Repair only what misses, then route the touched nets again
+if {$setup_slack < 0 || $hold_slack < 0} {
+  global_route -start_incremental
+  repair_timing -setup
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M1 -top_routing_layer $max_signal_layer \
+    -output_drc $build_dir/reports/eco_drc.rpt
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+}
+
+report_stage 8_eco
+save_stage 8_eco

@@ -1,0 +1,253 @@
+# Woldgate-TAP floorplan
+
+source flow/common.tcl
+
+# Read the netlist
+read_lefs
+read_libs
+read_verilog $build_dir/synth/$design.v
+link_design $design
+read_constraints
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Use LVT clock gates
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(ICGx\d+)_ASAP7_75t_(R|SL)$} $master -> size]} {
+    $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+  }
+}
+
+# Size the core from the netlist
+# Every flop becomes a scan flop, so the area counts each at the scan size.
+set cell_area 0.0
+set macro_area 0.0
+set flop_count 0
+set scan_master [[ord::get_db] findMaster $scan_flop]
+set scan_area [expr {[$scan_master getWidth] * [$scan_master getHeight] / double($dbu * $dbu)}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[regexp {^DFFHQN} [$master getName]]} {
+    set cell_area [expr {$cell_area + $scan_area}]
+    incr flop_count
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set site_width 0.054
+set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
+set core_width [expr {round($core_height * $core_aspect / 1.08) * 1.08}]
+
+# Widen the core where the macro rows would reach west of their limit
+proc macro_size {master} {
+  set cell [[ord::get_db] findMaster $master]
+  set dbu [[ord::get_db_block] getDefUnits]
+  list [expr {[$cell getWidth] / double($dbu)}] [expr {[$cell getHeight] / double($dbu)}]
+}
+lassign [macro_size fakeregfile_64x64] regfile_width regfile_height
+lassign [macro_size fakeram7_128x64] control_width control_height
+lassign [macro_size fakeram_256x64] video_width video_height
+set row_width [expr {2 * $regfile_width + 5 * $video_width + 3 * $macro_channel + 3 * $macro_halo}]
+set least_width [expr {$macro_west_limit + $row_width + $macro_east_margin}]
+if {$core_width < $least_width} {
+  puts "WARNING: core widened from [format %.2f $core_width] to fit the macro rows"
+  set core_width [expr {ceil($least_width / 1.08) * 1.08}]
+}
+puts [format "core %.2f x %.2f um: cells %.0f um2 (%d flops at scan size), macros %.0f um2, utilization %.1f%%" \
+  $core_width $core_height $cell_area $flop_count $macro_area \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# Make the die and rows
+set core_llx $core_margin
+set core_lly $core_margin
+set core_urx [expr {$core_margin + $core_width}]
+set core_ury [expr {$core_margin + $core_height}]
+set die_urx [expr {$core_urx + $core_margin}]
+set die_ury [expr {$core_ury + $core_margin}]
+initialize_floorplan -die_area "0 0 $die_urx $die_ury" \
+  -core_area "$core_llx $core_lly $core_urx $core_ury" -site $site
+
+# Make routing tracks
+foreach {layer x_offset x_pitch y_offset y_pitch} $tracks {
+  make_tracks $layer -x_offset $x_offset -x_pitch $x_pitch -y_offset $y_offset -y_pitch $y_pitch
+}
+foreach offset $m2_track_offsets {
+  make_tracks M2 -x_offset 0.009 -x_pitch 0.036 -y_offset $offset -y_pitch 0.270
+}
+
+# Find the macros by master and link
+# Links 0 and 1 go to the north edge, 2 and 3 to the south edge, with the
+# outer link of each pair next to the edge.
+set macros {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni $macro_masters} continue
+  set name [$inst getName]
+  if {![regexp {link[^0-9]*([0-3])} $name -> link]} {
+    error "macro $name names no link"
+  }
+  dict lappend macros $master,$link $name
+}
+foreach key [dict keys $macros] {
+  dict set macros $key [lsort [dict get $macros $key]]
+}
+dict for {key names} $macros {
+  puts "macros $key: $names"
+}
+
+# Place one macro row, pins facing the shared channels
+# Pins sit on the west side in R0. Each pair of facing macros shares one
+# channel, and the video banks of a link stand back to back.
+proc place_macro_row {edge outer inner} {
+  global macros core_llx core_lly core_urx core_ury macro_halo macro_channel
+  global macro_east_margin macro_west_limit
+  global regfile_width regfile_height control_width control_height video_width video_height row_width
+  set x [expr {$core_urx - $macro_east_margin - $row_width}]
+  if {$x < $macro_west_limit} {
+    puts "WARNING: macro row starts at x = [format %.2f $x] um, west of $macro_west_limit um"
+  }
+  set x [expr {round($x / 0.054) * 0.054}]
+  # Orientation names for pins east and pins west, on the north and south edge
+  if {$edge eq "north"} {
+    set east_pins MY
+    set west_pins R0
+  } else {
+    set east_pins R180
+    set west_pins MX
+  }
+  set places {}
+  lappend places [list fakeregfile_64x64 $outer 0 $x $regfile_height $east_pins]
+  set x [expr {$x + $regfile_width + $macro_channel}]
+  lappend places [list fakeregfile_64x64 $inner 0 $x $regfile_height $west_pins]
+  set x [expr {$x + $regfile_width + $macro_halo}]
+  lappend places [list fakeram7_128x64 $outer 0 $x $control_height $east_pins]
+  lappend places [list fakeram7_128x64 $inner 0 $x [expr {2 * $control_height + $macro_halo}] $east_pins]
+  set x [expr {$x + $control_width + $macro_channel}]
+  foreach link [list $outer $inner] {
+    lappend places [list fakeram_256x64 $link 0 $x $video_height $west_pins]
+    set x [expr {$x + $video_width + $macro_halo}]
+    lappend places [list fakeram_256x64 $link 1 $x $video_height $east_pins]
+    set x [expr {$x + $video_width + $macro_channel}]
+  }
+  foreach place $places {
+    lassign $place master link index x depth orient
+    set name [lindex [dict get $macros $master,$link] $index]
+    if {$edge eq "north"} {
+      set y [expr {$core_ury - $depth}]
+    } else {
+      set y [expr {$core_lly + $depth - [lindex [macro_size $master] 1]}]
+    }
+    set y [expr {floor($y / 0.27) * 0.27}]
+    if {$edge eq "south"} { set y [expr {ceil(($core_lly + $depth - [lindex [macro_size $master] 1]) / 0.27) * 0.27}] }
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient
+    set inst [[ord::get_db_block] findInst $name]
+    $inst setPlacementStatus FIRM
+    puts "placed $name ($master, link $link) at [format {%.3f %.3f} $x $y] $orient"
+  }
+}
+place_macro_row north 0 1
+place_macro_row south 3 2
+
+# Insert taps and cut rows around the macros
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Place the pins
+# Lane ports on the west edge, link 0 in the north quarter with its clock in
+# the middle of its pins. Core-side ports on the east edge, with core_clk in
+# the middle.
+set quarter [expr {$core_height / 4.0}]
+foreach n {0 1 2 3} {
+  set top [expr {$core_ury - $n * $quarter}]
+  set bottom [expr {$top - $quarter}]
+  set middle [expr {($top + $bottom) / 2.0}]
+  set_io_pin_constraint -pin_names lane_clk$n -region left:[expr {$middle - 0.5}]-[expr {$middle + 0.5}]
+  set_io_pin_constraint -pin_names [list lane${n}_data* lane${n}_valid lane${n}_status* lane_rst_n$n "scan_in\[$n\]" "scan_out\[$n\]"] \
+    -region left:[expr {$bottom + 1}]-[expr {$top - 1}]
+}
+set middle [expr {($core_lly + $core_ury) / 2.0}]
+set_io_pin_constraint -pin_names core_clk -region right:[expr {$middle - 0.5}]-[expr {$middle + 0.5}]
+set east_ports {out_data* out_valid out_sop out_eop out_credit cfg_data* cfg_valid cfg_last cfg_ready time_base* core_rst_n scan_en}
+foreach n $core_chains {
+  lappend east_ports "scan_in\[$n\]" "scan_out\[$n\]"
+}
+set_io_pin_constraint -pin_names $east_ports -region right:*
+place_pins -hor_layers "$pin_hor_layers M6" -ver_layers $pin_ver_layers -min_distance 0.144
+
+# Gather instances into a placement region
+proc make_region {name box instances} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set region [odb::dbRegion_create $block $name]
+  lassign $box llx lly urx ury
+  odb::dbBox_create $region [expr {round($llx * $dbu)}] [expr {round($lly * $dbu)}] \
+    [expr {round($urx * $dbu)}] [expr {round($ury * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $instances { $group addInst $inst }
+  puts "region $name: [llength $instances] instances in {$box}"
+}
+
+proc flops_where {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    if {[string match $pattern [$inst getName]]} { lappend found $inst }
+  }
+  return $found
+}
+
+# Hold the Gray launch register at the middle of the west column
+lassign $gray_region_size gray_width gray_height
+set gray_flops [flops_where {*stamp_counter*gray*}]
+set column_middle [expr {$core_llx + $west_column_width / 2.0}]
+make_region gray_launch [list [expr {$column_middle - $gray_width / 2}] [expr {$middle - $gray_height / 2}] \
+  [expr {$column_middle + $gray_width / 2}] [expr {$middle + $gray_height / 2}]] $gray_flops
+
+# Hold the east-edge port registers next to their pins
+# A port register is a flop that reaches the port through at most one buffer
+# or inverter, since the flops have only an inverted output.
+proc port_flops {ports} {
+  set found {}
+  foreach port $ports {
+    set net [[ord::get_db_block] findNet $port]
+    if {$net eq "NULL"} continue
+    set frontier [list $net]
+    for {set level 0} {$level < 2} {incr level} {
+      set next {}
+      foreach net $frontier {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if {[$master isSequential]} {
+            if {$inst ni $found} { lappend found $inst }
+          } elseif {[regexp {^(INV|BUF)} [$master getName]]} {
+            foreach other [$inst getITerms] {
+              if {[$other isInputSignal] || [$other isOutputSignal]} {
+                set other_net [$other getNet]
+                if {$other_net ne "NULL" && $other_net ne $net} { lappend next $other_net }
+              }
+            }
+          }
+        }
+      }
+      set frontier $next
+    }
+  }
+  return $found
+}
+set east_port_names {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[regexp {^(out_|cfg_|time_base)} $name]} { lappend east_port_names $name }
+}
+set east_flops [port_flops $east_port_names]
+make_region east_ports [list [expr {$core_urx - $east_register_depth}] $core_lly $core_urx $core_ury] $east_flops
+
+report_design_area
+save_stage 1_floorplan

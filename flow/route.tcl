@@ -1,0 +1,24 @@
+# Woldgate-TAP detailed route
+
+source flow/common.tcl
+open_stage 6_groute
+set ::clock_tree_built 1
+read_constraints
+
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+foreach {layer adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route globally again for the guides
+global_route
+
+# Route in detail on M1 to M7; M8 and M9 stay for power
+detailed_route -bottom_routing_layer M1 -top_routing_layer $max_signal_layer \
+  -output_drc $build_dir/reports/route_drc.rpt -verbose 1
+
+check_antennas
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage 7_route
+save_stage 7_route

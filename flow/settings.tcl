@@ -1,0 +1,104 @@
+# Woldgate-TAP flow settings
+
+# Design and kit
+set design woldgate_tap
+set platform_dir $::env(PLATFORM_DIR)
+set build_dir $::env(FLOW_BUILD)
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {L R SL} { file join $platform_dir lef asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set macro_masters {fakeram_256x64 fakeram7_128x64 fakeregfile_64x64}
+set macro_lefs [lmap master $macro_masters { file join $platform_dir lef $master.lef }]
+set macro_libs [lmap master $macro_masters { file join $lib_dir $master.lib }]
+set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+
+proc corner_libs {corner} {
+  global lib_dir
+  set files {}
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      lappend files [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+    }
+  }
+  return $files
+}
+
+# Constraints
+set func_sdc constraints/woldgate_tap_func.sdc
+set shift_sdc constraints/woldgate_tap_shift.sdc
+set crossing_bound 678
+set derate 0.05
+set macro_derate 0.10
+
+# Cells
+# Flops, clock gates and latches stay LVT
+set dont_use_cells {*DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* DHL* DLL* SDFL* DFFL*
+  DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL}
+set tap_cell TAPCELL_ASAP7_75t_L
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# Floorplan
+set site asap7sc7p5t
+set row_height 0.27
+set core_utilization 0.63
+set core_aspect 1.3
+set core_margin 1.08
+set west_column_width 25.0
+set macro_halo 2.0
+set macro_channel 10.0
+set macro_east_margin 16.0
+set macro_west_limit 70.0
+set east_register_depth 12.0
+set gray_region_size {14.0 8.0}
+set pin_hor_layers M4
+set pin_ver_layers M5
+
+# Power grid
+set rail_width 0.018
+set strap_m5 {0.12 5.4 0.300}
+set strap_m6 {0.288 5.4 0.513}
+set strap_m7 {0.544 21.6 2.0}
+set mesh_m8 {1.6 21.6 4.0}
+set mesh_m9 {1.6 21.6 4.0}
+
+# Scan
+set lane_chains {0 1 2 3}
+set core_chains {4 5 6 7 8 9 10 11}
+set scan_flop SDFHx1_ASAP7_75t_L
+set scan_en_buffer BUFx4_ASAP7_75t_L
+set scan_en_fanout 32
+
+# Placement
+set place_density 0.70
+set tracks {
+  M1 0.009 0.036 0.009 0.036
+  M3 0.009 0.036 0.009 0.036
+  M4 0.009 0.036 0.012 0.048
+  M5 0.012 0.048 0.012 0.048
+  M6 0.012 0.048 0.016 0.064
+  M7 0.016 0.064 0.016 0.064
+  M8 0.116 0.080 0.116 0.080
+  M9 0.116 0.080 0.116 0.080
+}
+set m2_track_offsets {0.045 0.081 0.117 0.153 0.189 0.225 0.270}
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_wire_layer M5
+set core_skew 60
+set lane_skew 60
+set hold_margin 10
+
+# Routing
+set min_signal_layer M2
+set max_signal_layer M7
+set min_clock_layer M4
+set route_adjustment {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2}

@@ -1,0 +1,224 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check of the placed Woldgate-TAP layout."""
+
+import os
+import re
+import sys
+
+from defread import Def, lef_sizes
+
+FAILURES = []
+
+
+def check(condition, message):
+    print(("  ok    " if condition else "  FAIL  ") + message)
+    if not condition:
+        FAILURES.append(message)
+
+
+def read_settings(path):
+    if not os.path.exists(path):
+        raise SystemExit(f"FAIL: no flow settings at {path}")
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*set (\w+) (\S+)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def kit_lefs():
+    platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")
+    lef_dir = os.path.join(platform, "lef")
+    if not os.path.isdir(lef_dir):
+        raise SystemExit(f"FAIL: no kit LEF folder at {lef_dir}")
+    return [os.path.join(lef_dir, name) for name in os.listdir(lef_dir) if name.endswith(".lef")]
+
+
+def main():
+    build = sys.argv[1] if len(sys.argv) > 1 else "build/flow"
+    placed_def = sys.argv[2] if len(sys.argv) > 2 else os.path.join(build, "4_place.def")
+    settings = read_settings("flow/settings.tcl")
+    sizes = lef_sizes(kit_lefs())
+    margin = float(settings["core_margin"])
+    halo = float(settings["macro_halo"])
+    channel = float(settings["macro_channel"])
+    west_limit = float(settings["macro_west_limit"])
+
+    print(f"reading {placed_def}")
+    layout = Def(placed_def)
+    die = layout.die
+    core = [die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin]
+    core_width = core[2] - core[0]
+    core_height = core[3] - core[1]
+    macros = {name: entry for name, entry in layout.components.items() if sizes.get(entry[0], (0, 0, ""))[2] == "BLOCK"}
+
+    print("outline and utilization")
+    aspect = core_width / core_height
+    check(1.25 <= aspect <= 1.35, f"core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f} (1.25 to 1.35, long west to east)")
+    scan_def = os.path.join(build, "3_scan.def")
+    start = Def(scan_def) if scan_def != placed_def else layout
+    area = 0.0
+    for name, (master, _, _) in start.components.items():
+        if master.startswith(("TAPCELL", "FILLER", "DECAP")):
+            continue
+        if master not in sizes:
+            check(False, f"master {master} of {name} has no LEF size")
+            continue
+        width, height, _ = sizes[master]
+        area += width * height
+    utilization = area / (core_width * core_height)
+    check(0.60 <= utilization <= 0.66, f"starting utilization {100 * utilization:.1f}% (63% planned, 60 to 66)")
+
+    print("macros")
+    check(len(macros) == 16, f"{len(macros)} macros (16)")
+    north = {"N", "FN"}
+    south = {"FS", "S"}
+    middle = (core[1] + core[3]) / 2
+    for name, (master, location, orient) in sorted(macros.items()):
+        link = re.search(r"link[^0-9]*([0-3])", name)
+        width, height, _ = sizes[master]
+        if orient in ("R90", "R270", "E", "W", "FE", "FW"):
+            width, height = height, width
+        if not link or location is None:
+            check(False, f"{name} names no link or is not placed")
+            continue
+        link = int(link.group(1))
+        top = location[1] + height
+        if link in (0, 1):
+            check(orient in north and top > middle and location[1] > middle, f"{name} ({master}) in the north row, {orient}")
+        else:
+            check(orient in south and location[1] < middle and top < middle, f"{name} ({master}) in the south row, {orient}")
+        check(location[0] >= west_limit - 0.1, f"{name} starts at x = {location[0]:.2f} um (east of {west_limit})")
+    # Pins face a shared channel: an east-facing macro has a west-facing one just east of it, or nothing
+    boxes = []
+    for name, (master, location, orient) in macros.items():
+        width, height, _ = sizes[master]
+        boxes.append((name, location[0], location[1], location[0] + width, location[1] + height, orient))
+    for name, x0, y0, x1, y1, orient in boxes:
+        if orient not in ("FN", "S"):
+            continue
+        east = [b for b in boxes if b[1] > x1 - 0.01 and b[2] < y1 and b[4] > y0]
+        if not east:
+            continue
+        nearest = min(east, key=lambda b: b[1])
+        gap = nearest[1] - x1
+        check(nearest[5] in ("N", "FS") and gap >= channel - 0.5,
+              f"{name} faces {nearest[0]} across a {gap:.2f} um channel")
+
+    print("keep-outs")
+    intruders = 0
+    for name, (master, location, orient) in layout.components.items():
+        if name in macros or location is None or master not in sizes:
+            continue
+        width, height, _ = sizes[master]
+        for _, x0, y0, x1, y1, _ in boxes:
+            if location[0] < x1 + halo - 0.01 and location[0] + width > x0 - halo + 0.01 and \
+               location[1] < y1 + halo - 0.01 and location[1] + height > y0 - halo + 0.01:
+                intruders += 1
+                if intruders <= 5:
+                    print(f"        {name} lies within the halo of a macro")
+                break
+    check(intruders == 0, f"{intruders} cells within {halo} um of a macro")
+
+    print("pins")
+    quarter = core_height / 4
+    for name, pin in sorted(layout.pins.items()):
+        if pin["location"] is None:
+            check(False, f"{name} is not placed")
+            continue
+        x, y = pin["location"]
+        lane = re.match(r"lane(\d)_|lane_clk(\d)|lane_rst_n(\d)", name)
+        scan = re.match(r"scan_(in|out)\[(\d+)\]", name)
+        if lane or (scan and int(scan.group(2)) < 4):
+            n = int(next(g for g in lane.groups() if g is not None)) if lane else int(scan.group(2))
+            top = core[3] - n * quarter
+            ok = abs(x - die[0]) < 0.5 and top - quarter - 0.5 <= y <= top + 0.5
+            if not ok or name.startswith("lane_clk"):
+                check(ok, f"{name} on the west edge in link {n}'s quarter ({x:.2f}, {y:.2f})")
+            if name.startswith("lane_clk"):
+                check(abs(y - (top - quarter / 2)) < 2.0, f"{name} in the middle of its quarter")
+        else:
+            ok = abs(x - die[2]) < 0.5
+            if not ok or name == "core_clk":
+                check(ok, f"{name} on the east edge ({x:.2f}, {y:.2f})")
+            if name == "core_clk":
+                check(abs(y - middle) < 2.0, "core_clk in the middle of the east edge")
+    west = sum(1 for p in layout.pins.values() if p["location"] and abs(p["location"][0] - die[0]) < 0.5)
+    print(f"        {west} pins on the west edge, {len(layout.pins) - west} elsewhere")
+
+    print("placement regions")
+    for group, (region, members) in layout.groups.items():
+        box = layout.regions.get(region)
+        inside = 0
+        for member in members:
+            entry = layout.components.get(member)
+            if entry and entry[1] and box and box[0] - 0.01 <= entry[1][0] <= box[2] and box[1] - 0.01 <= entry[1][1] <= box[3]:
+                inside += 1
+        check(len(members) > 0 and inside == len(members), f"region {group}: {inside} of {len(members)} members inside")
+    check("gray_launch" in layout.groups and "east_ports" in layout.groups, "regions gray_launch and east_ports exist")
+
+    print("scan chains")
+    pins = layout.pin_of()
+    loads = {}
+    for net, connections in layout.nets.items():
+        for inst, pin in connections:
+            if pin == "SI":
+                loads.setdefault(net, []).append(inst)
+    scan_flops = {name for name, entry in layout.components.items() if entry[0].startswith("SDFH")}
+    chained = set()
+    for n in range(12):
+        port = f"scan_in[{n}]"
+        net = layout.pins.get(port, {}).get("net")
+        chain = []
+        seen = set()
+        out_net = layout.pins.get(f"scan_out[{n}]", {}).get("net")
+        reached_out = False
+        while net is not None:
+            # Follow repair buffers to the next scan input or to the port
+            frontier = [net]
+            found = []
+            for _ in range(8):
+                following = []
+                for item in frontier:
+                    if item == out_net:
+                        reached_out = True
+                    found.extend(inst for inst in loads.get(item, []) if inst not in seen)
+                    for inst, pin in layout.nets.get(item, []):
+                        master = layout.components.get(inst, ("",))[0]
+                        if pin == "A" and master.startswith(("BUF", "INV")):
+                            following.append(pins.get((inst, "Y")))
+                frontier = [item for item in following if item]
+                if not frontier:
+                    break
+            if len(found) != 1:
+                break
+            inst = found[0]
+            seen.add(inst)
+            chain.append(inst)
+            net = pins.get((inst, "QN"))
+        ends = reached_out
+        synchronizers = [inst for inst in chain if re.search(r"first_stage|release_stages", inst)]
+        check(len(chain) > 0 and ends and not synchronizers,
+              f"chain {n}: {len(chain)} flops from scan_in[{n}] to scan_out[{n}], {len(synchronizers)} synchronizer flops")
+        chained.update(chain)
+    check(chained == scan_flops, f"{len(chained)} of {len(scan_flops)} scan flops on a chain")
+
+    print("routing layers")
+    check(settings.get("max_signal_layer") == "M7", f"signal routing ends at {settings.get('max_signal_layer')} (M7)")
+    routed = os.path.join(build, "7_route.def")
+    if os.path.exists(routed):
+        high = [net for net, layers in Def(routed).net_layers.items() if layers & {"M8", "M9"}]
+        check(not high, f"{len(high)} signal nets on M8 or M9 in {routed}")
+    else:
+        print(f"        {routed} not built yet; signal layers judged from the settings only")
+
+    if FAILURES:
+        print(f"FAIL: {len(FAILURES)} floorplan or scan checks failed")
+        sys.exit(1)
+    print("PASS: floorplan and scan")
+
+
+if __name__ == "__main__":
+    main()
