@@ -17,6 +17,10 @@ module elastic_buffer
   output logic       link_down
 );
 
+  // An acknowledge left over from a flush cut short by a core reset can still be in the
+  // synchronizer, so it is trusted only after the lane has had time to answer the new request.
+  localparam int FLUSH_HOLD_CYCLES = 32;
+
   lane_word_t storage [8];
 
   logic [3:0] write_pointer;
@@ -37,6 +41,9 @@ module elastic_buffer
   logic       flush_acknowledge_core;
   logic       flush_request;
   logic       running;
+  logic [5:0] flush_hold;
+  logic       flush_settled;
+  logic       flush_done;
 
   // bring the core side over
   synchronizer #(.WIDTH(4)) u_read_gray_sync (
@@ -112,13 +119,25 @@ module elastic_buffer
     .q   (flush_acknowledge_core)
   );
 
+  // hold the request before trusting the acknowledge
+  always_ff @(posedge core_clk) begin
+    if (core_rst || lane_reset_core) begin
+      flush_hold <= '0;
+    end else if (!flush_settled) begin
+      flush_hold <= flush_hold + 6'd1;
+    end
+  end
+
+  assign flush_settled = flush_hold == 6'(FLUSH_HOLD_CYCLES);
+  assign flush_done = flush_request && flush_settled && flush_acknowledge_core;
+
   // flush after either reset
   always_ff @(posedge core_clk) begin
     if (core_rst || lane_reset_core) begin
       flush_request <= 1'b1;
       running <= 1'b0;
     end else if (flush_request) begin
-      if (flush_acknowledge_core) begin
+      if (flush_done) begin
         flush_request <= 1'b0;
       end
     end else if (!running) begin
@@ -136,7 +155,7 @@ module elastic_buffer
   // A core reset clears the read pointer at once. The lane uses it only for the full flag,
   // and whatever the lane writes before it sees the flush request is discarded.
   always_ff @(posedge core_clk) begin
-    if (core_rst || (flush_request && flush_acknowledge_core && !lane_reset_core)) begin
+    if (core_rst || (flush_done && !lane_reset_core)) begin
       read_pointer <= '0;
       read_gray <= '0;
     end else if (read_valid && read_ready) begin

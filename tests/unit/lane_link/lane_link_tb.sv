@@ -93,6 +93,20 @@ module lane_link_tb;
   int          cuts_checked = 0;
   logic [3:0]  expected_cut_status = '0;
 
+  // flush window sweep
+  bit          sweep_armed = 1'b0;
+  int          lane_writes_open = 0;
+  int          sweep_hits = 0;
+  int          flush_end_edge = 0;
+  logic        lane_flushing_before = 1'b1;
+
+  // stand-in writer
+  localparam logic [31:0] STAND_IN_TAG = 32'h57A7_D1E5;
+  bit          stand_in_check = 1'b0;
+  lane_word_t  stand_in_word = '0;
+  longint      stand_in_last = -1;
+  int          stand_in_words = 0;
+
   int          errors = 0;
   int unsigned random_state;
 
@@ -274,6 +288,11 @@ module lane_link_tb;
     end
   end
 
+  // tag the stand-in word with the edge that will write it
+  always @(negedge lane_clk) begin
+    stand_in_word.data = {STAND_IN_TAG, 32'(edge_number + 1)};
+  end
+
   // model the count as the lane sees it
   always @(posedge core_clk) begin
     if (core_rst) begin
@@ -305,8 +324,10 @@ module lane_link_tb;
     if (edge_number > 4 && dut.count_lane !== bench_sync2) begin
       fail($sformatf("lane count %0d, expected %0d", dut.count_lane, bench_sync2));
     end
+    // A restarted count holds its Gray launch at 0 for one more core cycle, so the first
+    // full step may still be short by one. Skip four steps after a core reset or a clock stop.
     if (core_rst || $realtime - last_lane_edge > 1.5 * lane_period) begin
-      count_checks_after = edge_number + 3;
+      count_checks_after = edge_number + 4;
     end
     last_lane_edge = $realtime;
     if (edge_number > count_checks_after) begin
@@ -346,7 +367,22 @@ module lane_link_tb;
       pending_seen.delete();
       write_edges.delete();
       visible_entries = 0;
+
+      // count writes the lane made between two flushes of one sweep trial
+      if (sweep_armed && lane_writes_open > 0) begin
+        sweep_hits++;
+      end
+      sweep_armed = 1'b0;
+      lane_writes_open = 0;
+    end else if (dut.u_elastic_buffer.write_accept) begin
+      lane_writes_open++;
     end
+
+    // note where the lane ends a flush
+    if (lane_flushing_before && !dut.lane_flushing) begin
+      flush_end_edge = edge_number;
+    end
+    lane_flushing_before = dut.lane_flushing;
   end
 
   // an entry becomes visible after the second core edge strictly after its write
@@ -446,7 +482,13 @@ module lane_link_tb;
       lane_word_t word;
       word = read_word;
       write_edge = write_edges.size() > 0 ? write_edges.pop_front() : -1;
-      if (word.cut) begin
+      if (stand_in_check) begin
+        stand_in_words++;
+        if (word.data[63:32] !== STAND_IN_TAG || longint'(word.data[31:0]) <= stand_in_last) begin
+          fail($sformatf("stand-in word %016h after edge %0d: stale or repeated entry", word.data, stand_in_last));
+        end
+        stand_in_last = longint'(word.data[31:0]);
+      end else if (word.cut) begin
         if (!in_frame) begin
           fail("cut entry outside a frame");
         end else if (segments.size() == 0 || segments[0].last_start != frame_start || segments[0].cut_words != next_word - 1) begin
@@ -581,6 +623,114 @@ module lane_link_tb;
     settings = DEFAULT_SETTINGS;
     repeat (10) @(negedge core_clk);
     core_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_traffic(input string what);
+    realtime limit;
+    limit = $realtime + 4000000.0;
+    while ((!segment_started || !in_frame || next_word < 20) && $realtime < limit) begin
+      @(negedge core_clk);
+    end
+    if (!segment_started || !in_frame || next_word < 20) begin
+      fail($sformatf("%s: traffic did not resume", what));
+    end
+  endtask
+
+  // Reset the core at the lane edge chosen so that the lane ends its flush the given number
+  // of edges (aim) before it would write the first word of a frame. Then give a second,
+  // shortest core reset the given number of cycles (offset) after the core drops its request,
+  // or before the drop for a negative offset.
+  task automatic window_trial(input int offset, input int aim, inout int flush_edges, inout int drop_cycles,
+                              output int window_cycles, output string placement, output bit hit);
+    longint target;
+    longint position;
+    int words;
+    int first_write;
+    int assert_edge;
+    int cycles;
+    int hits_before;
+
+    wait_traffic("window sweep");
+
+    // pick the frame whose first word lands just after the flush ends
+    words = word_edge.size();
+    position = longint'(words) * 64;
+    target = -1;
+    while (target < 0) begin
+      first_frame_after(position, position);
+      first_write = word_edge[words - 1] + int'((position + 127) / 64 - (words - 1)) + PIPELINE_DEPTH;
+      if (first_write - aim - flush_edges > edge_number + 4) begin
+        target = position;
+      end
+    end
+    while (edge_number < first_write - aim - flush_edges) begin
+      @(posedge lane_clk);
+    end
+
+    // start a flush with the first reset
+    @(negedge core_clk);
+    assert_edge = edge_number;
+    flush_end_edge = 0;
+    core_rst_n = 1'b0;
+    settings = DEFAULT_SETTINGS;
+    segments.delete();
+    segment_started = 1'b0;
+    expect_segment(target, target + 2 * FRAME_BITS, -1, -1);
+    repeat (8) @(negedge core_clk);
+    core_rst_n = 1'b1;
+
+    // find the cycle the request falls
+    if (offset >= 0) begin
+      cycles = 0;
+      while (dut.u_elastic_buffer.flush_request !== 1'b0 && cycles < 1000) begin
+        @(negedge core_clk);
+        cycles++;
+      end
+      if (dut.u_elastic_buffer.flush_request !== 1'b0) begin
+        fail("window sweep: flush request never fell");
+      end
+      drop_cycles = cycles;
+      repeat (offset) @(negedge core_clk);
+    end else begin
+      repeat (drop_cycles + offset) @(negedge core_clk);
+    end
+
+    // give the shortest core reset
+    if (dut.u_elastic_buffer.flush_request) begin
+      placement = "before the drop";
+    end else if (link_down) begin
+      placement = "in the window";
+    end else begin
+      placement = "after the acknowledge fell";
+    end
+    if (flush_end_edge > assert_edge) begin
+      flush_edges = flush_end_edge - first_write + aim + flush_edges;
+    end
+    hits_before = sweep_hits;
+    sweep_armed = placement == "in the window";
+    core_rst_n = 1'b0;
+    segments.delete();
+    segment_started = 1'b0;
+    expect_segment(target, target + 3 * FRAME_BITS, -1, -1);
+    repeat (8) @(negedge core_clk);
+    core_rst_n = 1'b1;
+
+    // measure the window of the flush that follows
+    cycles = 0;
+    while (dut.u_elastic_buffer.flush_request !== 1'b0 && cycles < 1000) begin
+      @(negedge core_clk);
+      cycles++;
+    end
+    window_cycles = 0;
+    while (link_down && window_cycles < 1000) begin
+      @(negedge core_clk);
+      window_cycles++;
+    end
+    if (link_down) begin
+      fail("window sweep: link did not come up");
+    end
+    wait_traffic("window sweep");
+    hit = sweep_hits != hits_before;
   endtask
 
   initial begin
@@ -751,6 +901,137 @@ module lane_link_tb;
       @(negedge core_clk);
     end
 
+    // shortest core reset swept across the end of a flush
+    $display("flush window: shortest core reset around the fall of the flush request");
+    valid_percent = 100;
+    ready_percent = 100;
+    repeat (4) @(negedge lane_clk);
+    begin
+      int flush_edges;
+      int drop_cycles;
+      int window_cycles;
+      int window_max;
+      int trials;
+      int in_window;
+      string placement;
+      bit hit;
+      flush_edges = 0;
+      drop_cycles = 0;
+      window_max = 0;
+      trials = 0;
+      in_window = 0;
+      sweep_hits = 0;
+
+      // calibrate on a reset after the window
+      for (int calibration = 0; calibration < 3; calibration++) begin
+        window_trial(60, 1, flush_edges, drop_cycles, window_cycles, placement, hit);
+        $display("  calibration: request falls %0d cycles after the reset, link up %0d cycles later, flush ends %0d lane edges after the reset",
+                 drop_cycles, window_cycles, flush_edges);
+        window_max = window_cycles > window_max ? window_cycles : window_max;
+      end
+
+      for (int offset = -3; offset <= window_max + 3; offset++) begin
+        for (int aim = 2; aim < 4; aim++) begin
+          window_trial(offset, aim, flush_edges, drop_cycles, window_cycles, placement, hit);
+          trials++;
+          in_window += placement == "in the window";
+          if (hit) begin
+            $display("  offset %0d, aim %0d: reset %s, lane wrote between two flushes", offset, aim, placement);
+          end else begin
+            $display("  offset %0d, aim %0d: reset %s", offset, aim, placement);
+          end
+        end
+      end
+      $display("window sweep: %0d trials, %0d resets in the window, %0d with lane writes between two flushes",
+               trials, in_window, sweep_hits);
+      if (in_window < trials / 2) begin
+        fail("window sweep: too few resets in the window");
+      end
+    end
+
+    // The front end restarts only at a frame's sync word, three lane edges before its first
+    // write, so it cannot write between the two flushes above. A stand-in writer that writes
+    // at every edge can, once the lane clock pauses with the old acknowledge still high.
+    $display("stand-in writer: lane clock paused in the flush window, shortest core reset");
+    force dut.write_enable = 1'b1;
+    force dut.write_word = stand_in_word;
+    stand_in_last = -1;
+    stand_in_words = 0;
+    @(negedge core_clk);
+    stand_in_check = 1'b1;
+    lane_restart = 0.0;
+    for (int trial = 0; trial < 28; trial++) begin
+      realtime request_rise;
+      realtime resume;
+      int words_before;
+      resume = 3000.0 + 250.0 * trial;
+      wait_link_up("stand-in writer");
+
+      // start a flush and let the request fall
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      settings = DEFAULT_SETTINGS;
+      repeat (8) @(negedge core_clk);
+      core_rst_n = 1'b1;
+      while (dut.u_elastic_buffer.flush_request !== 1'b0) begin
+        @(negedge core_clk);
+      end
+
+      // pause the lane clock once it has seen the request fall, before it clears the acknowledge
+      while (dut.u_elastic_buffer.u_flush_request_sync.first_stage !== 1'b0) begin
+        @(negedge lane_clk);
+      end
+      lane_clock_on = 1'b0;
+      @(negedge lane_clk);
+      repeat (4) @(negedge core_clk);
+      if (!link_down || dut.u_elastic_buffer.flush_request || !dut.u_elastic_buffer.flush_acknowledge) begin
+        fail("stand-in writer: lane clock not paused inside the window");
+      end
+
+      // reset the core and restart the lane clock a little later
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      request_rise = $realtime + core_period / 2.0;
+      fork
+        begin
+          repeat (8) @(negedge core_clk);
+          core_rst_n = 1'b1;
+        end
+        begin
+          #(request_rise + resume - lane_period / 2.0 - $realtime);
+          lane_clock_on = 1'b1;
+        end
+      join
+      wait_link_up("stand-in writer");
+      words_before = stand_in_words;
+      repeat (200) @(negedge core_clk);
+      $display("  lane clock back %.2f ns after the request rose: %0d words read", resume / 1000.0, stand_in_words - words_before);
+      if (stand_in_words == words_before) begin
+        fail("stand-in writer: no words read after the flush");
+      end
+    end
+    lane_restart = 1777.7;
+
+    // hand the buffer back to the front end
+    release dut.write_enable;
+    release dut.write_word;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    settings = DEFAULT_SETTINGS;
+    @(negedge core_clk);
+    stand_in_check = 1'b0;
+    repeat (7) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    $display("stand-in writer: %0d words checked", stand_in_words);
+    segments.delete();
+    segment_started = 1'b0;
+    first_frame_after(raw_history.size() * 64, found);
+    expect_segment(found, found + 2 * FRAME_BITS, -1, -1);
+    wait_link_up("stand-in writer");
+    wait_traffic("stand-in writer");
+    valid_percent = 85;
+    ready_percent = 70;
+
     // lane reset and core reset with the lane clock stopped
     $display("stopped lane clock: lane reset, core reset, settings write");
     wait_bits(raw_history.size() * 64 + 90 * 64);
@@ -806,7 +1087,7 @@ module lane_link_tb;
 
   // bound the run
   initial begin
-    #(200000000.0);
+    #(800000000.0);
     $fatal(1, "timeout");
   end
 

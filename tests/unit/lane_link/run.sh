@@ -43,7 +43,7 @@ while read -r name period lane_phase core_phase seed; do
   if "$build/obj/lane_link_tb" "+lane_period=$period" "+lane_phase=$lane_phase" \
       "+core_phase=$core_phase" "+seed=$seed" > "$build/$name.log" 2>&1 \
       && grep -q '^PASS' "$build/$name.log"; then
-    grep -E '^(checked|PASS)' "$build/$name.log" | sed 's/^/  /'
+    grep -E '^(checked|window|stand-in writer: [0-9]|PASS)' "$build/$name.log" | sed 's/^/  /'
   else
     grep -E 'FAIL|Error|fatal' "$build/$name.log" | head -n 20 | sed 's/^/  /'
     echo "  FAIL: $name (log in $build/$name.log)"
