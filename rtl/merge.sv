@@ -37,6 +37,7 @@ module merge (
   logic [SOURCES-1:0]              select;
   logic [SOURCES-1:0]              current_source;
   logic                            in_record;
+  logic [1:0]                      settle;
   logic                            record_send;
   logic                            idle_send;
   logic [9:0]                      credit_count;
@@ -144,7 +145,7 @@ module merge (
   // pick the source for this cycle
   // A chosen header is still at its head, because a source holds its head until the pop.
   assign record_send = in_record & credit_available & (|(current_source & head_valid));
-  assign idle_send = !in_record & credit_available & chosen_any;
+  assign idle_send = !in_record & !settle[0] & credit_available & chosen_any;
   assign send = record_send | idle_send;
   assign select = in_record ? current_source : chosen;
   assign head_pop = in_record ? current_source & head_valid & {SOURCES{credit_available}} : chosen & {SOURCES{idle_send}};
@@ -168,6 +169,19 @@ module merge (
     end else if (send) begin
       in_record <= !send_eop;
       current_source <= select;
+    end
+  end
+
+  // wait two cycles after a trailer
+  // The finished source shows its next header one cycle after the trailer's pop, and the
+  // choice needs two more cycles to compare it, so the oldest header is never passed over.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settle <= 2'b00;
+    end else if (send && send_eop) begin
+      settle <= 2'b11;
+    end else begin
+      settle <= {1'b0, settle[1]};
     end
   end
 

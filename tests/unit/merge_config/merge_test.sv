@@ -102,6 +102,10 @@ module merge_test (
     source_size[source]++;
   endfunction
 
+  // cycle of the last trailer's pop
+  // The merge waits two cycles after a trailer, so that the finished source's next header is compared.
+  int trailer_cycle = -10;
+
   // check one cycle and advance the models
   always @(posedge clk) begin
     int popped;
@@ -184,6 +188,9 @@ module merge_test (
           end
         end else begin
           header_choices++;
+          if (cycle <= trailer_cycle + 2) begin
+            fail($sformatf("header of source %0d chosen %0d cycles after a trailer", popped, cycle - trailer_cycle));
+          end
           if (!head_sop[popped]) begin
             fail($sformatf("record from source %0d started without a header", popped));
           end else if (!candidate[popped]) begin
@@ -197,7 +204,7 @@ module merge_test (
         if (model_in_record && head_valid[model_source] && head_since[model_source] <= cycle) begin
           fail($sformatf("stalled on a waiting word of source %0d", model_source));
         end
-        if (!model_in_record && any_candidate) begin
+        if (!model_in_record && any_candidate && cycle > trailer_cycle + 2) begin
           fail("stalled with a header waiting three cycles");
         end
       end
@@ -214,6 +221,9 @@ module merge_test (
         sent_words++;
         record_words = word.sop ? 1 : record_words + 1;
         model_in_record = !word.eop;
+        if (word.eop) begin
+          trailer_cycle = cycle;
+        end
         model_source = popped;
         presented[popped] = 0;
         gap_left[popped] = (gap_max == 0) ? 0 : $urandom_range(gap_max, 0);
@@ -408,8 +418,10 @@ module merge_test (
     $display("merge: credit in the cycle of a send");
     credit_mode = CREDIT_NONE;
     repeat (4) @(negedge clk);
-    push_record(4, 32'h0000_2000, 30);
-    repeat (8) @(negedge clk);
+    push_record(4, 32'h0000_2000, 60);
+    for (int wait_cycles = 0; wait_cycles < 50 && model_credit != 0; wait_cycles++) begin
+      @(negedge clk);
+    end
     if (model_credit != 0) begin
       fail("banked credits not used up before the credit test");
     end
