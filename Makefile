@@ -89,3 +89,27 @@ final: $(BUILD)/final/$(DESIGN).gds
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/9_final.odb flow/gds.py
 	klayout -zz -r flow/gds.py -rd def=$(BUILD)/final/$(DESIGN).def -rd out=$@ -rd platform=$(PLATFORM_DIR) -rd lefs="$(KIT_LEFS)" > $(BUILD)/logs/gds.log 2>&1 || { tail -n 20 $(BUILD)/logs/gds.log; exit 1; }
 	@grep "^gds:" $(BUILD)/logs/gds.log
+
+# Scan shift and reset simulations
+# These read the flow's results as they stand and never remake them, so a
+# missing netlist fails the check.
+DFT_BUILD := build/dft
+SCAN_NETLIST ?= $(BUILD)/final/$(DESIGN).v
+XPROP_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+XPROP_REPLACE ?=
+.PHONY: scan-sim scan-sim-stage xprop xprop-netlist
+
+scan-sim:
+	python3 scripts/scan_sim.py $(SCAN_NETLIST) --work $(DFT_BUILD)/scan --sim "$(SIM_RUN)"
+
+scan-sim-stage:
+	@mkdir -p $(DFT_BUILD)/scan_stage
+	@test -f $(BUILD)/3_scan.odb || { echo "FAIL: no $(BUILD)/3_scan.odb"; exit 1; }
+	$(call stage_netlist_run,$(BUILD)/3_scan.odb,$(DFT_BUILD)/scan_stage/3_scan.v,$(DFT_BUILD)/scan_stage/netlist.log) || { echo "FAIL: no netlist from 3_scan.odb"; exit 1; }
+	python3 scripts/scan_sim.py $(DFT_BUILD)/scan_stage/3_scan.v --work $(DFT_BUILD)/scan_stage --sim "$(SIM_RUN)"
+
+xprop:
+	python3 scripts/xprop_sim.py --work $(DFT_BUILD)/xprop/rtl --sim "$(SIM_RUN)" $(addprefix --replace ,$(XPROP_REPLACE))
+
+xprop-netlist:
+	python3 scripts/xprop_sim.py --netlist $(XPROP_NETLIST) --work $(DFT_BUILD)/xprop/netlist --sim "$(SIM_RUN)"

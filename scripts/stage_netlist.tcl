@@ -1,0 +1,4 @@
+# Netlist of a saved layout stage
+
+read_db $::env(STAGE_DB)
+write_verilog $::env(NETLIST)
