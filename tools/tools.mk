@@ -14,3 +14,9 @@ pnr_run = laypnr -exit -no_splash -threads $(FLOW_THREADS) -log $(2) $(1) > /dev
 
 # Equivalence of the final netlist against the RTL
 equiv_run = tools/eqcheck_run.sh $(1)
+
+# Simulation: tools/sim_run.sh TOP FILELIST LOG
+SIM_RUN = tools/sim_run.sh
+
+# Netlist of a saved layout stage
+stage_netlist_run = STAGE_DB=$(1) NETLIST=$(2) laypnr -exit -no_splash -threads $(FLOW_THREADS) -log $(3) scripts/stage_netlist.tcl > /dev/null 2>&1
