@@ -155,6 +155,17 @@ def encode_frame(rng, data, errors):
     return codewords
 
 
+def add_errors_at(rng, codewords, taken, positions, count):
+    """Correctable errors at bytes drawn from positions, in every codeword that has no errors yet."""
+    for k in range(model.CODEWORDS_PER_FRAME):
+        if k in taken:
+            continue
+        chosen = rng.sample(positions, count)
+        values = [rng.randrange(1, 256) for _ in chosen]
+        codewords[k] = model.inject_errors(codewords[k], chosen, values)
+    return codewords
+
+
 def _no_empty_packet(codeword):
     # a damaged header must not announce a packet without payload
     return codeword[0] != model.PACKET_MARK or int.from_bytes(codeword[2:4], "big") != 0
@@ -190,6 +201,9 @@ class Lane:
 
     def lock_drop(self, frame_start, first_word, count):
         self.drops.append((frame_start // 64 + first_word, count))
+
+    def pause(self, frame_start, word, lines):
+        self.gaps.append((frame_start // 64 + word, lines))
 
     def valid_words(self, total_words):
         bits = np.zeros(total_words * 64, dtype=np.uint8)
@@ -286,7 +300,32 @@ def traffic_run(seed, profile_names, frames, writes, special=None, lead_words=(2
 
 def run_workload():
     writes = [(16 * 1 + 3, 1), (16 * 3 + 3, 1)]
-    return traffic_run(101, ["full"] * 4, 20, writes)
+    placement = random.Random(1010)
+    edges = list(range(8)) + list(range(model.DATA_BYTES - 8, model.DATA_BYTES))
+
+    def special(link, index, lane, traffic, uplink_slots):
+        restart = link == 3 and index == 0
+        if not restart and index % 4 != 2:
+            return False
+        profile = PROFILES["full"]
+        data = traffic.frame_data(uplink_slots, profile)
+        errors = traffic.random_errors(profile)
+        codewords = encode_frame(traffic.rng, data, errors)
+
+        # errors in the first and last data bytes of the other codewords
+        if not restart:
+            codewords = add_errors_at(placement, codewords, errors, edges, 3)
+
+        # Link 3's second frame starts at the next line boundary, so the search that follows the
+        # missed sync word must take a sync word that fills a whole line.
+        if restart and lane.position % 64 == 0:
+            lane.filler(40)
+        lane.frame(codewords, frame_status(traffic.rng))
+        if restart:
+            lane.to_offset(0)
+        return True
+
+    return traffic_run(101, ["full"] * 4, 20, writes, special)
 
 
 def run_latency():
@@ -362,12 +401,27 @@ def run_resets():
 
 def run_config():
     writes = [
-        (16 * 0 + 4, 0b110),
+        (16 * 0 + 4, 0b110), (16 * 0 + 2, (3 << 3) | 1),
         (16 * 1 + 4, 0b101), (16 * 1 + 3, 2),
         (16 * 2 + 3, 1), (16 * 2 + 4, 0b011), (16 * 2 + 0, 0x123),
         (16 * 3 + 2, (4 << 3) | 1),
     ]
-    return traffic_run(505, ["moderate"] * 4, 18, writes)
+    placement = random.Random(5050)
+
+    def special(link, index, lane, traffic, uplink_slots):
+        if index % 3 != 1:
+            return False
+        profile = PROFILES["moderate"]
+        data = traffic.frame_data(uplink_slots, profile)
+        start = lane.position
+        lane.frame(encode_frame(traffic.rng, data, traffic.random_errors(profile)), frame_status(traffic.rng))
+
+        # edges without valid data in the middle of codewords
+        for word in sorted(placement.sample(range(8, 248), 3)):
+            lane.pause(start, word, placement.randint(1, 3))
+        return True
+
+    return traffic_run(505, ["moderate"] * 4, 18, writes, special)
 
 
 def run_errors():
@@ -411,6 +465,14 @@ def run_review():
     def special(link, index, lane, traffic, uplink_slots):
         rng = traffic.rng
         profile = PROFILES["moderate"]
+
+        # an uncorrectable codeword that opens the downlink slot, then packets dropped until the uplink slot
+        if index == 1:
+            data = traffic.frame_data(uplink_slots, profile, pattern=[(1, 1), (1, 2)] * 4)
+            errors = {0: {"protect": range(model.HEADER_BYTES)}}
+            lane.frame(encode_frame(rng, data, errors), frame_status(rng))
+            return True
+
         position = index - 2 - link
         if position < 0 or position % 2 or position // 2 >= len(cases):
             return False

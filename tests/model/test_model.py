@@ -109,6 +109,27 @@ def test_front_end_lock_and_offset():
     assert (codewords[3][4] % 64) == (offset + 56 * 3) % 64
 
 
+def test_front_end_restart_on_whole_line():
+    rng = random.Random(6)
+    bits = [0] * (64 * 2 + 21)
+    frames = []
+    for index in range(3):
+        if index == 1:
+            bits += [0] * (-len(bits) % 64)
+        codewords = [model.rs_encode(bytes([0x11]) + random_message(rng)[1:]) for _ in range(8)]
+        frames.append(len(bits))
+        frame = model.build_frame(codewords)
+        bits += [int(bit) for bit in bin(int.from_bytes(frame, "big"))[2:].zfill(model.FRAME_BITS)]
+    bits += [0] * (128 - len(bits) % 64)
+    words = [int("".join(map(str, bits[index:index + 64])), 2) for index in range(0, len(bits), 64)]
+    front_end = model.FrontEnd(lock_threshold=2)
+    for index, word in enumerate(words):
+        front_end.word(index, word, 1)
+    starts = [(start, forwarded) for start, forwarded, _ in front_end.frames[:3]]
+    assert frames[1] % 64 == 0
+    assert starts == [(frames[0], False), (frames[1], False), (frames[2], True)]
+
+
 # records
 def packet_codewords(length, payload_type=0x01, stream_id=0x42, spans=3):
     rng = random.Random(5)
