@@ -4,10 +4,14 @@ include = "signoff/woldgate_tap.limits.toml"
 design = "design.json"
 patience = 3
 
+# The flow's folder under build; a copy of a run can be judged with -D flow=NAME
+[vars]
+flow = "flow"
+
 [files]
-synth = "build/flow/synth/woldgate_tap.v"
-def = "build/flow/final/woldgate_tap.def"
-gds = "build/flow/final/woldgate_tap.gds"
+synth = "build/$flow/synth/woldgate_tap.v"
+def = "build/$flow/final/woldgate_tap.def"
+gds = "build/$flow/final/woldgate_tap.gds"
 
 [[mode]]
 name = "func"
@@ -38,3 +42,41 @@ reason = "scan flops are swapped in and stitched by location after the first pla
 
 [power]
 workload = "test=workload"
+
+# Clock-domain crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.release_stages"]
+modes = ["func"]
+reason = "the core reset port, asserted at once and released through two flops of core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["lane_rst_n*"]
+to = ["link[*].u_lane_link.u_lane_reset_sync.release_stages"]
+modes = ["func"]
+reason = "each lane reset port, asserted at once and released through two flops of its lane clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["lane_rst_n*"]
+to = ["link[*].u_lane_link.u_lane_reset_core_sync.first_stage"]
+reason = "the core learns of a lane reset through its own synchronizer, even with the lane clock stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_stamp_counter.count_gray", "link[*].u_lane_link.u_elastic_buffer.write_gray", "link[*].u_lane_link.u_elastic_buffer.read_gray", "link[*].u_lane_link.u_elastic_buffer.flush_request", "link[*].u_lane_link.u_elastic_buffer.flush_acknowledge", "link[*].u_lane_link.u_settings_sender.request", "link[*].u_lane_link.u_settings_receiver.acknowledge"]
+reason = "Gray count and buffer pointers, which change one bit at a time, and the flush and settings handshakes, which are levels held until answered"
+
+[[crossing]]
+scheme = "qualified"
+from = ["link[*].u_lane_link.u_elastic_buffer.storage"]
+reason = "buffer entries are read only behind the synchronized write pointer, written at least two core edges earlier"
+
+[[crossing]]
+scheme = "qualified"
+from = ["link[*].u_lane_link.u_settings_sender.held"]
+to = ["link[*].u_lane_link.u_settings_receiver.settings"]
+reason = "the held settings never change while the request or the acknowledge is high, and the lane takes them behind its synchronized request"
