@@ -15,7 +15,7 @@ SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 COMMON := flow/settings.tcl flow/common.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 STAGES := floorplan pdn scan place cts groute route eco final
-.PHONY: all synth $(STAGES) signoff checks clean FORCE
+.PHONY: all synth $(STAGES) signoff checks check-placed check-routed equiv views ci clean FORCE
 all: final checks
 
 # Content of each stage's inputs
@@ -67,15 +67,62 @@ $(eval $(call stage,final,9_final))
 # Project checks
 checks: final
 	python3 scripts/check_floorplan.py $(BUILD)
-	python3 scripts/slvt_share.py $(BUILD)/final/$(DESIGN).v
+	python3 scripts/check_route.py $(BUILD)
+	python3 scripts/slvt_share.py $(BUILD)/8_eco.v
 	python3 scripts/gray_report.py $(BUILD)
 	python3 scripts/clock_report.py $(BUILD)
 
 check-placed: place
 	python3 scripts/check_floorplan.py $(BUILD)
 
-signoff: checks
-	signoff run signoff/$(DESIGN).toml
+check-routed: eco
+	python3 scripts/check_route.py $(BUILD)
+
+# Equivalence of the routed netlist against the RTL
+equiv: eco
+	@echo "equivalence of $(BUILD)/8_eco.v against the RTL"
+	$(call equiv_run,$(BUILD)/8_eco.v)
+
+# Hand-off views
+# Each corner's Liberty comes from a session of its own.
+VIEWS := $(BUILD)/views
+views: final
+	@mkdir -p $(VIEWS)
+	@for corner in slow fast; do \
+	  echo "timing view at $$corner"; \
+	  VIEW_CORNER=$$corner $(call pnr_run,flow/views.tcl,$(BUILD)/logs/views_$$corner.log) || { tail -n 20 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).lef $(BUILD)/final/$(DESIGN).v \
+	  $(BUILD)/final/$(DESIGN).spef $(BUILD)/final/$(DESIGN)_func.sdc $(BUILD)/final/$(DESIGN)_shift.sdc $(VIEWS)/
+	@ls -l $(VIEWS)
+
+# Full rebuild and sign-off
+signoff:
+	$(MAKE) clean
+	$(MAKE) final
+	signoff run signoff/$(DESIGN).toml -j 4
+	$(MAKE) checks
+
+# Continuous integration, stopping at the first failure
+ci:
+	@echo "ci: unit tests"
+	@for test in tests/unit/*/run.sh; do echo "ci: $$test"; bash $$test || exit 1; done
+	@echo "ci: model tests"
+	python3 -m pytest -q tests/model
+	@echo "ci: bench cases against the model"
+	python3 model/make_cases.py --check
+	@echo "ci: sign-off of lock, design and bench"
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/ci-function
+	@echo "ci: layout through detailed routing and routed repair"
+	$(MAKE) eco
+	@echo "ci: router violations and slack"
+	python3 scripts/check_route.py $(BUILD)
+	@echo "ci: equivalence of the routed netlist"
+	$(MAKE) equiv
+	@echo "ci: early sign-off of the placed layout"
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/4_place.def --out build/signoff/ci-early
+	@echo "ci: floorplan and scan"
+	python3 scripts/check_floorplan.py $(BUILD)
 
 clean:
 	rm -rf $(BUILD)

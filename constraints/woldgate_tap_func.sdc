@@ -27,6 +27,14 @@ if {![info exists ::flow_scan_en_free] || !$::flow_scan_en_free} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAMs have only a typical view, so they get twice the derate.
+set sram_cells [get_cells -filter "ref_name =~ fake*" *]
+set_timing_derate -cell_delay -early 0.90 $sram_cells
+set_timing_derate -cell_delay -late 1.10 $sram_cells
+
 # Drivers and loads
 # Lane ports are driven by the PHY's output buffers, the clocks by its
 # clock drivers. East-edge ports face a neighbour's standard-cell logic.
@@ -64,15 +72,15 @@ set_output_delay {*}$outside -max 340 [get_ports {out_data* out_valid out_sop ou
 set_output_delay {*}$outside -min 0 [get_ports {out_data* out_valid out_sop out_eop cfg_ready}]
 
 # Scan ports
-# The tester does not use them in function, so they get the whole cycle of
-# their chain's domain: chains 0 to 3 are the lanes', 4 to 11 the core's.
-foreach n {0 1 2 3} {
-  set_input_delay -clock lane_clk$n 0 [get_ports "scan_in\[$n\]"]
-  set_output_delay -clock lane_clk$n 0 [get_ports "scan_out\[$n\]"]
-}
-foreach n {4 5 6 7 8 9 10 11} {
-  set_input_delay {*}$outside 0 [get_ports "scan_in\[$n\]"]
-  set_output_delay {*}$outside 0 [get_ports "scan_out\[$n\]"]
+# The tester leaves them idle in function. They keep the budgets of the
+# east-edge configuration ports, each against its chain's clock: chains 0 to
+# 3 are the lanes', 4 to 11 the core's.
+foreach n {0 1 2 3 4 5 6 7 8 9 10 11} {
+  set chain_outside [at_mean_arrival [expr {$n < 4 ? "lane_clk$n" : "core_clk"}]]
+  set_input_delay {*}$chain_outside -max 305 [get_ports "scan_in\[$n\]"]
+  set_input_delay {*}$chain_outside -min 0 [get_ports "scan_in\[$n\]"]
+  set_output_delay {*}$chain_outside -max 340 [get_ports "scan_out\[$n\]"]
+  set_output_delay {*}$chain_outside -min 0 [get_ports "scan_out\[$n\]"]
 }
 
 # Reset ports

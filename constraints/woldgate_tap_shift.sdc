@@ -17,6 +17,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Scan enable is held high while shifting
 set_case_analysis 1 [get_ports scan_en]
 
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAMs have only a typical view, so they get twice the derate.
+set sram_cells [get_cells -filter "ref_name =~ fake*" *]
+set_timing_derate -cell_delay -early 0.90 $sram_cells
+set_timing_derate -cell_delay -late 1.10 $sram_cells
+
 # Drivers and loads
 # The tester reaches the block through the same neighbours as in function.
 set data_inputs [get_ports {lane*_data* lane*_valid lane*_status* lane_rst_n* cfg_data* cfg_valid cfg_last time_base* out_credit core_rst_n scan_in*}]
@@ -28,9 +36,13 @@ set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {core_clk lane_cl
 set_load 4 $data_outputs
 
 # Tester timing
-# Inputs change between 1 and 2 ns after the shift edge; outputs are
-# strobed 2 ns before the next one.
-set_input_delay -clock scan_clk -max 2000 $data_inputs
-set_input_delay -clock scan_clk -min 1000 $data_inputs
-set_output_delay -clock scan_clk -max 2000 $data_outputs
-set_output_delay -clock scan_clk -min 0 $data_outputs
+# Inputs change between 1 and 2 ns after the shift edge. Outputs are strobed
+# once, 2 ns before the next edge, so that strobe bounds both setup and hold.
+# The tester's edges reach the block through the chip's balanced tree, so
+# they count from the mean arrival.
+source /opt/signoff/sdc.tcl
+set tester [at_mean_arrival scan_clk]
+set_input_delay {*}$tester -max 2000 $data_inputs
+set_input_delay {*}$tester -min 1000 $data_inputs
+set_output_delay {*}$tester -max 2000 $data_outputs
+set_output_delay {*}$tester -min 2000 $data_outputs

@@ -18,25 +18,43 @@ proc read_libs {} {
   }
 }
 
-proc read_constraints {} {
-  global func_sdc derate macro_derate platform_dir macro_masters dont_use_cells
-  read_sdc $func_sdc
-  set_timing_derate -early [expr {1 - $derate}]
-  set_timing_derate -late [expr {1 + $derate}]
-  foreach master $macro_masters {
-    set cells [get_lib_cells */$master]
-    set_timing_derate -cell_delay -early [expr {1 - $macro_derate}] $cells
-    set_timing_derate -cell_delay -late [expr {1 + $macro_derate}] $cells
+# Read both modes
+# The functional mode keeps the slow and fast scenes of define_corners; the
+# shift mode gets two scenes of its own on the same libraries, so that every
+# repair sees shift hold as well.
+proc read_constraints {{modes {func shift}}} {
+  global func_sdc shift_sdc macro_libs platform_dir dont_use_cells
+  foreach mode $modes {
+    set_mode $mode
+    read_sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
   }
+  if {"shift" in $modes && ![info exists ::shift_scenes]} {
+    define_scene shift_slow -mode shift -liberty [concat [corner_libs SS] $macro_libs]
+    define_scene shift_fast -mode shift -liberty [concat [corner_libs FF] $macro_libs]
+    set ::shift_scenes {shift_slow shift_fast}
+  }
+  set_mode func
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells
 }
 
-proc open_stage {name} {
+# Time on extracted wires
+# The timer takes an extraction only through a SPEF, so one is written and
+# read back for every scene. The kit has one set of extraction rules.
+proc time_extracted {name} {
+  global build_dir platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef $build_dir/$name.spef
+  write_spef $spef
+  read_spef $spef
+  return $spef
+}
+
+proc open_stage {name {modes {func shift}}} {
   global build_dir
   read_db $build_dir/$name.odb
   read_libs
-  read_constraints
+  read_constraints $modes
 }
 
 proc save_stage {name} {
@@ -50,11 +68,21 @@ proc report_stage {name} {
   global build_dir
   set file $build_dir/reports/$name.rpt
   file mkdir [file dirname $file]
-  report_worst_slack -max > $file
-  report_worst_slack -min >> $file
-  report_tns >> $file
-  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded >> $file
-  report_checks -path_delay min -group_path_count 5 >> $file
+  set summary {}
+  foreach scene {slow fast shift_slow shift_fast} {
+    lappend summary [format "%s setup %.1f hold %.1f" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+  }
+  if {[info exists ::route_violations]} {
+    lappend summary "router violations $::route_violations"
+  }
+  set out [open $file w]
+  puts $out [join $summary \n]
+  puts $out "tns [total_negative_slack -max] ps, hold tns [total_negative_slack -min] ps"
+  close $out
+  foreach scenes {{slow fast} {shift_slow shift_fast}} {
+    report_checks -scenes $scenes -path_delay max -group_path_count 10 -format full_clock_expanded >> $file
+    report_checks -scenes $scenes -path_delay min -group_path_count 10 >> $file
+  }
   report_design_area >> $file
-  puts "stage $name: setup [worst_slack -max] ps, hold [worst_slack -min] ps, tns [total_negative_slack -max] ps"
+  puts "stage $name: [join $summary {, }], tns [format %.1f [total_negative_slack -max]] ps"
 }

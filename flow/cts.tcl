@@ -1,7 +1,12 @@
 # Woldgate-TAP clock trees
 
 source flow/common.tcl
-open_stage 4_place
+
+# Build the trees against the functional mode alone
+# With shift loaded, the tree builder delayed a lane tree by 16 ps toward
+# the core tree, against the lane trees' 150 ps limit; hold repair covers
+# shift hold instead.
+open_stage 4_place func
 
 set block [ord::get_db_block]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
@@ -81,7 +86,7 @@ report_clock_skew
 report_clock_latency
 
 # Repair setup, then hold
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -8,10 +8,10 @@ read_constraints
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
 # Time the routed layout
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+time_extracted 7_route
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
-puts "eco: routed setup $setup_slack ps, hold $hold_slack ps"
+puts "eco: routed setup $setup_slack ps, hold $hold_slack ps, both modes"
 
 # Repair only what misses, then route the touched nets again
 if {$setup_slack < 0 || $hold_slack < 0} {
@@ -22,8 +22,10 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   global_route -end_incremental
   detailed_route -bottom_routing_layer M1 -top_routing_layer $max_signal_layer \
     -output_drc $build_dir/reports/eco_drc.rpt
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set route_violations [detailed_route_num_drvs]
 }
-
-report_stage 8_eco
 save_stage 8_eco
+write_verilog $build_dir/8_eco.v
+
+time_extracted 8_eco
+report_stage 8_eco

@@ -18,8 +18,11 @@ write_verilog $build_dir/final/$design.v
 write_verilog -include_pwr_gnd $build_dir/final/${design}_pg.v
 write_abstract_lef $build_dir/final/$design.lef
 
-# Write parasitics and constraints
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final/$design.spef
-write_sdc $build_dir/final/$design.sdc
+# Write parasitics and both modes' constraints
+file copy -force [time_extracted 9_final] $build_dir/final/$design.spef
+foreach mode {func shift} {
+  set_mode $mode
+  write_sdc $build_dir/final/${design}_$mode.sdc
+}
+set_mode func
 report_stage 9_final

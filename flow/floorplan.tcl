@@ -210,43 +210,29 @@ make_region gray_launch [list [expr {$column_middle - $gray_width / 2}] [expr {$
   [expr {$column_middle + $gray_width / 2}] [expr {$middle + $gray_height / 2}]] $gray_flops
 
 # Hold the east-edge port registers next to their pins
-# A port register is a flop that reaches the port through at most one buffer
-# or inverter, since the flops have only an inverted output.
-proc port_flops {ports} {
+# A port register is the first flop behind an input port, or the last one
+# ahead of an output port, whatever logic lies between.
+proc port_flops {inputs outputs} {
+  set cells {}
+  if {[llength $inputs]} {
+    lappend cells {*}[get_fanout -from $inputs -endpoints_only -only_cells -flat]
+  }
+  if {[llength $outputs]} {
+    lappend cells {*}[get_fanin -to $outputs -startpoints_only -only_cells -flat]
+  }
   set found {}
-  foreach port $ports {
-    set net [[ord::get_db_block] findNet $port]
-    if {$net eq "NULL"} continue
-    set frontier [list $net]
-    for {set level 0} {$level < 2} {incr level} {
-      set next {}
-      foreach net $frontier {
-        foreach iterm [$net getITerms] {
-          set inst [$iterm getInst]
-          set master [$inst getMaster]
-          if {[$master isSequential]} {
-            if {$inst ni $found} { lappend found $inst }
-          } elseif {[regexp {^(INV|BUF)} [$master getName]]} {
-            foreach other [$inst getITerms] {
-              if {[$other isInputSignal] || [$other isOutputSignal]} {
-                set other_net [$other getNet]
-                if {$other_net ne "NULL" && $other_net ne $net} { lappend next $other_net }
-              }
-            }
-          }
-        }
-      }
-      set frontier $next
-    }
+  foreach cell $cells {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || $inst eq ""} continue
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [regexp {^ICG} [$master getName]]} continue
+    if {$inst ni $found} { lappend found $inst }
   }
   return $found
 }
-set east_port_names {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[regexp {^(out_|cfg_|time_base)} $name]} { lappend east_port_names $name }
-}
-set east_flops [port_flops $east_port_names]
+set east_inputs [get_ports {cfg_data* cfg_valid cfg_last time_base* out_credit}]
+set east_outputs [get_ports {out_data* out_valid out_sop out_eop cfg_ready}]
+set east_flops [port_flops $east_inputs $east_outputs]
 make_region east_ports [list [expr {$core_urx - $east_register_depth}] $core_lly $core_urx $core_ury] $east_flops
 
 report_design_area

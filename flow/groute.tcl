@@ -15,7 +15,7 @@ global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 
 # Repair on routed estimates
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 3
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental

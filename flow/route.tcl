@@ -16,9 +16,12 @@ global_route
 # Route in detail on M1 to M7; M8 and M9 stay for power
 detailed_route -bottom_routing_layer M1 -top_routing_layer $max_signal_layer \
   -output_drc $build_dir/reports/route_drc.rpt -verbose 1
+set route_violations [detailed_route_num_drvs]
 
 check_antennas
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_stage 7_route
+# Save before extraction, which drops the router's patches
 save_stage 7_route
+
+time_extracted 7_route
+report_stage 7_route

@@ -27,8 +27,6 @@ proc corner_libs {corner} {
 set func_sdc constraints/woldgate_tap_func.sdc
 set shift_sdc constraints/woldgate_tap_shift.sdc
 set crossing_bound 678
-set derate 0.05
-set macro_derate 0.10
 
 # Cells
 # Flops, clock gates and latches stay LVT
@@ -96,6 +94,8 @@ set clock_wire_layer M5
 set core_skew 60
 set lane_skew 60
 set hold_margin 10
+# Routing and the shift-mode hold buffers take about 15 ps of setup after the tree
+set setup_margin 15
 
 # Routing
 set min_signal_layer M2

@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 """Clock insertion, skew and port-register report of the routed layout."""
 
-import re
 import sys
 
 import timing_session
@@ -9,81 +8,104 @@ import timing_session
 INSERTION_LIMIT = {"core_clk": 380.0, "lane_clk": 150.0}
 SKEW_LIMIT = 60.0
 PORT_LIMIT = 25.0
-EAST_PORTS = re.compile(r"^(out_|cfg_|time_base)")
+MODES = (("func", "constraints/woldgate_tap_func.sdc"), ("shift", "constraints/woldgate_tap_shift.sdc"))
 
-# Arrival of every register clock pin, and the registers next to east ports
+# Arrival of every register clock pin, and the east-edge port registers
+# A port register is the first flop behind an input or the last one ahead of
+# an output, whatever logic lies between.
 BODY = r"""
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set inst [$pin instance]
   if {[get_property $inst is_macro]} continue
+  if {[string match ICG* [get_property $inst ref_name]]} continue
   with_output_to_variable text [list report_arrival -digits 3 $pin]
   foreach {all clock early late} [regexp -all -inline {\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text] {
     puts "ARRIVAL [get_full_name $pin] $clock $early $late"
   }
 }
-foreach port [get_ports {out_* cfg_* time_base*}] {
-  set frontier [get_nets [get_full_name $port]]
-  for {set level 0} {$level < 3} {incr level} {
-    set next {}
-    foreach net $frontier {
-      foreach pin [get_pins -of_objects $net] {
-        set inst [$pin instance]
-        if {![catch {get_pins "[get_full_name $inst]/CLK"}]} {
-          puts "PORTPIN [get_full_name $port] [get_full_name $inst]"
-        } elseif {[regexp {^(INV|BUF)} [get_property $inst ref_name]]} {
-          foreach other [get_pins -of_objects $inst -filter "direction == output"] {
-            lappend next [get_nets -of_objects $other]
-          }
-        }
-      }
-    }
-    set frontier $next
-  }
+set inputs [get_ports {cfg_data* cfg_valid cfg_last time_base* out_credit}]
+set outputs [get_ports {out_data* out_valid out_sop out_eop cfg_ready}]
+set cells [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+  [get_fanin -to $outputs -startpoints_only -only_cells -flat]]
+foreach cell $cells {
+  set name [get_full_name $cell]
+  if {$name ne ""} { puts "PORTREG $name" }
 }
 """
+
+
+def read_session(output):
+    arrivals = {}
+    port_registers = set()
+    for line in output.splitlines():
+        words = line.split()
+        if words[:1] == ["ARRIVAL"] and len(words) == 5:
+            pin, clock, early, late = words[1], words[2], float(words[3]), float(words[4])
+            arrivals.setdefault(clock, {})[pin.rsplit("/", 1)[0]] = (early, late)
+        elif words[:1] == ["PORTREG"] and len(words) == 2:
+            port_registers.add(words[1])
+    return arrivals, port_registers
+
+
+def judge_tree(mode, corner, name, sinks, failures):
+    # Skew is the spread of the mean of early and late arrival, so that the
+    # timing derates do not count as skew.
+    middles = [(early + late) / 2 for early, late in sinks.values()]
+    insertion = max(late for _, late in sinks.values())
+    skew = max(middles) - min(middles)
+    limit = INSERTION_LIMIT["core_clk" if name == "core_clk" else "lane_clk"]
+    verdict = "ok" if insertion <= limit and skew <= SKEW_LIMIT else "FAIL"
+    print(f"{verdict:4} {mode:5} {corner:4} {name:9} sinks {len(sinks):6} insertion {insertion:7.1f} ps "
+          f"(limit {limit:.0f}) skew {skew:6.1f} ps (limit {SKEW_LIMIT:.0f})", flush=True)
+    if verdict != "ok":
+        failures.append(f"{mode} {corner} {name}")
+    return sum(middles) / len(middles)
 
 
 def main():
     build = sys.argv[1] if len(sys.argv) > 1 else "build/flow"
     failures = []
-    for mode, sdc in (("func", "constraints/woldgate_tap_func.sdc"), ("shift", "constraints/woldgate_tap_shift.sdc")):
+    tree_of = {}
+    for mode, sdc in MODES:
         for corner in ("slow", "fast"):
-            output = timing_session.run(build, corner, BODY, sdc)
-            arrivals = {}
-            near = {}
-            for line in output.splitlines():
-                words = line.split()
-                if words[:1] == ["ARRIVAL"]:
-                    pin, clock, early, late = words[1], words[2], float(words[3]), float(words[4])
-                    arrivals.setdefault(clock, {})[pin.rsplit("/", 1)[0]] = (early, late)
-                elif words[:1] == ["PORTPIN"]:
-                    near.setdefault(words[2], set()).add(words[1])
+            arrivals, port_registers = read_session(timing_session.run(build, corner, BODY, sdc))
             if not arrivals:
                 raise SystemExit(f"FAIL: no clock arrivals at {mode} {corner}")
-            for clock, sinks in sorted(arrivals.items()):
-                lates = [late for _, late in sinks.values()]
-                earlies = [early for early, _ in sinks.values()]
-                insertion = max(lates)
-                skew = max(lates) - min(earlies)
-                limit = INSERTION_LIMIT["core_clk" if clock in ("core_clk", "scan_clk") else "lane_clk"]
-                verdict = "ok" if insertion <= limit and skew <= SKEW_LIMIT else "FAIL"
-                print(f"{verdict:4} {mode:5} {corner:4} {clock:9} sinks {len(sinks):6} insertion {insertion:7.1f} ps (limit {limit:.0f}) "
-                      f"skew {skew:6.1f} ps (limit {SKEW_LIMIT:.0f})")
-                if verdict != "ok" and mode == "func":
-                    failures.append(f"{mode} {corner} {clock}")
-                if clock == "core_clk":
-                    mean = sum((e + l) / 2 for e, l in sinks.values()) / len(sinks)
-                    ports = [name for name in sinks if name in near]
-                    worst = max((abs((sinks[n][0] + sinks[n][1]) / 2 - mean) for n in ports), default=None)
-                    if worst is None:
-                        failures.append(f"{mode} {corner}: no east-edge port registers found")
-                        print("FAIL no east-edge port registers found")
-                    else:
-                        verdict = "ok" if worst <= PORT_LIMIT else "FAIL"
-                        print(f"{verdict:4} {mode:5} {corner:4} east-edge port registers: {len(ports)}, "
-                              f"farthest {worst:.1f} ps from the mean {mean:.1f} ps (limit {PORT_LIMIT:.0f})")
-                        if verdict != "ok":
-                            failures.append(f"{mode} {corner} port registers")
+
+            # Split the shift clock into the trees of the functional clocks
+            trees = {}
+            for clock, sinks in arrivals.items():
+                for inst, times in sinks.items():
+                    name = tree_of.get(inst, "unknown") if mode == "shift" else clock
+                    if mode == "func":
+                        tree_of[inst] = clock
+                    trees.setdefault(name, {})[inst] = times
+            if "unknown" in trees:
+                failures.append(f"{mode} {corner}: {len(trees['unknown'])} sinks on no functional tree")
+                print(f"FAIL {mode} {corner}: {len(trees.pop('unknown'))} sinks on no functional tree")
+            means = {name: judge_tree(mode, corner, name, sinks, failures) for name, sinks in sorted(trees.items())}
+            if mode == "shift":
+                spread = max(means.values()) - min(means.values())
+                print(f"info {mode:5} {corner:4} mean arrivals of the trees differ by {spread:.1f} ps; "
+                      "shift hold covers the paths between them", flush=True)
+                continue
+
+            # East-edge port registers against the core domain's mean arrival
+            core = trees.get("core_clk", {})
+            ports = [inst for inst in core if inst in port_registers]
+            if not core or not ports:
+                failures.append(f"{mode} {corner}: no east-edge port registers found")
+                print(f"FAIL {mode:5} {corner:4} no east-edge port registers found", flush=True)
+                continue
+            mean = means["core_clk"]
+            offsets = {inst: (core[inst][0] + core[inst][1]) / 2 - mean for inst in ports}
+            worst = max(offsets, key=lambda inst: abs(offsets[inst]))
+            verdict = "ok" if abs(offsets[worst]) <= PORT_LIMIT else "FAIL"
+            print(f"{verdict:4} {mode:5} {corner:4} east-edge port registers {len(ports)}, "
+                  f"from {min(offsets.values()):+.1f} to {max(offsets.values()):+.1f} ps of the mean {mean:.1f} ps "
+                  f"(limit {PORT_LIMIT:.0f}); farthest {worst}", flush=True)
+            if verdict != "ok":
+                failures.append(f"{mode} {corner} port registers")
     if failures:
         print("FAIL: " + ", ".join(failures))
         sys.exit(1)

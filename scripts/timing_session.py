@@ -51,12 +51,7 @@ def run(build, corner, body, sdc="constraints/woldgate_tap_func.sdc"):
         "set ::clock_tree_built 1",
         f"read_sdc {sdc}",
         "set_propagated_clock [all_clocks]",
-        "set_timing_derate -early 0.95",
-        "set_timing_derate -late 1.05",
     ]
-    for macro in MACROS:
-        lines.append(f"set_timing_derate -cell_delay -early 0.90 [get_lib_cells */{macro}]")
-        lines.append(f"set_timing_derate -cell_delay -late 1.10 [get_lib_cells */{macro}]")
     lines += [f"read_spef {spef_file}", "puts SESSION-READY", body]
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
         script.write("\n".join(lines) + "\n")

@@ -1,0 +1,31 @@
+# Woldgate-TAP timing view of one corner
+
+source flow/settings.tcl
+set_thread_count $thread_count
+set corner $::env(VIEW_CORNER)
+set code [dict get {slow SS fast FF} $corner]
+
+# Read the final layout with this corner's libraries alone
+read_db $build_dir/9_final.odb
+foreach lib [concat [corner_libs $code] $macro_libs] { read_liberty $lib }
+
+# Read the functional constraints without their drivers
+# The top drives the ports with its own cells, and a driver named from the
+# slow library would give the fast view slow input transitions.
+set source [open $func_sdc]
+set undriven [open $build_dir/func_undriven.sdc w]
+foreach line [split [read $source] \n] {
+  if {![string match "set_driving_cell *" [string trim $line]]} { puts $undriven $line }
+}
+close $source
+close $undriven
+set ::clock_tree_built 1
+read_sdc $build_dir/func_undriven.sdc
+set_propagated_clock [all_clocks]
+# Leave the derates to the top, which applies its own to the model's arcs
+unset_timing_derate
+read_spef $build_dir/final/$design.spef
+
+# Write the view
+write_timing_model -library_name ${design}_$corner $build_dir/views/${design}_$corner.lib
+puts "views: wrote ${design}_$corner.lib"

@@ -1,0 +1,54 @@
+Layout runs
+===========
+
+Woldgate-TAP is laid out as one flat level, ``woldgate_tap``, by ``make`` from synthesis to the GDS. Each
+run below went through the stages of the make flow on the full design, with about 142,000 synthesized
+cells and 16 SRAM macros. A run that decided something has a record of its own in this folder.
+
+Figures
+-------
+
+Each figure is taken from the stage reports of the run's build folder (``reports/STAGE.rpt``), whose
+first lines give setup and hold for every scene. Stages from detailed routing on are timed on extracted
+wires, unless the record says otherwise.
+
+- WNS and TNS are the setup figures of the functional mode at SS, in ps.
+- Hold is the worst hold slack over both modes and both corners, in ps.
+- Overflow is the global router's total overflow, in gcell edges.
+- DRC is the count of the router's violations after its last detailed route.
+- Area is the cell area of the last stage, in um2.
+
+======================= ================ =========== ======== ======== ======== ======== ===== ======
+run                     commit           stage       WNS      TNS      hold     overflow DRC   area
+======================= ================ =========== ======== ======== ======== ======== ===== ======
+r1 (r1-handover)        uncommitted      final, GDS  +12.8    0        -79.1    2        0     31006
+r2 (r2-modes)           uncommitted      final, GDS  +3.6     0        +9.1     2        0     31439
+r3 (r3-early-signoff)   uncommitted      final, GDS  +3.4     0        -24.7    4        0     31381
+r4 (r4-setup-margin)    uncommitted      final, GDS  +17.8    0        +7.1     6        0     31483
+r5 (r5-checks)          uncommitted      final, GDS  +13.9    0        +4.0     0        0     31414
+r6 (r6-lane-trees)      uncommitted      final, GDS  +22.2    0        +6.9     0        0     31387
+r7 (r6-lane-trees)      uncommitted      final, GDS  -0.0     -0.04    +7.6     0        0     31365
+r8 (r6-lane-trees)      uncommitted      final, GDS  +17.9    0        +6.5     12       0     31412
+r9 (delivered)          uncommitted      final, GDS  +17.9    0        +6.5     12       0     31412
+======================= ================ =========== ======== ======== ======== ======== ===== ======
+
+Every run was made from a working tree with uncommitted changes to the flow, so none has a commit of its
+own. The r1 figures come from the final layout timed again with its SPEF, since the flow of r1 timed the routed
+stages without wires. The r3 hold figure comes from the new shift-mode port budgets, read only by its
+final stage.
+
+Records
+-------
+
+- r1: the flow as handed over (``r1-handover.rst``)
+- r2: both modes, routed parasitics and the east-edge group (``r2-modes.rst``)
+- r3: constraints against the early sign-off (``r3-early-signoff.rst``)
+- r4: setup margin and the SLVT price (``r4-setup-margin.rst``)
+- r5: the project's checks on the full flow (``r5-checks.rst``)
+- r6 to r8: the lane trees' insertion (``r6-lane-trees.rst``)
+
+Run r9 is the delivered flow: r8's settings run again in ``build/flow`` by ``make FLOW_THREADS=4 final``,
+in 14 minutes on 4 threads. Its stage figures equal r8's to the last digit. Its routed netlist was proved
+equal to the RTL (``make equiv``), ``make views`` wrote its hand-off views, and the routing, floorplan and
+SLVT checks passed on it. The clock and Gray-bus reports passed on r8, in both modes and at both corners,
+with the lane trees between 118 and 135 ps at SS.
