@@ -3,27 +3,36 @@
 #   tools/eqcheck_run.sh NETLIST   (from the project's root, after make synth)
 set -e
 netlist=$1
-work=$(readlink -f build/flow)/equiv
+build=$(readlink -f "${FLOW_BUILD:-build/flow}")
+work=$build/equiv
 rm -rf "$work"
 mkdir -p "$work/in"
 
 # Write the reference without the scan outputs, which the RTL ties low
+# The macros' models only give their ports; they are compared at their pins.
 echo "equiv: writing the reference"
 gatesyn ref --top woldgate_tap -G SYMBOLS_PER_CYCLE=${SYMBOLS_PER_CYCLE:-4} \
-  --lib "$PLATFORM_DIR"/lib/NLDM/fakeram_256x64.lib --lib "$PLATFORM_DIR"/lib/NLDM/fakeram7_128x64.lib \
-  --lib "$PLATFORM_DIR"/lib/NLDM/fakeregfile_64x64.lib \
-  --remove-port scan_out -o "$work/in/ref.v" $RTL_FILES
+  --blackbox fakeram_256x64 --blackbox fakeram7_128x64 --blackbox fakeregfile_64x64 \
+  --remove-port scan_out -o "$work/in/ref.v" $RTL_FILES \
+  models/fakeram_256x64.sv models/fakeram7_128x64.sv models/fakeregfile_64x64.sv
 
 # Take the scan outputs off a copy of the netlist
 echo "equiv: copying $netlist without scan_out"
 python3 - "$netlist" "$work/in/net.v" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
-text = re.sub(r",\s*scan_out\s*\)", ")", text, count=1)
-text = re.sub(r"output\s*\[11:0\]\s*scan_out;", "wire [11:0] scan_out;", text, count=1)
+head, rest = text.split(");", 1)
+ports = [port.strip() for port in head.split("(", 1)[1].split(",")]
+if "scan_out" not in ports:
+    sys.exit("no scan_out in the module header of " + sys.argv[1])
+head = head.split("(", 1)[0] + "(" + ",\n    ".join(port for port in ports if port != "scan_out")
+text = head + ");" + rest
+text, count = re.subn(r"output\s*\[11:0\]\s*scan_out;", "wire [11:0] scan_out;", text, count=1)
+if count != 1:
+    sys.exit("no scan_out declaration in " + sys.argv[1])
 open(sys.argv[2], "w").write(text)
 PY
-cp -r build/flow/synth/stages "$work/in/stages"
+cp -r "$build/synth/stages" "$work/in/stages"
 
 # Fill in the job and run it in the real folder
 libs=$(ls "$PLATFORM_DIR"/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib* | grep -v SRAM | sed "s/.*/'&'/" | paste -sd, -)

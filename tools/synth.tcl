@@ -23,7 +23,7 @@ set_dont_use {*DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7*}
 set_dont_use {DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL}
 set_dont_use {ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL DHL* DLL* SDF* ICG*}
 
-# Price SLVT above its speed, to hold its share near a third
+# Price SLVT above its speed, to keep its share well under a third
 set_layout_estimate -figures {leak_price 0.25}
 
 # Registers stay as written, each with its own polarity

@@ -1,5 +1,6 @@
 # Tool commands for the Woldgate-TAP make flow
 
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
@@ -13,7 +14,7 @@ synth_run = gatesyn tools/synth.tcl $(1) $(SYMBOLS_PER_CYCLE) $(RTL_FILES) > $(2
 pnr_run = laypnr -exit -no_splash -threads $(FLOW_THREADS) -log $(2) $(1) > /dev/null 2>&1
 
 # Equivalence of the final netlist against the RTL
-equiv_run = tools/eqcheck_run.sh $(1)
+equiv_run = RTL_FILES="$(RTL_FILES)" tools/eqcheck_run.sh $(1)
 
 # Simulation: tools/sim_run.sh TOP FILELIST LOG
 SIM_RUN = tools/sim_run.sh
