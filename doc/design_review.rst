@@ -3,23 +3,29 @@ Woldgate-TAP design review
 
 The plan was reviewed against the requirements before the design work, and again
 for the cases in which requests meet at a reset, a full queue or a decode error.
-Every finding is listed below with its failing case, its severity, the fix that the
-design now carries and the test or run that covers it. Tests and runs marked
-"planned" do not exist yet. A unit test named here lives under ``tests/unit/``, and
-a run belongs to the top-level testbench.
+Two more findings were made during the design work. Every finding is listed below
+with its failing case, its severity, the fix that the design carries and the tests
+that cover it now.
+
+A unit test named here lives under ``tests/unit/``, and a run belongs to the
+top-level testbench (see Top-level testbench, section Runs). Every run also
+applies the checks that all runs share, among them the stamp check and the order
+check. Model tests are those of the reference model under ``tests/model``. The
+flow checks are the project's Gray-bus report, clock report and floorplan check,
+and the checks of sign-off named after them.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 33 8 30 22
+   :widths: 7 31 8 28 26
 
    * - id
      - failing case
      - severity
      - fix
-     - test or run
+     - covered by
    * - DR-01
      - Stamps taken at whole lane words. Two links see one event with their lane
        clocks 2 ns apart and the sync word at bit 1 of one word and bit 33 of the
@@ -31,18 +37,23 @@ First review
        cable-delay subtraction and is rounded once. The four lanes' count buses are
        one bus for the 340 ps spread. The error budget is in the Woldgate-TAP plan,
        section Stamps and deskew.
-     - planned: deskew, and the Gray-bus spread report
+     - deskew run (spread 1.439 cycles), the stamp check of every run, unit test
+       lane_link (stamps against a model of the count), model test of the stamp
+       arithmetic, Gray-bus report (count bus spread 128.1 ps)
    * - DR-02
      - Latency was 39 cycles rather than 38, and it varied. The first payload word
        waits for its eighth byte because the output has no byte enables. A
        continuing codeword left at cycle 33 and an opening one at 39, and the last
        symbol's byte position moved the gearbox delay by a cycle.
      - medium
-     - The gearbox is padded to the worst byte position, every record's first
-       payload word is written at one fixed cycle, and the latency table is given
-       for 2, 3 and 4 symbols a cycle.
-     - unit test follower_queues (header and first payload offsets of opening and
-       continuing records), planned: latency
+     - The decoder loads its solver a fixed time after the last word, every
+       record's header and first payload word are written at fixed cycles, and the
+       latency table is given for 2, 3 and 4 symbols a cycle. The latency is 38
+       cycles.
+     - latency run (largest and smallest both 38), sign-off's goals check, unit
+       test rs_decoder (fixed latency at every error count and byte position), unit
+       test follower_queues (header and first payload offsets of opening and
+       continuing records)
    * - DR-03
      - The low 12 bits of a wider Gray count are not a Gray count. Counts 4094 to
        4098 give 0x801, 0x800, 0x800, 0x801, 0x803, which decode as 4094, 4095,
@@ -51,21 +62,24 @@ First review
      - medium
      - The counter stays binary and the launch register holds the Gray code of its
        12 low bits.
-     - unit test lane_link (stamps against a model of the count), planned:
-       deskew and errors (stamp wrap-around)
+     - unit test lane_link (stamps against a model of the count), model test of
+       the Gray low bits, the stamp check of every run (each run spans more than
+       six blocks of 4,096 cycles), errors run (stamps that wrap below zero)
    * - DR-04
      - The header word could not hold its fields. A 32-bit stamp, the link and the
        kind leave 27 bits, too few for a key index and a 32-bit packet number, and
        a second header word would cost a cycle of latency.
      - medium
      - The key index and packet number go in the trailer, where they are known.
-     - planned: workload, which checks every record field by field
+     - every run (each record compared word by word with the model's), model
+       tests of the field tables and of record building
    * - DR-05
      - The core period was rounded the wrong way. A 678 ps constraint is 1.47493
        GHz, below the required 1.475 GHz.
      - low
      - The period is 677.9 ps.
-     - planned: sign-off constraint check
+     - sign-off's sdc check (core_clk at 0.6779 ns) and bench check (the period
+       that the runs applied)
    * - DR-06
      - Stamp order failed at the wrap of the count. A head stamped
        ``32'hFFFF_FF80`` lost to one stamped ``32'h0000_0010``, 144 cycles newer.
@@ -75,8 +89,9 @@ First review
      - Stamps are compared by the sign of their 32-bit difference. Replies and time
        records take the count as their stamp, and a time record is sent right
        after reset.
-     - unit test merge_config (stamps across the 2^32 wrap), planned: errors
-       (cable delays across a core reset)
+     - unit test merge_config (stamps across the 2^32 wrap, and stamps 2^31
+       apart), errors run (a cable delay of 4,000 cycles after a core reset, with
+       credits withheld), model test of the merge order at the wrap
    * - DR-07
      - A core reset alone broke the credits and the configuration framing. With
        the output stalled and no credit left, a reset loses the credits returned
@@ -88,7 +103,8 @@ First review
        ``core_rst_n``. The counter restarts at 0 and the receiver grants its depth
        again. A record or packet cut by the reset is abandoned at both ends.
      - unit test merge_config (reset in mid-record with credits outstanding, and
-       reset in mid-packet), planned: resets
+       reset in mid-packet), resets run (a core reset with a packet cut and
+       credits pulsed in it), review run
    * - DR-08
      - The elastic buffer flush needed lane clock edges. With ``lane_clk2``
        stopped and both pointers at 13, a core reset zeroes the read pointer while
@@ -100,8 +116,9 @@ First review
        empty until the lane acknowledges, both pointers return to zero only while
        both sides hold off, and each reset is also synchronized into the other
        domain. The minimum length of ``core_rst_n`` counts core cycles only.
-     - unit test lane_link (resets with the lane clock stopped), planned: resets
-       (a lane clock stopped across a core reset, and the lowest line rate)
+     - unit test lane_link (resets with the lane clock stopped, at the fastest
+       and the lowest line rate), resets run (a lane clock stopped across a core
+       reset and its own lane reset)
    * - DR-09
      - Lane settings were lost on a lane reset and could tear. A sync threshold
        written as 6 went back to 3 after the PHY pulsed ``lane_rst_n1`` while
@@ -111,23 +128,25 @@ First review
      - The master copy is in the core and is sent again when the lane leaves
        reset. A later write waits in a shadow register, so the value under a
        request never changes and the configuration parser never waits.
-     - unit test lane_link (two quick settings writes, and a lane reset right
-       after a write), planned: config
+     - unit test lane_link (two quick settings writes, a lane reset right after a
+       write, and a check that no value reaches the lane torn), config run, review
+       run (a bit time kept across a lane reset)
    * - DR-10
      - Latency at 2 and 3 symbols a cycle. Only the header stage scales with the
        parameter, and the totals come to 42 and 48 cycles.
      - medium
      - As DR-11.
-     - As DR-11.
+     - latency run at 3 and 2 symbols a cycle (41 and 47 cycles)
    * - DR-11
      - The sizing rule could choose a size that misses the latency bound. With
        100,000 instances at 4 symbols a cycle, about 83,000 at 3 would be nearest
        80,000 and miss the bound by 2 cycles (by 8 at 2).
      - high
-     - Instances are counted at 2, 3 and 4, and the choice is made only among
-       values that meet every target. With the planned pipeline that is 4, and a
-       count far from 80,000 corrects the planned size.
-     - planned: first synthesis at all three values, and latency
+     - Cells are counted at 2, 3 and 4, and the choice is made only among values
+       that meet every target. That is 4, and its count of 141,984 cells in the
+       first synthesis corrects the planned size.
+     - first synthesis at all three values, latency run at all three values,
+       sign-off's size check
    * - DR-12
      - Port registers fell outside sign-off's window. Sign-off holds registers on
        port paths within 5% of the period (33.9 ps) of the mean arrival. East-edge
@@ -136,28 +155,30 @@ First review
      - medium
      - The east-edge port registers are built as one balanced group within 25 ps
        of the mean at the slow and fast corners.
-     - planned: sign-off clock check, and the project's clock report
+     - clock report (228 registers within −4.0 to +0.2 ps of the mean at the
+       slow corner, flow run r9), sign-off's clocks check
    * - DR-13
      - The outline used too small a macro area. The LEF sizes give 7,999 um², not
        7,800, and 191 × 147 um starts at 64.1%.
      - low
-     - The outline is about 193 × 148.5 um and is derived again from the first
-       synthesis.
-     - planned: floorplan check (utilization), and the outline target at RTL
-       freeze
+     - The outline is derived from the netlist's own cell area at 63% and 1.3:1,
+       first from the first synthesis (246.24 × 189.00 um) and then by the
+       floorplan stage from every netlist.
+     - floorplan check (starting utilization and aspect), sign-off's placement
+       and macros checks
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 33 8 30 22
+   :widths: 7 31 8 28 26
 
    * - id
      - failing case
      - severity
      - fix or reason for none
-     - test or run
+     - covered by
    * - SR-1
      - Credits granted just after a core reset are ignored and lost. The receiver
        grants its depth at once, the block is still in reset for a few cycles, and
@@ -166,7 +187,9 @@ Second review
      - The receiver waits at least 16 core cycles after ``core_rst_n`` rises
        before its first ``out_credit`` pulse. The rule is in the Woldgate-TAP
        interface and the integration notes.
-     - planned: review, with the first pulse at exactly 16 cycles
+     - every run (the receiver's first pulse comes exactly 16 cycles after each
+       core reset), resets and review runs (credits pulsed during the reset and in
+       the cycle after it)
    * - SR-2
      - A packet that ends inside a codeword would need its trailer before the
        codeword's decode status exists.
@@ -175,7 +198,8 @@ Second review
        bytes after its end are fill, so each codeword carries one packet at most
        and every record ends with its codeword, after the decode status is known.
        The rule is in the Woldgate-TAP interface.
-     - unit test follower_queues (random packet lengths), planned: workload
+     - unit test follower_queues (random packet lengths), workload run, model test
+       of record building
    * - SR-3
      - A queue that fills in the middle of a record leaves a record without a
        trailer, and the merge waits on it for good.
@@ -183,7 +207,9 @@ Second review
      - A record is admitted only when its queue has room for the longest record
        (32 words). Otherwise the record and the rest of its packet are dropped and
        counted, and the link's next written record has the loss bit.
-     - unit test follower_queues (video full, control full), planned: errors
+     - unit test follower_queues (video full, control full), errors run and review
+       run (queues filled with credits withheld, dropped-record counters and loss
+       bits), model test of admission
    * - SR-4
      - An uncorrectable codeword corrupts the parsing of later codewords. A
        corrupted length or mark byte makes the follower read payload as headers
@@ -192,17 +218,18 @@ Second review
      - After an uncorrectable codeword the follower discards its packet state and
        drops the link's data until the next slot start (codeword 0 of a frame or
        the first uplink codeword).
-     - unit test follower_queues (uncorrectable), planned: review, with errors in
-       packet headers
+     - unit test follower_queues (uncorrectable), review run (uncorrectable
+       codewords with damaged headers), model test of slot truncation and
+       uncorrectable codewords
    * - SR-5
      - A core reset alone leaves the lane settings wrong. The registers return to
        their reset values while each lane keeps the last value it was sent.
      - medium
-     - After a core reset the settings sender sends every lane setting again, once
-       the lane's acknowledge has fallen. The shadow and held registers are not
-       reset, so a value under transfer never tears.
-     - unit test lane_link (core reset, resend of the reset values), planned:
-       resets
+     - After a core reset the settings sender waits 15 core cycles and sends every
+       lane setting again. The held register is not reset, so a value under
+       transfer never tears.
+     - unit test lane_link (core reset, resend of the reset values), config run
+       (a core reset that returns every setting to its default), review run
    * - SR-6
      - After a core reset the rest of the current frame leaves with a wrong stamp,
        because its stamps were taken from the count before the reset.
@@ -210,4 +237,44 @@ Second review
      - After every flush the lane forwards nothing until the first body word of
        the next frame, which is stamped with a count sampled after the core left
        reset.
-     - unit test lane_link (core reset in mid-traffic), planned: resets
+     - unit test lane_link (core reset in mid-traffic), resets run (no record from
+       a frame that began before a core reset), review run (a core reset in the
+       middle of a frame)
+
+Found during the design work
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 28 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DW-1
+     - A short core reset between the drop of the flush request and the fall of
+       its acknowledge. The core raises the request again and takes the old
+       acknowledge, still high at its synchronizer, as the answer. It clears its
+       read pointer while the lane's write pointer counts words written after the
+       last flush. Found by reasoning about the handshake.
+     - high
+     - The core holds the flush request for 32 core cycles after either reset
+       before it takes the acknowledge. The derivation is in the Woldgate-TAP plan,
+       section Elastic buffer flush.
+     - unit test lane_link (a stand-in writer that writes at every lane edge, with
+       the lane clock paused in the flush window, fails without the hold), and its
+       sweep of the shortest core reset across the end of a flush
+   * - DW-2
+     - Merge order after a trailer. The finished queue's next record was older
+       than a record waiting in another queue, but its header reached the head one
+       cycle after the trailer left, too late for the choice, and the newer record
+       left first. Found by the errors and review runs.
+     - medium
+     - The merge waits two cycles after every trailer before it chooses, so the
+       finished queue's next header is compared.
+     - errors and review runs at 4, 3 and 2 symbols a cycle (stamp order after
+       credits return), unit test
+       merge_config (no header chosen within two cycles of a trailer, and the
+       oldest compared header always chosen)

@@ -165,9 +165,9 @@ codeword 8 − U.
 Sync search
 ~~~~~~~~~~~
 
-The lane searches the last two valid words together (128 bits). The candidate at
-offset *p* is the 64 bits that start *p* bits into the earlier word. The search has
-three states.
+The lane compares the sync word with every 64-bit position that ends in the newest
+valid word, so it looks at the last two valid words together. A sync word is found
+when the valid word that holds its last bit arrives. The search has three states.
 
 .. list-table::
    :header-rows: 1
@@ -191,7 +191,8 @@ three states.
 
 Thresholds run from 1 to 7, and 0 acts as 1. When ``lane{n}_status`` bit 0 is low
 at an edge, the lane goes to HUNT at once, whatever its state. If a frame was being
-forwarded, it is cut, and the decoder drops its partial codeword.
+forwarded, it is cut, and the decoder drops its partial codeword. A frame counts as
+cut only when some of its body words were forwarded and word 255 was not.
 
 A frame is forwarded when it starts while the lane is in LOCK, and the frame whose
 sync word brings the lane to LOCK is forwarded too. After a flush of the elastic
@@ -206,7 +207,7 @@ Every codeword gets a stamp, the core-cycle time at which its first bit arrived.
 and one higher at each core edge after that. The lane receives the count's 12 low
 bits through a two-stage synchronizer as a Gray code. ``count_lane(e)`` is the
 value that the lane holds for the PHY word captured at lane edge *e*. In RTL
-simulation it equals ``count`` at lane edge *e* − 2, less 1.
+simulation it equals the value of ``count`` just before lane edge *e* − 2, less 1.
 
 Codeword *k* of a frame with sync offset *p* starts in PHY word R, which holds line
 bit *p* + 64 + 2040\ *k* counted from the start of the PHY word that holds the sync
@@ -282,28 +283,42 @@ Uplink records go to the control queue with kind 3, whatever the payload type. A
 packet of length 0 makes a record of a header word and a trailer word only.
 
 The link's ``filter`` register enables each kind (bit 0 video, bit 1 control, bit 2
-uplink). A record of a disabled kind is not written and is not counted.
+uplink). A record of a disabled kind is not written, is not counted and sets no
+loss bit, because the filter acts before the queue's admission.
 
 A record is admitted only when its queue has room for the longest record, 32 free
 words, at the record's start. Otherwise the record is dropped, and every later
 record of the same packet is dropped too. Each dropped record adds one to the
 link's dropped-records counter, and the next record of the link that is written, in
-either queue, has its loss bit set. Short of a core reset, a record that has started is always completed.
+either queue, has its loss bit set. Short of a core reset, a record that has
+started is always completed.
+
+The trailer's packet-end bit is set when the packet's length is used up in this
+record. A packet abandoned at a slot start or by a break never has a record with
+this bit.
 
 Decode errors and breaks
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A codeword with more than 8 symbol errors may be found uncorrectable. Its record is
-still completed, with the uncorrectable bit set in the trailer. The decoder has
-already changed the bytes at its error locator's roots before it knows, so the
-payload of such a record is not what was sent. After an uncorrectable codeword the
-link discards its packet in progress and writes no records until the next slot
-start, because the packet's headers and length can no longer be trusted.
+The decoder finds the roots of the codeword's error locator among the 255
+positions and corrects the bytes there. A codeword is uncorrectable when the number
+of roots found differs from the locator's degree, and an all-zero locator counts
+as uncorrectable too. A codeword with more than 8 symbol errors may pass this test
+and be miscorrected. The trailer's symbol count is the number of roots found,
+capped at 8.
+
+The record of an uncorrectable codeword is still completed, with the
+uncorrectable bit set in the trailer. Its bytes carry whatever corrections were
+found, so its payload is not what was sent. Every uncorrectable codeword, also one
+that makes no record, makes the link discard its packet in progress and write no
+records until the next slot start, because the packet's headers and length can no
+longer be trusted.
 
 When a frame is cut, when the lane enters reset, or when its elastic buffer is
 flushed, the decoder drops any partial codeword. Codewords that had fully left the
 elastic buffer are still decoded and their records are completed. The link then
-discards its packet in progress, and the next codeword that arrives opens.
+discards its packet in progress, and the next codeword that arrives opens, also
+when the link was discarding its data after an uncorrectable codeword.
 
 Output stream
 -------------
@@ -346,23 +361,48 @@ while no credit is left.
      - control and uplink queue of link *n*
 
 Between records, the block takes the source whose waiting header word has the
-oldest stamp, comparing stamps by the sign of their 32-bit difference. This order
-is right while the waiting stamps are less than 2^31 cycles (1.46 s) apart. On equal
+oldest stamp, comparing stamps by the sign of their 32-bit difference. On equal
 stamps the lower source number goes first. Records of one source leave in the order
 in which they were made.
+
+The choice takes two cycles. The header word sent in cycle *t* is the oldest among
+the header words that were at the head of their sources in cycle *t* − 2 and have
+not left since. After every trailer the block waits two cycles, with ``out_valid``
+low, before it chooses again. The finished source shows its next header one cycle
+after its trailer has left, so the wait lets that header take part in the choice.
+A record of *n* words therefore takes *n* + 2 cycles of the output.
+
+This order is right while the waiting stamps are less than 2^31 cycles (1.46 s)
+apart. Stamps 2^31 or more apart can compare in a circle with no oldest, and then
+the lowest source number among them is taken, one cycle later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word (credits available)
+     - on ``out_data`` from
+   * - header word of a record, reaching the head of its source after edge *H*
+       while the block is between records
+     - edge *H* + 3
+   * - any later word of the record being sent, reaching its head after edge *H*
+     - edge *H* + 1
 
 Latency
 ~~~~~~~
 
-Latency is counted in core cycles from the edge at which a codeword's last
-elastic-buffer word leaves the buffer to the edge at which ``out_data`` starts
-holding the first payload word of its record, with no other traffic and credits
-available. It does not depend on the error count or on whether the record opens or
-continues a packet, and it is given in the Woldgate-TAP plan, section Latency. You
-can find the leaving edge from the lane timing. The PHY word captured at lane edge
-*e* completes an aligned word that is written into the elastic buffer at lane edge
-*e* + 3. That word is visible to the core after the second core edge after *e* + 3
-and leaves at the third.
+Latency is the number of core cycles from edge R to the edge at which
+``out_data`` starts holding the first payload word of a codeword's record, with no
+other traffic and credits available. It is 38 cycles for every codeword, whatever
+its error count and whether its record opens or continues a packet. The
+Woldgate-TAP plan, section Latency, derives it.
+
+You find R from the lane timing. Let *e* be the lane edge that captures the line
+with which the aligned word holding the codeword's last symbol (byte 254)
+completes. An aligned word always completes with the line after the one that holds
+its first bit, also when it starts at bit 63 of a line (sync offset 0). The lane
+pipeline is 3 lane edges deep, so that aligned word is written into the elastic
+buffer at lane edge *e* + 3. It is visible to the core after the second core edge strictly after
+*e* + 3, and R is the third core edge strictly after *e* + 3.
 
 Record formats
 ~~~~~~~~~~~~~~
@@ -430,11 +470,35 @@ index and packet number. Their stamp, status and codeword index are their own.
 
 A time record is a header of kind 5, one payload word holding ``time_base`` as
 sampled in the cycle in which the stamp was taken, and a trailer with a byte count
-of 8. All other fields are zero. The block makes one right after a core reset and
-then one each time ``time_period`` core cycles have passed since the last.
+of 8. All other fields are zero. The stamp is ``count`` in the cycle in which the
+record is made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - time record
+   * - core reset
+     - the first record is made in the first cycle after the reset, with stamp 0
+   * - running
+     - one record falls due every ``time_period`` cycles, counted from the last
+       that fell due
+   * - a record falls due while the last one has not left
+     - it is made as soon as the last one has left, and at most one is held back
+       in this way
+   * - ``time_period`` written
+     - the new value applies one cycle after the write, and if the cycles counted
+       since the last record already reach it, a record falls due at once
+   * - ``time_period`` of 0
+     - no records fall due
+   * - ``time_period`` of 1
+     - a record every 4 cycles, as fast as one can leave
 
 A configuration reply is a header of kind 4, one payload word and a trailer with a
-byte count of 8. All other fields are zero.
+byte count of 8. All other fields are zero. The stamp is ``count`` in the cycle
+after the packet's last beat, in which the reply enters the block's reply buffer
+of 2 entries.
 
 .. list-table::
    :header-rows: 1
@@ -449,7 +513,8 @@ byte count of 8. All other fields are zero.
    * - 39:32
      - status: 0 ok, 1 refused, 2 malformed
    * - 31:0
-     - value read, value written, or 0 when the status is not 0
+     - value read, the data beat of a write as received (all 32 bits), or 0 when
+       the status is not 0
 
 Configuration
 -------------
@@ -459,19 +524,23 @@ Configuration packets
 
 Configuration packets arrive as 32-bit beats on ``cfg_data``. A beat is taken in
 each cycle with ``cfg_valid`` and ``cfg_ready`` both high, and ``cfg_last`` marks a
-packet's last beat. Beat 0 holds the opcode in bits 31:28 (1 write, 2 read), zeros
-in bits 27:24, the register address in bits 23:16 and a tag in bits 15:0. A write
-has 2 beats, the second holding the data. A read has 1 beat.
+packet's last beat. Beat 0 holds the opcode in bits 31:28 (1 write, 2 read), bits
+27:24, which you should send as zero and the block ignores, the register address
+in bits 23:16 and a tag in bits 15:0. A write has 2 beats, the second holding the
+data. A read has 1 beat.
 
 Every packet gets exactly one reply. Status 1 (refused) answers an unknown address
 or a write to a read-only register. Status 2 (malformed) answers an unknown opcode,
-nonzero bits 27:24, a write whose beat 0 has ``cfg_last``, or a packet longer than
-its opcode allows. A long packet is answered at its ``cfg_last`` beat, and the beats
-in between are ignored. A refused or malformed packet changes no register. The
-reply of a write gives the data beat as received.
+a write whose beat 0 has ``cfg_last``, or a packet longer than its opcode allows. A
+malformed packet is answered at its ``cfg_last`` beat with the tag and address of
+its beat 0, and the beats in between are ignored. A refused or malformed packet
+changes no register, and its reply carries data 0. The reply of a successful write
+gives the data beat as received.
 
-``cfg_ready`` is low during core reset and while the reply buffer cannot take
-another reply. It never waits on a lane.
+``cfg_ready`` is a registered output. It is low during core reset and in the first
+cycle after it, and while the reply buffer cannot take another reply. If no reply
+leaves, the block takes exactly two packets and then holds ``cfg_ready`` low. It
+never waits on a lane.
 
 Registers
 ~~~~~~~~~
@@ -561,7 +630,8 @@ Lane settings
 ``bit_time`` and the sync thresholds are used in the lane domain. The register in
 the core is the master copy and reads back at once. The core sends the link's
 settings to the lane by a request and acknowledge handshake, and the lane uses a
-new value from the moment it takes it. A write made while a transfer is in flight
+new value from the moment it takes it. A write changes the register and hands the
+value to the sender at the same edge. A write made while a transfer is in flight
 waits, and the newest value is sent when the transfer ends, so a value that was
 overwritten meanwhile may never reach the lane. A value never reaches the lane
 torn.
@@ -594,9 +664,11 @@ A core reset alone has these effects:
 * ``count`` restarts from zero, and every queue, decoder and follower is emptied.
 * Every link flushes its elastic buffer. A lane keeps its sync state, but after the
   flush it forwards nothing until its next frame, so the first stamps after the
-  reset are taken from the new count.
-* Every link's lane settings are sent again, so the lanes return to the reset
-  values. A transfer in flight at the reset finishes or is dropped whole.
+  reset are taken from the new count. The flush takes at least 32 core cycles
+  after the reset.
+* Every link's lane settings are sent again, starting 15 core cycles after the
+  reset, so the lanes return to the reset values. A transfer in flight at the
+  reset finishes or is dropped whole.
 * The first record after the reset is a time record.
 
 A lane reset alone has these effects:
@@ -625,7 +697,12 @@ Where requests meet
    * - case
      - outcome
    * - two waiting header words with equal stamps
-     - the lower source number goes first
+     - the lower source number goes first, so a time record, then a reply, then
+       the links in order
+   * - a header word that reaches its head less than two cycles before the block
+       chooses
+     - it is not compared in that choice, so a newer header that waited longer
+       can go first
    * - a credit pulse in the cycle of a send
      - both count, and the counter is unchanged
    * - credit pulses within 16 core cycles after ``core_rst_n`` rises
@@ -633,8 +710,7 @@ Where requests meet
    * - a time record or reply due while another record is leaving
      - it waits, and its stamp (the count when it was made) then orders it
    * - a configuration write followed by a read of the same register
-     - the read returns the written value, because a packet takes effect before
-       its reply is made and replies leave in packet order
+     - the read returns the written value, even in the next packet
    * - a configuration write while the reply buffer is full
      - ``cfg_ready`` stays low until a reply has left
    * - a counter read in the cycle of an increment
@@ -645,9 +721,6 @@ Where requests meet
        in progress keeps the old one
    * - a write to ``uplink_slots``
      - applies from the next codeword that reaches the follower
-   * - a write to ``time_period``
-     - applies from the next cycle, and if the cycles since the last time record
-       already reach the new value, a time record is made at once
    * - a lane-setting write while a transfer is in flight
      - the value waits, and the newest one is sent after the transfer
    * - a core reset during a lane-settings transfer
@@ -673,10 +746,19 @@ Where requests meet
      - the packet is abandoned and the codeword opens, nothing is counted
    * - an uncorrectable codeword
      - its record is completed with the uncorrectable bit, then the link writes
-       no records until the next slot start
+       no records until the next slot start or a break, also when the codeword
+       itself made no record
    * - a cut, a lane reset or a flush during a codeword
      - the partial codeword is dropped, earlier codewords complete their records,
        and the next codeword opens
+   * - a PHY lock drop in a frame of which no body word was forwarded, or after
+       word 255
+     - no cut, and no codeword is dropped
+   * - a full elastic buffer, possible only with the core clock stopped
+     - the lane drops the word
+   * - two codewords completing less than 93 core cycles apart (at 4 symbols a
+       cycle), which the line rate never allows
+     - the decoder holds back the later one's last word
    * - a core reset while a record leaves or a packet arrives
      - both are cut at both ends, and the receiver and source are reset with the
        block

@@ -58,7 +58,7 @@ Every link is an identical chain of units. The units below are named as in the R
 
 The parameter ``SYMBOLS_PER_CYCLE`` sets the bytes that the decoder handles in a
 core cycle. It works at 2, 3 and 4 and is set to 4, because only 4 meets the
-latency bound (see Latency below). The first synthesis counts instances at all
+latency bound of 40 cycles (see Latency below). The first synthesis was run at all
 three values.
 
 .. list-table::
@@ -68,10 +68,30 @@ three values.
      - 2
      - 3
      - 4
-   * - instances after synthesis
-     - to be filled from the first synthesis run
-     - to be filled from the first synthesis run
-     - to be filled from the first synthesis run
+   * - cells after the first synthesis
+     - 122,639
+     - 131,639
+     - 141,984
+   * - registers
+     - 21,295
+     - 21,691
+     - 21,942
+   * - area with the macros (um²)
+     - 24,936
+     - 26,084
+     - 27,433
+   * - latency (core cycles)
+     - 47
+     - 41
+     - 38
+
+The plan expected about 80,000 instances, and the first synthesis counts far more
+at every value. About 22,000 of the cells are flops and about 25,000 are
+inverters. The kit's flops have an inverted output only, and synthesis keeps the
+polarity of every register so that the netlist can be proved equal to the RTL, so
+most flops drive an inverter. The count of the first synthesis therefore
+corrects the planned size. The netlist of the delivered layout (flow run r9) has
+143,745 cells and 21,973 registers.
 
 The decode path never stalls. The decoder drains its elastic buffer at
 ``SYMBOLS_PER_CYCLE`` bytes a core cycle, and back-pressure ends at the queues,
@@ -106,7 +126,8 @@ without clock latency and has no hold check.
    * - elastic buffer words, lane to core
      - read from the flops under the synchronized write pointer
    * - flush request and acknowledge
-     - level handshake, synchronizer each way
+     - level handshake, synchronizer each way, the request held at least 32 core
+       cycles (see Elastic buffer flush below)
    * - lane settings (22 bits) and their acknowledge
      - level handshake on a held register that never changes under a request
    * - lane reset into the core
@@ -122,14 +143,24 @@ which ``out_data`` starts holding the record's first payload word, with no other
 traffic. The requirement allows 40 cycles, the same for every codeword.
 
 The decoder presents its first beat after edge R + D_DEC, whatever the error
-count and whatever byte of its buffer word the last symbol occupies. D_DEC holds
-the buffer read and the gearbox padded to the worst byte position (3 cycles, 4 at
-2 symbols a cycle), the solver's load and 16 iterations (17), and the Chien search
-and Forney up to the first corrected position (5). Beat *b* carries codeword
-bytes *S·b* to *S·b + S − 1*. The first payload word (bytes 24 to 31 of an opening
-codeword) is complete in beat ⌈32/S⌉ − 1. A codeword that continues a packet has
+count and whatever byte of its buffer word the last symbol occupies. D_DEC is 25
+cycles (26 at 2 symbols a cycle). The solver is loaded a fixed 5 cycles after R (6
+at 2 symbols a cycle), which covers the buffer read and the gearbox at the worst
+byte position with one cycle to spare at 4 symbols a cycle and none at 3 and 2.
+The load, 16 iterations, the evaluation, two product stages and the output
+register take 20 cycles more. At 4 and 2 symbols a cycle the gearbox puts one zero
+byte in front of each codeword, so that 256 bytes fill whole beats, and the
+syndromes are unchanged by it.
+
+Beat *b* carries codeword bytes *S·b* to *S·b + S − 1*. The first payload word
+(bytes 24 to 31 of an opening codeword) is complete in beat ⌈32/S⌉ − 1, and the
+follower writes it two cycles later. A codeword that continues a packet has
 payload from byte 0, and the follower holds it back by 24 bytes so that its first
-payload word is written in the same cycle as that of an opening codeword.
+payload word is written in the same cycle as that of an opening codeword. The
+header word is written one cycle ahead of it. A word written into an empty queue
+is at the head one cycle after it is on the write port. The merge sends a header
+word 3 cycles after it reaches the head of an idle merge (edge H + 3), and the
+first payload word, which is already waiting, one cycle after the header.
 
 .. list-table::
    :header-rows: 1
@@ -142,55 +173,62 @@ payload word is written in the same cycle as that of an opening codeword.
      - 25
      - 25
      - 26
-   * - beats until the first payload word is complete
-     - 7
-     - 10
-     - 15
-   * - follower register and queue write
+   * - follower, first beat to the header word on the write port
+     - 8
+     - 11
+     - 16
+   * - queue, write port to a valid head
+     - 1
+     - 1
+     - 1
+   * - merge, valid head to the header word on ``out_data``
      - 3
      - 3
      - 3
-   * - queue write to a valid head
-     - 2
-     - 2
-     - 2
-   * - merge to ``out_data``
-     - 2
-     - 2
-     - 2
+   * - merge, header word to the first payload word
+     - 1
+     - 1
+     - 1
    * - total
-     - 39
-     - 42
-     - 48
+     - 38
+     - 41
+     - 47
+   * - measured by the latency run
+     - 38
+     - 41
+     - 47
 
-Only ``SYMBOLS_PER_CYCLE = 4`` meets the bound, with one cycle of margin. A
-one-cycle bypass in an empty queue would bring the figure to 38. The merge needs
-3 cycles to choose a record and send its header word, so the header word must be
-written at least 2 cycles ahead of the first payload word. At 4 symbols a cycle
-the last header field (stream id, byte 17) arrives in beat 4, three beats ahead of
-the first payload word, which meets this. The latency run measures the figure over
-opening and continuing codewords, 0 to 8 errors, uncorrectable codewords and every
-byte position of the last symbol, and requires the largest and smallest figures to
-be equal.
+Only ``SYMBOLS_PER_CYCLE = 4`` meets the bound, with 2 cycles of margin. The
+figure at 4 comes from the latency run of sign-off runs fn and full1, and those at
+3 and 2 from the testbench's latency run on RTL whose default was set to 3 and 2.
+The run covers opening and continuing codewords, 0 to 8 errors, uncorrectable
+codewords and every byte position of the last symbol, and its largest and
+smallest figures were equal at every value.
 
 Output capacity
 ---------------
 
-The output carries one 64-bit word a core cycle, 94.4 Gb/s. Each link at the top
-rate finishes a codeword every 188.76 core cycles, and its longest record is 32
-words (header, 30 payload words for 239 bytes, trailer). Four links at full load
-therefore need 128 words in 188.76 cycles, 68% of the output.
+The output carries one 64-bit word a core cycle, 94.4 Gb/s. After every trailer
+the merge waits two cycles before it chooses the next record, so that the finished
+queue's next header takes part in the choice. A record of *n* words therefore
+holds the output for *n* + 2 cycles. Each link at the top rate finishes a codeword
+every 188.76 core cycles, and its longest record is 32 words (header, 30 payload
+words for 239 bytes, trailer), which takes 34 cycles. Four links at full load
+therefore need 136 of 188.76 cycles, 72% of the output.
 
 The merge loses time only on a record that it sends while the decoder is still
 producing it. Such a live record receives a payload word every 2 cycles at 4
-symbols a cycle and holds the output for at most 64 cycles (255 positions at 4 a
-cycle, then the trailer). A record that is complete in its queue takes 32 cycles
-and one more for the merge's choice. When the merge sends one live record and
-three complete ones in one codeword period, it needs 64 + 3 × 33 = 163 of the
-188.76 cycles, which leaves 25 cycles for time records and configuration replies
-(4 cycles each). A record can only be live when every older record has gone, so a
-backlog always consists of complete records, which clear at 33 cycles each. The
-workload run measures the tapped rate with all four lanes at the top rate.
+symbols a cycle and holds the output for at most 66 cycles (255 positions at 4 a
+cycle, the trailer and the wait). A record that is complete in its queue takes 34
+cycles. When the merge sends one live record and three complete ones in one
+codeword period, it needs 66 + 3 × 34 = 168 of the 188.76 cycles. The 20 cycles
+left carry four time records or configuration replies of 5 cycles each (3 words
+and the wait). A record can only be live when every older record has gone, so a
+backlog always consists of complete records, which clear at 34 cycles each.
+
+The workload run plays all four lanes at the top rate and measured 64.01 Gb/s
+tapped with no record lost (sign-off runs fn and full1), which is the full line
+rate of the four lanes.
 
 Stamps and deskew
 -----------------
@@ -235,19 +273,32 @@ within 2 core cycles of each other. The error between two links is budgeted belo
 Rounding moves each stamp by at most half a cycle, so two rounded stamps differ by
 less than their true difference plus 1. With a true difference under 2 cycles, the
 rounded stamps differ by 2 at most. The synchronizer's fixed delay of about two
-lane periods shifts every link's stamp alike and drops out of the comparison. The
-deskew run checks the spread with lane clocks at different phases and up to 600
-ppm apart, and the count bus spread is reported from the routed layout.
+lane periods shifts every link's stamp alike and drops out of the comparison.
 
-Elastic buffer depth
---------------------
+On the delivered layout (flow run r9) the count bus spreads over 128.1 ps at the
+slow corner (0.19 cycles against the 0.50 budgeted), and the lane trees' insertion
+delays lie between 118.0 and 134.8 ps, 0.02 cycles apart. The deskew run, with
+lane clocks at different phases and up to 600 ppm apart, measured a spread of
+1.439 cycles (sign-off runs fn and full1).
+
+Elastic buffer
+--------------
+
+The lane front end is 3 lane edges deep. It captures the PHY word at edge *e*,
+searches and aligns at the next edge, and forms the entry at the one after, so the
+aligned word that completes with the word captured at *e* is written into the
+buffer at edge *e* + 3.
 
 The buffer has 8 entries. An entry written at lane edge *t* is visible to the core
 after the second core edge after *t* and leaves it at the third when the decoder
 is ready, so it leaves no later than 3 × 677.9 = 2,034 ps after *t*, within one
-lane period. The decoder can take a word every 8/S core cycles (4 cycles at 2
-symbols a cycle, 2,712 ps), which is faster than the lane writes (3,999 ps), so
-words never wait at the reader.
+lane period. The decoder takes at most one word every second cycle, and a word
+every 8/S core cycles on average (4 cycles at 2 symbols a cycle, 2,712 ps), which
+is faster than the lane writes (3,999 ps), so words never wait at the reader. The
+decoder also holds back a word that would complete a codeword less than D_DEC +
+⌈255/S⌉ + 4 cycles after the previous one (93 cycles at 4 symbols a cycle, 114 at
+3 and 158 at 2). Codewords arrive 188.76 cycles apart at the top rate, so this
+never holds a word back in operation.
 
 The lane side learns that an entry is free through its two-stage read-pointer
 synchronizer. The read happens before lane edge *t* + 1, the synchronizer holds it
@@ -255,7 +306,28 @@ after edge *t* + 2, and the write logic counts the entry free from edge *t* + 3.
 the lane's view at most 3 entries are in use (those written at *t* to *t* + 2), or
 4 when either synchronizer resolves one edge late. A 4-entry buffer would leave no
 margin, and Gray pointers need a power of two, so the buffer has 8. Pointers are 4
-bits wide (0 to 15), so that full and empty differ.
+bits wide (0 to 15), so that full and empty differ. A lane that finds the buffer
+full drops the word, which can only happen while the core clock is stopped.
+
+Elastic buffer flush
+--------------------
+
+The core flushes a link's buffer after a core reset and after a lane reset. It
+raises its flush request, the lane stops writing, clears its write pointer and
+raises its acknowledge, the core clears its read pointer and drops the request,
+and the lane drops the acknowledge and waits for the next frame.
+
+A short core reset can fall between the drop of the request and the fall of the
+acknowledge. The core then raises the request again while the old acknowledge is
+still high at its synchronizer. If it took that acknowledge as the answer, it could
+clear its read pointer while the lane's write pointer still counted words written
+after the last flush.
+The core therefore holds the request for 32 core cycles after either reset before
+it takes the acknowledge. The lane answers a new request within four lane periods
+at the lowest rate (the sampling phase, two synchronizer stages and the
+acknowledge register), 4 × 4001.2 ps = 23.6 core cycles, and the acknowledge needs
+3 core cycles to cross back, 26.6 cycles in all. The hold counts core cycles only,
+so a flush still needs no lane edges beyond those of its handshake.
 
 Codeword buffer reuse
 ---------------------
@@ -302,12 +374,16 @@ after two clock edges. All other registers take a synchronous reset from it.
 
 The minimum low time of ``core_rst_n`` is 8 core cycles (5.42 ns). The core logic
 is then held in reset for at least 10 core edges, and one edge is enough to clear
-every control register. The flush request of every elastic buffer is held high
-through the reset. Ten core cycles (6.78 ns) are more than one lane period at the
-top rate, so a lane with a running clock always samples the request and stops
-forwarding. The length counts core cycles only, because the handshake does not
-need lane edges to finish. A lane whose clock is stopped completes the flush when
-its clock returns, and its link stays empty until then.
+every control register. The flush request of every elastic buffer is high through
+the reset and for at least 32 core cycles after it, far more than one lane period,
+so a lane with a running clock always samples the request and stops forwarding.
+The length counts core cycles only, because the handshake does not need lane
+edges to finish. A lane whose clock is stopped completes the flush when its clock
+returns, and its link stays empty until then.
+
+After a core reset the settings sender waits 15 core cycles before it sends, so
+that a late acknowledge of a request cut short by the reset shows before the held
+value changes. It then sends every link's settings again.
 
 The minimum low time of ``lane_rst_n{n}`` is 4 lane cycles (16 ns). The lane logic
 is then held in reset for at least 6 lane edges, more than the 3 stages from the
@@ -372,24 +448,25 @@ synchronizer's two edges plus one. For the count bus the spread is also a term o
 the deskew budget.
 
 The count launch register sits at the middle of the west column, between links 1
-and 2, so that the four branches are short and alike. The project's spread script
-reports each bus from the routed layout.
+and 2, so that the four branches are short and alike. The project's Gray-bus
+report gives each bus from the routed layout. The figures below are those of flow
+run r9, the worst over the four links for the pointers.
 
 .. list-table::
    :header-rows: 1
 
    * - bus
-     - launch to first stage, ps
-     - spread, ps
+     - launch to first stage, ps, slow / fast
+     - spread, ps, slow / fast
    * - count to the lanes
-     - to be filled from the first routed run
-     - to be filled from the first routed run
+     - 399.6 / 229.6
+     - 128.1 / 67.3
    * - write pointers
-     - to be filled from the first routed run
-     - to be filled from the first routed run
+     - 441.0 / 235.4
+     - 81.6 / 42.0
    * - read pointers
-     - to be filled from the first routed run
-     - to be filled from the first routed run
+     - 356.5 / 205.6
+     - 71.0 / 38.8
 
 Floorplan
 ---------
@@ -420,10 +497,13 @@ The sixteen macros take 7,999 um² by their LEF sizes.
      - 4
      - 1,444.6
 
-The standard cells with scan are estimated at 10,000 um² before synthesis. At 63%
-starting utilization the core needs 28,570 um², which is 193 × 148.5 um at 1.3:1
-(62.8%). The first synthesis replaces the cell estimate, and the outline is then
-derived again from it.
+The standard cells with scan were estimated at 10,000 um² before synthesis, which
+gave a core of 193 × 148.5 um at 1.3:1 (62.8%). The first synthesis at 4 symbols a
+cycle replaced the estimate. Its cells take about 21,200 um² with every flop
+counted at the size of its scan flop, and at 63% starting utilization the core
+became 246.24 × 189.00 um at 1.30:1 (62.8%). The floorplan stage derives the
+outline in the same way from every netlist, so the delivered layout is slightly
+larger.
 
 .. list-table::
    :header-rows: 1
@@ -431,15 +511,23 @@ derived again from it.
    * - outline
      - cell area (um²)
      - core (um)
-     - utilization
+     - starting utilization
    * - estimate
      - 10,000
      - 193 × 148.5
      - 62.8%
    * - first synthesis
-     - to be filled from the first synthesis run
-     - to be filled from the first synthesis run
-     - to be filled from the first synthesis run
+     - about 21,200
+     - 246.24 × 189.00
+     - 62.8%
+   * - delivered, flow run r9
+     - 21,711
+     - 247.32 × 190.35
+     - 63.1%
+
+The die of the delivered layout is 249.48 × 192.51 um. After routing, 160,641
+placed cells take 23,262 um² and the macros 7,999 um², 66.8% of the core (sign-off
+run full1).
 
 .. list-table::
    :header-rows: 1
@@ -461,19 +549,18 @@ derived again from it.
 Each macro row holds two codeword buffers, two ``fakeram7_128x64`` stacked, and
 four ``fakeram_256x64`` as back-to-back pairs. The row is 2 × 8.36 + 5 × 16.72 =
 100.3 um of macros and 45.2 um deep (the stacked pair with its halo). In the
-estimated outline, 122.7 um lie east of x = 70 um, which leaves 22.4 um for the
-pin channels, halos and the east margin of a row. A larger outline from the first
-synthesis widens this margin. The two rows take 90.4 um of the height and leave
-58 um for the middle band, which carries the decode path, the count bus and the
-core clock trunk west to east without crossing a macro.
+delivered outline, 177.3 um lie east of x = 70 um, which leaves 77.0 um for the
+pin channels, halos and the east margin of a row. The two rows take 90.4 um of the
+height and leave 100 um for the middle band, which carries the decode path, the
+count bus and the core clock trunk west to east without crossing a macro.
 
 The macro pins are all on one side, on M4. Macros are mirrored so that facing
 pins share one channel, and each pin side faces the logic that uses it. The
 scripts find the macros by master and link.
 
-.. Figure of the floorplan, to be filled from the first placement run.
-
-*Floorplan figure: to be filled from the first placement run.*
+The project's floorplan check reads every placed layout and confirms the outline's
+aspect and starting utilization, the macro rows and their orientation, the pins
+in their quarters, the two register regions and the scan chains.
 
 Clock plan
 ----------
@@ -502,14 +589,24 @@ while ``scan_en`` is high.
    :header-rows: 1
 
    * - domain
-     - insertion, ps
-     - skew, ps
+     - insertion, ps, slow / fast
+     - skew, ps, slow / fast
    * - ``core_clk``
-     - to be filled from the first clock tree run
-     - to be filled from the first clock tree run
+     - 268.8 / 161.4
+     - 36.8 / 24.4
    * - ``lane_clk0`` to ``lane_clk3``
-     - to be filled from the first clock tree run
-     - to be filled from the first clock tree run
+     - 118.0 to 134.8 / 72.6 to 83.0
+     - 3.0 to 5.8 / 3.1 to 5.2
+   * - east-edge port registers (228)
+     - −4.0 to +0.2 / −3.9 to 0.0 of the mean
+     -
+
+The figures are those of the project's clock report on flow run r9, in both
+modes. The same run meets setup by 17.9 ps at the slow corner on extracted wires,
+and hold by 25.8 ps at the slow corner and 6.5 ps at the fast corner in both
+modes, with 3.8% of the cells SLVT and 7,550 hold buffers. The fast-corner hold
+figure ends at an SRAM's write data. The SRAMs have a typical view only, which the
+constraints derate by 10%, so that figure is an estimate.
 
 Power plan
 ----------
@@ -522,7 +619,7 @@ Static drop is held within 3% per rail, which is 18.9 mV at 0.63 V. The macros d
 42 mW (8 × 3.0 + 4 × 2.0 + 4 × 2.5 mW), 66.7 mA at 0.63 V, and they sit in the two
 macro rows. A back-to-back pair of video banks draws 9.5 mA from the straps above
 it. The standard cells' power comes from the workload run's activity after
-placement. The drop is shared out along the supply path as below, and the strap
+placement. The drop is divided along the supply path as below, and the strap
 widths are set by the drop analysis against it.
 
 .. list-table::
@@ -546,7 +643,20 @@ widths are set by the drop analysis against it.
 
    * - figure
      - value
-   * - standard-cell power, workload activity
-     - to be filled from the first placement run
-   * - worst static drop, VDD and VSS
-     - to be filled from the first routed run
+   * - standard-cell power, workload activity, typical corner
+     - 58.3 mW
+   * - macro power as sign-off counts it (estimate)
+     - 123.5 mW
+   * - total
+     - 181.8 mW
+   * - worst static drop, VDD
+     - 5.65%, 39.6 mV (estimate)
+   * - worst static drop, VSS
+     - 5.73%, 40.1 mV (estimate)
+
+The figures come from sign-off run full1 on the layout of flow run r2, which has
+the outline and grid of the delivered layout. The macro power rests on the SRAMs'
+typical-only views and is about three times the 42 mW assumed above, and the
+drop, which peaks at the codeword buffer of link 1, rests on it. The drop exceeds
+the 3% limit, so the grid around the macro rows must be strengthened before the
+block is released.
