@@ -107,12 +107,19 @@ signoff:
 ci:
 	@echo "ci: unit tests"
 	@for test in tests/unit/*/run.sh; do echo "ci: $$test"; bash $$test || exit 1; done
+	@echo "ci: tests/unit/rs_decoder/run.py"
+	python3 tests/unit/rs_decoder/run.py
 	@echo "ci: model tests"
 	python3 -m pytest -q tests/model
 	@echo "ci: bench cases against the model"
 	python3 model/make_cases.py --check
-	@echo "ci: sign-off of lock, design and bench"
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/ci-function
+	@echo "ci: sign-off of lock, design, bench, coverage and mutants"
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 6
+	@echo "ci: bench at 2 and 3 symbols a cycle"
+	bash tests/bench/run_bench.sh -s 2 workload deskew resets config errors review
+	bash tests/bench/run_bench.sh -s 3 workload deskew resets config errors review
+	@echo "ci: reset X check"
+	$(MAKE) xprop
 	@echo "ci: layout through detailed routing and routed repair"
 	$(MAKE) eco
 	@echo "ci: router violations and slack"
@@ -160,3 +167,8 @@ xprop:
 
 xprop-netlist:
 	python3 scripts/xprop_sim.py --netlist $(XPROP_NETLIST) --work $(DFT_BUILD)/xprop/netlist --sim "$(SIM_RUN)"
+
+# Layout picture for the README
+picture: $(BUILD)/final/$(DESIGN).def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/final/$(DESIGN).def PICTURE=runs/layout.png openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1 || { tail -n 20 $(BUILD)/logs/picture.log; exit 1; }
+	@echo "picture: runs/layout.png"

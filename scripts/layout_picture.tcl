@@ -11,4 +11,4 @@ foreach macro {fakeram_256x64 fakeram7_128x64 fakeregfile_64x64} {
 read_def $::env(LAYOUT_DEF)
 
 # Draw the whole die
-save_image -resolution 0.3 [file normalize $::env(PICTURE)]
+save_image -resolution 0.5 [file normalize $::env(PICTURE)]

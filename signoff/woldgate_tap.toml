@@ -80,3 +80,29 @@ scheme = "qualified"
 from = ["link[*].u_lane_link.u_settings_sender.held"]
 to = ["link[*].u_lane_link.u_settings_receiver.settings"]
 reason = "the held settings never change while the request or the acknowledge is high, and the lane takes them behind its synchronized request"
+
+# Port drivers and loads, which the limits leave open
+# Clock pins are driven by the PHY's and the chip's clock drivers.
+[[timing.port]]
+name = "*_clk*"
+driver = "BUFx8_ASAP7_75t_R"
+
+# Every other pin faces a neighbour's buffer and about four of its inputs.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Scan ports in function are idle and keep the configuration ports' budgets.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.305]
+output_ns = [0.0, 0.340]
+
+# Tester timing in shift: inputs change 1 to 2 ns after the edge, outputs are strobed 2 ns before the next one.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [1.0, 2.0]
+output_ns = [2.0, 2.0]
