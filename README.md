@@ -15,8 +15,8 @@ its figure and reason.
 
 ## Targets and results
 
-Figures come from the sign-off command's run `full2` on flow run r9 (commit 5d4b9a7, with the port
-entries of commit 7f0 in the sign-off configuration), unless the row names another run. The SRAMs have typical-only timing and power views, so every figure that involves
+Figures come from the sign-off command's run `full2` on flow run r9 (commit 5d4b9a7, judged with the sign-off
+configuration of commit c876088), unless the row names another run. The SRAMs have typical-only timing and power views, so every figure that involves
 them is an estimate.
 
 | target | limit | measured | run |
