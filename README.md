@@ -39,6 +39,13 @@ them is an estimate.
 | size | about 80,000 instances | 143,729 synthesized cells, 159,870 placed | full2 |
 | coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.6%, 98.7%; 26 of 30 and 16 of 20 | full2 |
 
+## RTL freeze
+
+The RTL is frozen at commit 6aa5709 (rtl/ and models/). After the freeze an RTL change needs a reason from
+a report, a review or a failing test. At the freeze the layout of run full2 has a die of 249.48 x 192.51 um
+(48,027 um2), a core of 247.32 x 190.35 um (47,077 um2) and a utilization of 66.7% after routing, from
+62.8% at the floorplan. These figures are offered for the outline goal of the limits.
+
 ## Building and testing
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the unit tests, the model
