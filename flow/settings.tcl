@@ -62,9 +62,10 @@ set pin_ver_layers M5
 set rail_width 0.018
 set strap_m5 {0.12 5.4 0.300}
 set strap_m6 {0.288 5.4 0.513}
-set strap_m7 {0.544 21.6 2.0}
-set mesh_m8 {1.6 21.6 4.0}
-set mesh_m9 {1.6 21.6 4.0}
+set strap_m7 {0.544 5.4 2.0}
+set mesh_m8 {1.6 10.8 4.0}
+set mesh_m9 {1.6 10.8 4.0}
+set macro_strap_m5 {0.12 1.08 0.200}
 
 # Scan
 set lane_chains {0 1 2 3}

@@ -29,7 +29,8 @@ r5 (r5-checks)          uncommitted      final, GDS  +13.9    0        +4.0     
 r6 (r6-lane-trees)      uncommitted      final, GDS  +22.2    0        +6.9     0        0     31387
 r7 (r6-lane-trees)      uncommitted      final, GDS  -0.0     -0.04    +7.6     0        0     31365
 r8 (r6-lane-trees)      uncommitted      final, GDS  +17.9    0        +6.5     12       0     31412
-r9 (delivered)          uncommitted      final, GDS  +17.9    0        +6.5     12       0     31412
+r9                      uncommitted      final, GDS  +17.9    0        +6.5     12       0     31412
+r10 (r10-ir-grid)       uncommitted      final, GDS  +11.7    0        +6.3     24       0     31436
 ======================= ================ =========== ======== ======== ======== ======== ===== ======
 
 Every run was made from a working tree with uncommitted changes to the flow, so none has a commit of its
@@ -46,9 +47,19 @@ Records
 - r4: setup margin and the SLVT price (``r4-setup-margin.rst``)
 - r5: the project's checks on the full flow (``r5-checks.rst``)
 - r6 to r8: the lane trees' insertion (``r6-lane-trees.rst``)
+- r10: the supply grid against the IR drop (``r10-ir-grid.rst``)
 
-Run r9 is the delivered flow: r8's settings run again in ``build/flow`` by ``make FLOW_THREADS=4 final``,
+Sign-off runs and the mutant runs have records of their own:
+
+- s1: the first whole sign-off run, full1, on r2 (``s1-signoff-full1.rst``)
+- s2: the whole sign-off run full2 on r9 (``s2-signoff-full2.rst``)
+- m1: the mutant runs mut and mut2 (``m1-mutants.rst``)
+
+Run r9 is r8's settings run again in ``build/flow`` by ``make FLOW_THREADS=4 final``,
 in 14 minutes on 4 threads. Its stage figures equal r8's to the last digit. Its routed netlist was proved
 equal to the RTL (``make equiv``), ``make views`` wrote its hand-off views, and the routing, floorplan and
 SLVT checks passed on it. The clock and Gray-bus reports passed on r8, in both modes and at both corners,
 with the lane trees between 118 and 135 ps at SS.
+
+Run r10 is the delivered flow. It is r9 with the denser supply grid of its record, run again in
+``build/flow``, and the project's checks passed on it.
