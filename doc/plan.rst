@@ -612,8 +612,11 @@ Power plan
 ----------
 
 Signals route on M1 to M7. M8 and M9 carry only power and form the supply pins.
-The grid has M1 and M2 rails along the rows, M5 and M6 straps (the M5 straps
-reach the macros' M4 pins), a sparse M7 strap and the M8 and M9 mesh.
+The grid has M1 and M2 rails along the rows, M5 and M6 straps every 5.4 um, M7
+straps every 5.4 um, and the M8 and M9 mesh every 10.8 um. Over each macro, extra
+M5 straps every 1.08 um join its M4 supply pins. The M9 straps are the supply pins
+along their whole length, so the chip's grid must tie into each of them at least
+every 10.8 um, as a bump array at that pitch would.
 
 Static drop is held within 3% per rail, which is 18.9 mV at 0.63 V. The macros draw
 42 mW (8 × 3.0 + 4 × 2.0 + 4 × 2.5 mW), 66.7 mA at 0.63 V, and they sit in the two
@@ -648,15 +651,14 @@ widths are set by the drop analysis against it.
    * - macro power as sign-off counts it (estimate)
      - 123.5 mW
    * - total
-     - 181.8 mW
+     - 182.0 mW
    * - worst static drop, VDD
-     - 5.65%, 39.6 mV (estimate)
+     - 1.35%, 9.46 mV (estimate)
    * - worst static drop, VSS
-     - 5.73%, 40.1 mV (estimate)
+     - 1.25%, 8.76 mV (estimate)
 
-The figures come from sign-off run full1 on the layout of flow run r2, which has
-the outline and grid of the delivered layout. The macro power rests on the SRAMs'
-typical-only views and is about three times the 42 mW assumed above, and the
-drop, which peaks at the codeword buffer of link 1, rests on it. The drop exceeds
-the 3% limit, so the grid around the macro rows must be strengthened before the
-block is released.
+The power figures come from sign-off run full1, and the drop from sign-off's power
+and drop checks on flow run r10, which has the delivered grid. Sign-off judges the
+drop at its typical corner, 0.7 V. The macro power rests on the SRAMs' typical-only
+views and is about three times the 42 mW assumed above. On the earlier grid, with
+M7 straps every 21.6 um that missed the codeword buffers, the drop was 5.7%.

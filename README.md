@@ -10,8 +10,10 @@ eight queues, with configuration replies and time records, on one 64-bit credit-
 ![Layout of woldgate_tap, run full2](runs/layout.png)
 
 The design is **not signed off yet**. The sign-off run full2 passed 26 checks and failed three: the
-static IR drop, two DRC markers and the missing record of figures. Each stands in `signoff/pending` with
-its figure and reason.
+static IR drop, two DRC markers and the missing record of figures. A denser grid (flow run r10) has since
+brought the drop to 1.35%, judged by sign-off's power, drop, grid, routing and DRC checks alone (run
+ir-final); one DRC marker and the record remain in `signoff/pending` with their figures and reasons. No
+whole sign-off run has judged r10 yet.
 
 ## Targets and results
 
@@ -32,8 +34,8 @@ them is an estimate.
 | Gray buses, launch to first stage and spread | 678 ps, 340 ps | pass, worst launch 441 ps (SS) | r9, Gray-bus report |
 | outline | about 1.3:1 at 63% starting utilization | die 249.48 x 192.51 um (1.30:1), 62.8% at the start, 66.7% routed | full2 |
 | signal routing layers | M1 to M7 | M1 to M7, 0 router violations | full2 |
-| static IR drop per rail | at most 3% | 5.72% (VSS), 5.65% (VDD): open | full2 |
-| DRC | no rule beyond a stock block's | 2 markers of V0.M1.AUX.3 in 100 of 500 windows: open | full2 |
+| static IR drop per rail | at most 3% | 1.35% (VDD), 1.25% (VSS); 5.7% on the earlier grid of full2 | ir-final on flow run r10 |
+| DRC | no rule beyond a stock block's | 1 marker of V0.M1.AUX.3 in 100 of 500 windows: open (2 in full2) | ir-final on flow run r10 |
 | power on the workload | | 181.9 mW, 123.5 mW of it in the macros (estimate) | full2 |
 | SLVT share of instances | at most 32% | 3.8% | r9, SLVT report |
 | size | about 80,000 instances | 143,729 synthesized cells, 159,870 placed | full2 |
