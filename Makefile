@@ -12,7 +12,7 @@ include tools/tools.mk
 RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/$(DESIGN)_func.sdc
 SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
-COMMON := flow/settings.tcl flow/common.tcl $(FUNC_SDC) $(SHIFT_SDC)
+COMMON := flow/settings.tcl flow/common.tcl flow/extract.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 STAGES := floorplan pdn scan place cts groute route eco final
 .PHONY: all synth $(STAGES) signoff checks check-placed check-routed equiv views ci clean FORCE
@@ -97,11 +97,18 @@ views: final
 	@ls -l $(VIEWS)
 
 # Full rebuild and sign-off
+# Every own check runs even after one fails, and the target fails if any did.
+SIGNOFF_ARGS ?= --record
 signoff:
 	$(MAKE) clean
 	$(MAKE) final
-	signoff run signoff/$(DESIGN).toml -j 4
-	$(MAKE) checks
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j 4 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v || status=1; \
+	$(MAKE) xprop-netlist XPROP_NETLIST=$(BUILD)/final/$(DESIGN).v || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a check failed"; else echo "signoff: every step exited 0"; fi; \
+	exit $$status
 
 # Continuous integration, stopping at the first failure
 ci:
@@ -170,5 +177,8 @@ xprop-netlist:
 
 # Layout picture for the README
 picture: $(BUILD)/final/$(DESIGN).def
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/final/$(DESIGN).def PICTURE=runs/layout.png openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1 || { tail -n 20 $(BUILD)/logs/picture.log; exit 1; }
-	@echo "picture: runs/layout.png"
+	@mkdir -p $(BUILD)/logs
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< PICTURE=runs/layout.png openroad -no_init -exit -threads $(FLOW_THREADS) scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1 || { tail -n 20 $(BUILD)/logs/picture.log; exit 1; }
+	python3 scripts/unit_picture.py shrink runs/layout.png runs/layout_small.png --width 800
+	python3 scripts/unit_picture.py units $< runs/units.png --lef $(KIT_LEFS)
+	@echo "picture: runs/layout.png runs/layout_small.png runs/units.png"

@@ -39,13 +39,18 @@ proc read_constraints {{modes {func shift}}} {
 }
 
 # Time on extracted wires
-# The timer takes an extraction only through a SPEF, so one is written and
-# read back for every scene. The kit has one set of extraction rules.
+# The router's own extraction read about a quarter more capacitance than the
+# open extractor that sign-off uses, which left fast-corner hold 4 ps better
+# here than at sign-off. The routed DEF is therefore extracted by the open
+# extractor, and its SPEF is read for every scene.
 proc time_extracted {name} {
-  global build_dir platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  global build_dir
+  set def $build_dir/$name.def
   set spef $build_dir/$name.spef
-  write_spef $spef
+  write_def $def
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -no_init -no_splash -exit flow/extract.tcl > $build_dir/logs/extract_$name.log 2>@1
   read_spef $spef
   return $spef
 }

@@ -13,11 +13,11 @@ set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 puts "eco: routed setup $setup_slack ps, hold $hold_slack ps, both modes"
 
-# Repair only what misses, then route the touched nets again
-if {$setup_slack < 0 || $hold_slack < 0} {
+# Repair what falls short of the targets, then route the touched nets again
+if {$setup_slack < $routed_setup_target || $hold_slack < $routed_hold_target} {
   global_route -start_incremental
-  repair_timing -setup
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -setup -setup_margin $routed_setup_target
+  repair_timing -hold -hold_margin $routed_hold_target
   detailed_placement
   global_route -end_incremental
   detailed_route -bottom_routing_layer M1 -top_routing_layer $max_signal_layer \

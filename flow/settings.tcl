@@ -103,3 +103,10 @@ set min_signal_layer M2
 set max_signal_layer M7
 set min_clock_layer M4
 set route_adjustment {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
+
+# Routed repair
+# Sign-off must keep 5 ps of hold, for the top's flat timing, and 10 ps of
+# setup. The routed repair aims 2 ps above each, the agreement between the
+# last report here and sign-off.
+set routed_hold_target 7
+set routed_setup_target 12
