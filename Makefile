@@ -87,13 +87,17 @@ equiv: eco
 # Each corner's Liberty comes from a session of its own.
 VIEWS := $(BUILD)/views
 views: final
-	@mkdir -p $(VIEWS)
+	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).lef $(BUILD)/final/$(DESIGN).v \
+	  $(BUILD)/final/$(DESIGN).spef $(BUILD)/final/$(DESIGN)_func.sdc $(BUILD)/final/$(DESIGN)_shift.sdc $(VIEWS)/
+	python3 scripts/sdc_standalone.py $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+	python3 scripts/scan_chains.py $(VIEWS)/$(DESIGN).v --out $(VIEWS)/$(DESIGN)_scan_chains.rst
 	@for corner in slow fast; do \
 	  echo "timing view at $$corner"; \
 	  VIEW_CORNER=$$corner $(call pnr_run,flow/views.tcl,$(BUILD)/logs/views_$$corner.log) || { tail -n 20 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
 	done
-	cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).lef $(BUILD)/final/$(DESIGN).v \
-	  $(BUILD)/final/$(DESIGN).spef $(BUILD)/final/$(DESIGN)_func.sdc $(BUILD)/final/$(DESIGN)_shift.sdc $(VIEWS)/
+	python3 scripts/gray_report.py $(BUILD) --out $(VIEWS)/$(DESIGN)_gray.rst
+	python3 scripts/views_manifest.py $(VIEWS) --run $(BUILD)
 	@ls -l $(VIEWS)
 
 # Full rebuild and sign-off

@@ -27,5 +27,7 @@ unset_timing_derate
 read_spef $build_dir/final/$design.spef
 
 # Write the view
-write_timing_model -library_name ${design}_$corner $build_dir/views/${design}_$corner.lib
+set view $build_dir/views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $view
+if {![file exists $view] || [file size $view] == 0} { error "views: no timing model written at $corner" }
 puts "views: wrote ${design}_$corner.lib"
