@@ -6,6 +6,8 @@ export PLATFORM_DIR
 
 SYNTH_VERSION = gatesyn --version
 PNR_VERSION = laypnr --version
+SIM_VERSION = poppy --version
+EQUIV_VERSION = eqcheck --version
 
 # Synthesis: tools/synth.tcl OUT_DIR SYMBOLS_PER_CYCLE RTL..
 synth_run = gatesyn tools/synth.tcl $(1) $(SYMBOLS_PER_CYCLE) $(RTL_FILES) > $(2) 2>&1
