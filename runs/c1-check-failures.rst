@@ -1,0 +1,273 @@
+c1: the project's checks on bad inputs
+======================================
+
+Each check that the project writes was run once on a copy of flow run r10's results with one fault put
+in, and once on the unchanged input, to see that it fails where it should. The copies lie in
+``build/h2``. ``build/flow`` was only read. The scripts are those of the working tree on top of commit
+6c0d8e3, where ``gray_report.py`` has its ``--out`` option but the limits and verdicts of that commit.
+A script called straight from Python ran with ``PLATFORM_DIR=/opt/orfs/flow/platforms/asap7``, which
+make otherwise exports.
+
+Every check failed on its bad input and passed on the good one. Four other faults, listed under "Faults
+that passed", went through.
+
+================== ======================================== =============== ============
+check              fault put in                             bad input       good input
+================== ======================================== =============== ============
+check_floorplan.py video bank macro rotated by 90 degrees    exit 1, 3 FAIL  exit 0, PASS
+check_floorplan.py lane pin moved to the east edge          exit 1, 1 FAIL  exit 0, PASS
+check_floorplan.py scan input of one flop taken off its net exit 1, 2 FAIL  exit 0, PASS
+check_route.py     router violations 0 changed to 7         exit 1          exit 0
+check_route.py     setup slack at SS changed to -6.4 ps     exit 1          exit 0
+slvt_share.py      52,000 RVT cells changed to SLVT         exit 1          exit 0
+gray_report.py     12 buffers ahead of one Gray bit         exit 1          exit 0
+clock_report.py    3 buffers ahead of one port register     exit 1          exit 0
+scan_sim.py        scan input of one flop tied low          exit 1 (make 2) exit 0
+scan_sim.py        scan enable of one flop tied low         exit 1 (make 2) exit 0
+xprop_sim.py       out_eop forced to X in the RTL           exit 1 (make 2) exit 0
+xprop_sim.py       reset of the reply count removed         exit 1 (make 2) exit 0
+xprop_sim.py       X on the D pin of the cfg_ready register exit 1 (make 2) exit 0
+================== ======================================== =============== ============
+
+Floorplan and scan
+------------------
+
+Each bad DEF is a copy of ``build/flow/4_place.def`` with one line changed by sed:
+
+.. code-block:: text
+
+   rotated.def    134813: ...g_video.g_bank\[0\].u_bank.u_macro fakeram_256x64 + FIXED ( 151506 149328 ) N ;  -> E ;
+   pin_edge.def   160407: lane1_data[5]      + PLACED ( 42 103980 ) N ;  -> + PLACED ( 249438 103980 ) N ;
+   chain_cut.def  304566: ( link\[1\].u_follower.packet_remaining\[6\]$_DFFE_PP_ SI ) removed from net _005087_
+
+The command gives the placed DEF as the second argument, so the start DEF and the routed DEF are still
+read from ``build/flow``:
+
+.. code-block:: text
+
+   $ python3 scripts/check_floorplan.py build/flow build/h2/floorplan/rotated.def
+     FAIL  link[0].u_queues.u_video.g_video.g_bank[0].u_bank.u_macro (fakeram_256x64) in the north row, E
+     FAIL  link[0].u_queues.u_control.g_control.u_bank.u_macro faces link[0].u_queues.u_video.g_video.g_bank[0].u_bank.u_macro across a 10.00 um channel
+     FAIL  link[1].u_queues.u_control.g_control.u_bank.u_macro faces link[0].u_queues.u_video.g_video.g_bank[0].u_bank.u_macro across a 10.00 um channel
+   FAIL: 3 floorplan or scan checks failed                                   (exit 1)
+
+   $ python3 scripts/check_floorplan.py build/flow build/h2/floorplan/pin_edge.def
+     FAIL  lane1_data[5] on the west edge in link 1's quarter (249.44, 103.98)
+   FAIL: 1 floorplan or scan checks failed                                   (exit 1)
+
+   $ python3 scripts/check_floorplan.py build/flow build/h2/floorplan/chain_cut.def
+     FAIL  chain 9: 569 flops from scan_in[9] to scan_out[9], 0 synchronizer flops
+     FAIL  20278 of 21843 scan flops on a chain
+   FAIL: 2 floorplan or scan checks failed                                   (exit 1)
+
+   $ python3 scripts/check_floorplan.py build/flow build/h2/floorplan/4_place.def
+   PASS: floorplan and scan                                                  (exit 0)
+
+The unchanged copy also passes as ``check_floorplan.py build/flow``, the Makefile's own call, in 16 s.
+
+Router violations and slack
+---------------------------
+
+``build/h2/route/*/reports`` hold copies of ``7_route.rpt`` and ``8_eco.rpt``. The router's count is
+only in ``7_route.rpt``, because the routed repair found nothing to mend and routed nothing again.
+
+.. code-block:: text
+
+   violations/reports/7_route.rpt   router violations 0          -> router violations 7
+   slack/reports/8_eco.rpt          slow setup 11.8 hold 22.4    -> slow setup -6.4 hold 22.4
+
+   $ python3 scripts/check_route.py build/h2/route/violations
+     FAIL     router violations 7
+   FAIL: router violations                                                   (exit 1)
+
+   $ python3 scripts/check_route.py build/h2/route/slack
+     FAIL     setup/func/slow         -6.4 ps
+   FAIL: setup/func/slow                                                     (exit 1)
+
+   $ python3 scripts/check_route.py build/h2/route/good
+   PASS: routed layout                                                       (exit 0)
+
+SLVT share
+----------
+
+The bad netlist is ``8_eco.v`` with the first 52,000 RVT logic cells made SLVT:
+
+.. code-block:: text
+
+   $ awk '!/TAPCELL/ && n < 52000 && sub(/_ASAP7_75t_R /, "_ASAP7_75t_SL ") {n++} {print}' \
+       build/h2/slvt/8_eco.v > build/h2/slvt/rvt_to_slvt.v
+   $ python3 scripts/slvt_share.py build/h2/slvt/rvt_to_slvt.v
+   build/h2/slvt/rvt_to_slvt.v: 166067 cells, LVT 47351, RVT 60523, SLVT 58193
+   SLVT share 35.0% (limit 32%)
+   FAIL: SLVT share over its limit                                           (exit 1)
+
+   $ python3 scripts/slvt_share.py build/h2/slvt/8_eco.v
+   build/h2/slvt/8_eco.v: 166067 cells, LVT 47351, RVT 112523, SLVT 6193
+   SLVT share 3.7% (limit 32%)
+   PASS: SLVT share                                                          (exit 0)
+
+Gray buses and clock trees
+--------------------------
+
+Both bad layouts were made in OpenROAD from ``build/flow/final/woldgate_tap.def``. The session read the
+kit's LEF and the DEF, took one pin off its net, chained buffers from that net to the pin with
+``odb::dbInst_create`` and ``odb::dbNet_create``, placed every buffer at the flop's origin, and wrote the
+DEF into ``build/h2/gray/bad/final`` or ``build/h2/clock/bad/final``. The SPEF was copied unchanged, so
+the new nets have no parasitics and the delay is that of the cells alone.
+
+============== ========================================================================= =====================
+layout         pin                                                                       buffers
+============== ========================================================================= =====================
+gray/bad       ``link[1].u_lane_link.u_elastic_buffer.u_write_gray_sync.first_stage[0]``  12 ``BUFx2_ASAP7_75t_R``
+               D
+clock/bad      ``u_merge.out_valid`` CLK, an east-edge port register of core_clk          3 ``BUFx2_ASAP7_75t_R``
+============== ========================================================================= =====================
+
+.. code-block:: text
+
+   $ python3 scripts/gray_report.py build/h2/gray/bad
+   FAIL slow link[1].u_lane_link.u_elastic_buffer.u_write_gray_sync       bits   4 launch   815.4 ps spread   374.4 ps
+   ok   fast link[1].u_lane_link.u_elastic_buffer.u_write_gray_sync       bits   4 launch   418.6 ps spread   185.8 ps
+   FAIL: slow link[1].u_lane_link.u_elastic_buffer.u_write_gray_sync           (exit 1)
+
+   $ python3 scripts/gray_report.py build/flow
+   ok   slow link[1].u_lane_link.u_elastic_buffer.u_write_gray_sync       bits   4 launch   523.7 ps spread    82.7 ps
+   PASS: Gray buses                                                          (exit 0)
+
+   $ python3 scripts/clock_report.py build/h2/clock/bad
+   FAIL func  slow core_clk  sinks  17129 insertion   316.1 ps (limit 380) skew   76.0 ps (limit 60)
+   FAIL func  slow east-edge port registers 228, from -4.4 to +70.0 ps of the mean 223.9 ps (limit 25); farthest u_merge.out_valid$_DFF_P_
+   FAIL func  fast east-edge port registers 228, from -3.6 to +33.2 ps of the mean 135.7 ps (limit 25); farthest u_merge.out_valid$_DFF_P_
+   FAIL shift slow core_clk  sinks  17129 insertion   316.1 ps (limit 380) skew   76.0 ps (limit 60)
+   FAIL: func slow core_clk, func slow port registers, func fast port registers, shift slow core_clk   (exit 1)
+
+   $ python3 scripts/clock_report.py build/flow
+   ok   func  slow core_clk  sinks  17129 insertion   271.7 ps (limit 380) skew   36.1 ps (limit 60)
+   ok   func  slow east-edge port registers 228, from -4.3 to +0.6 ps of the mean 223.9 ps (limit 25); farthest u_config.request_tag[10]$_DFFE_PP_
+   PASS: clock trees                                                         (exit 0)
+
+Every other bus and tree gave the same figures as on ``build/flow``. The Gray report took 7 to 8 minutes on
+each layout, and the clock report 10 minutes.
+
+Scan shift
+----------
+
+The bad netlists are copies of ``build/flow/final/woldgate_tap.v`` with one pin of the same flop changed,
+on chain 9. The first cuts the chain, and the second leaves it whole for the tracer but makes the flop
+capture its D input while the chain shifts.
+
+.. code-block:: text
+
+   si_cut.v   889599:     .SI(_005087_));  ->  .SI(1'b0));
+   se_cut.v   889598:     .SE(net3856),    ->  .SE(1'b0),
+
+   $ make scan-sim SCAN_NETLIST=build/h2/scan/si_cut.v DFT_BUILD=build/h2/scan/si_cut
+   chain 9: BROKEN, net 1'b0 has no driver; 569 flops from scan_in (last \link[1].u_follower.delay_data[4][17]$_DFF_P_), 1565 flops back from scan_out
+   chain 9: length 2134, 28 of 64 bits wrong
+   FAIL: shift simulation failed (11 of 12 chains ok, exit 1), see build/h2/scan/si_cut/scan/sim.log
+   make: *** [Makefile:164: scan-sim] Error 1                                (script exit 1, make exit 2)
+
+   $ make scan-sim SCAN_NETLIST=build/h2/scan/se_cut.v DFT_BUILD=build/h2/scan/se_cut
+   chain 9: 2134 flops, non-inverting
+   chain 9: cycle 2133 scan_out x, expected 0
+   chain 9: length 2134, 64 of 64 bits wrong
+   FAIL: shift simulation failed (11 of 12 chains ok, exit 1), see build/h2/scan/se_cut/scan/sim.log
+   make: *** [Makefile:164: scan-sim] Error 1                                (script exit 1, make exit 2)
+
+   $ make scan-sim SCAN_NETLIST=build/h2/scan/woldgate_tap.v DFT_BUILD=build/h2/scan/good
+   SCAN SHIFT PASS
+   PASS: 12 chains shift, 21843 flops, 6 s                                   (exit 0)
+
+Reset X check
+-------------
+
+The RTL faults are copies of one RTL file each, given through ``XPROP_REPLACE``. The netlist fault is a
+copy of ``build/flow/synth/woldgate_tap.v``.
+
+.. code-block:: text
+
+   x_eop/merge.sv          197:  out_eop <= send & send_eop;  ->  out_eop <= 1'bx;
+   no_reset/config_unit.sv 355:  reply_count <= '0;           ->  (removed)
+   x_cfg_ready.v        244031:  .D(_129932_)                 ->  .D(1'bx)    (u_config.cfg_ready$_DFF_P_)
+
+   $ make xprop DFT_BUILD=build/h2/xprop/x_eop XPROP_REPLACE=build/h2/xprop/x_eop/merge.sv
+   19.662 ns: out_eop is x
+   checked 3000 core cycles, 3 words out, 3000 faults
+   FAIL: control outputs unknown after reset, see build/h2/xprop/x_eop/xprop/rtl/sim.log
+   make: *** [Makefile:173: xprop] Error 1                                   (script exit 1, make exit 2)
+
+   $ make xprop DFT_BUILD=build/h2/xprop/no_reset XPROP_REPLACE=build/h2/xprop/no_reset/config_unit.sv
+   19.662 ns: cfg_ready is x
+   checked 3000 core cycles, 0 words out, 8964 faults
+   FAIL: control outputs unknown after reset, see build/h2/xprop/no_reset/xprop/rtl/sim.log
+   make: *** [Makefile:173: xprop] Error 1                                   (script exit 1, make exit 2)
+
+   $ make xprop-netlist DFT_BUILD=build/h2/xprop/x_cfg_ready XPROP_NETLIST=build/h2/xprop/x_cfg_ready.v
+   19.662 ns: cfg_ready is x
+   checked 3000 core cycles, 3 words out, 3000 faults
+   FAIL: control outputs unknown after reset, see build/h2/xprop/x_cfg_ready/xprop/netlist/sim.log
+   make: *** [Makefile:176: xprop-netlist] Error 1                           (script exit 1, make exit 2)
+
+   $ make xprop DFT_BUILD=build/h2/xprop/good
+   PASS: checked 3000 core cycles, 3 words out, 0 faults, 0 s                (exit 0)
+   $ make xprop-netlist DFT_BUILD=build/h2/xprop/netlist_good XPROP_NETLIST=build/h2/xprop/woldgate_tap.v
+   PASS: checked 3000 core cycles, 3 words out, 0 faults, 2 s                (exit 0)
+
+Faults that passed
+------------------
+
+These faults are ones that the check's own purpose covers, and it passed each of them.
+
+=================== ============================================== ==============================================
+check               fault                                          result
+=================== ============================================== ==============================================
+check_floorplan.py  video bank macro mirrored, FN to N             exit 0, PASS
+check_route.py      ``8_eco.rpt`` missing                          exit 0, PASS on ``7_route.rpt`` alone
+slvt_share.py       SLVT at 32.5% of the cells other than taps     exit 0, 31.3% reported
+gray_report.py      D pin of one Gray bit left open                exit 0, PASS, the bus with 3 bits
+=================== ============================================== ==============================================
+
+Mirrored macro. ``mirrored.def`` changes line 140095,
+``link\[1\].u_queues.u_video.g_video.g_bank\[1\].u_bank.u_macro`` at (215666, 149328), from FN to N.
+Its pins lie on the west edge of the LEF view (x = 0), so they now face the pinless east side of
+``g_bank[0]`` across a 2.0 um gap, not the core to the east. The report shows the macro as
+``in the north row, N`` and passes. The row check accepts N and FN alike, and the channel check starts
+only from a macro that faces east (FN or S) and looks east, so a macro that faces west is never checked
+against what lies to its west. The same holds for FS in the south row.
+
+Missing routed repair report. With ``8_eco.rpt`` deleted from a copy, the check read ``7_route.rpt``
+alone and passed. The slack of the routed repair's layout, which is the one handed on, was then not
+judged, and only the list of files read shows it.
+
+Tap cells in the SLVT share. The share is taken over every instance in the netlist, which includes the
+6,119 ``TAPCELL_ASAP7_75t_L`` cells. ``taps_dilute.v``, made with the awk line above and a count of
+45,807, has 52,000 SLVT cells. The script reports 31.3% and passes, while the share among the 159,948
+other cells is 32.5%. The README states the limit as a share of instances, so this is a question of
+definition, but with tap cells counted the limit allows 1.2 points more than among the logic cells.
+
+Open Gray bit. ``build/h2/gray/open`` was made like the Gray fault above, but the D pin of
+``link[1]...u_write_gray_sync.first_stage[0]`` was moved onto a new net with no driver. That bit then
+has neither an arrival nor a path, so the script dropped it and judged the bus on the other three:
+
+.. code-block:: text
+
+   ok   slow link[1].u_lane_link.u_elastic_buffer.u_write_gray_sync       bits   3 launch   516.3 ps spread    75.2 ps
+   ok   fast link[1].u_lane_link.u_elastic_buffer.u_write_gray_sync       bits   3 launch   269.7 ps spread    36.9 ps
+   PASS: Gray buses                                                          (exit 0)
+
+The script does not compare the bits of a bus with the width the RTL gives (4 for each pointer, 48 for
+the count), and it skips any first stage whose launch register has no ``gray``, ``ptr`` or ``pointer``
+in its name, so a bus whose launch registers were renamed would, by a reading of the script, vanish from
+the report in the same way. That case was not run.
+
+In the rotated case the keep-out and channel checks still took the macro's unrotated LEF size, so a
+rotated macro's own footprint is not checked against the halo. The row check caught it all the same.
+
+Not checked
+-----------
+
+Each fault was put in by hand at one place, so this shows that each check can fail, not how much of
+its scope it covers. The router's count in ``8_eco.rpt`` was not tried, because r10's routed repair
+routed nothing. No fault was put into the start DEF (``3_scan.def``), the routed DEF or the placement
+regions. The lane trees, and the split of the shift clock into the functional trees, were not given a
+fault of their own.
