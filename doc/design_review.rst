@@ -113,9 +113,10 @@ First review
        can be sampled torn.
      - high
      - The flush is a request and acknowledge for each link. The core side stays
-       empty until the lane acknowledges, both pointers return to zero only while
-       both sides hold off, and each reset is also synchronized into the other
-       domain. The minimum length of ``core_rst_n`` counts core cycles only.
+       empty until the lane acknowledges, and both pointers return to zero only
+       while both sides hold off. A lane reset also reaches the core through a
+       synchronizer, and a core reset reaches the lane as the synchronized flush
+       request. The minimum length of ``core_rst_n`` counts core cycles only.
      - unit test lane_link (resets with the lane clock stopped, at the fastest
        and the lowest line rate), resets run (a lane clock stopped across a core
        reset and its own lane reset)
@@ -153,8 +154,10 @@ First review
        port registers beside the clock root arrived at 300 to 310 ps against a
        mean of about 345 ps, 35 to 45 ps off, while the 60 ps skew was met.
      - medium
-     - The east-edge port registers are built as one balanced group within 25 ps
-       of the mean at the slow and fast corners.
+     - The east-edge port registers are placed together in a region 12 um deep
+       along the east edge, where they take their clock from neighbouring leaves
+       of the core tree, and the clock report holds each of them within 25 ps of
+       the mean at the slow and fast corners.
      - clock report (228 registers within −4.0 to +0.2 ps of the mean at the
        slow corner, flow run r9), sign-off's clocks check
    * - DR-13

@@ -115,8 +115,9 @@ forwards its clock with the data.
      - chain outputs, tied to 0 in the RTL and stitched by the flow
 
 Minimum input delays are 0 on the east edge. Every input is sampled on the rising
-edge of its clock, and every output changes only after a rising edge of
-``core_clk``.
+edge of its clock. Every output changes only after a rising edge of ``core_clk``,
+except ``scan_out[0]`` to ``scan_out[3]``, which follow the lane clocks of their
+chains.
 
 Lane input
 ----------

@@ -30,8 +30,9 @@ Every link is an identical chain of units. The units below are named as in the R
    * - ``lane_link``
      - both
      - Lane front end (sync search, slot tracking, codeword stamps), elastic buffer
-       of 8 words with Gray pointers, count synchronizer, lane settings receiver
-       and the lane's reset synchronizer
+       of 8 words with Gray pointers, count synchronizer, lane settings sender and
+       receiver, the lane's reset synchronizer and the synchronizer that brings the
+       lane reset into the core
    * - ``rs_decoder``
      - core
      - Gearbox to ``SYMBOLS_PER_CYCLE`` bytes a cycle, syndromes, key-equation
@@ -90,7 +91,7 @@ at every value. About 22,000 of the cells are flops and about 25,000 are
 inverters. The kit's flops have an inverted output only, and synthesis keeps the
 polarity of every register so that the netlist can be proved equal to the RTL, so
 most flops drive an inverter. The count of the first synthesis therefore
-corrects the planned size. The netlist of the delivered layout (flow run r9) has
+corrects the planned size. The netlist of flow run r9, which run r10 keeps, has
 143,745 cells and 21,973 registers.
 
 The decode path never stalls. The decoder drains its elastic buffer at
@@ -108,8 +109,8 @@ runs at 250 MHz within 300 ppm, and the constraints use the fastest lane period,
 188.76 core cycles. The five clocks are asynchronous to each other.
 
 Every crossing goes through the ``synchronizer`` wrapper (two flops) or is
-qualified by a synchronized pointer. Each is bounded by a maximum delay of 678 ps
-without clock latency and has no hold check.
+qualified by a synchronized pointer or request. In functional mode each is bounded
+by a maximum delay of 678 ps without clock latency and has no hold check.
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +276,7 @@ less than their true difference plus 1. With a true difference under 2 cycles, t
 rounded stamps differ by 2 at most. The synchronizer's fixed delay of about two
 lane periods shifts every link's stamp alike and drops out of the comparison.
 
-On the delivered layout (flow run r9) the count bus spreads over 128.1 ps at the
+On the layout of flow run r9 the count bus spreads over 128.1 ps at the
 slow corner (0.19 cycles against the 0.50 budgeted), and the lane trees' insertion
 delays lie between 118.0 and 134.8 ps, 0.02 cycles apart. The deskew run, with
 lane clocks at different phases and up to 600 ppm apart, measured a spread of
@@ -406,11 +407,12 @@ path from the pin to the capturing flop, plus that flop's setup, has 3998.8 − 
 data changes 100 ps after the edge, less 8 ps of hold uncertainty, while the flop
 sees the edge only after the lane tree's insertion *I*. The input path must
 therefore be slower than *I* − 92 ps plus the flop's hold time at the fast corner.
-The lane trees are kept to 150 ps of insertion so that this needs only a few delay
-cells.
+The clock report holds the lane trees to 150 ps of insertion, so that this needs
+only a few delay cells.
 
 East-edge ports are timed from the mean arrival of the core clock. Their registers
-are built as one group within 25 ps of the mean.
+are placed together along the east edge, and the clock report holds each of them
+within 25 ps of the mean.
 
 .. list-table::
    :header-rows: 1
@@ -447,10 +449,11 @@ The launch bound of one core cycle keeps the crossing's latency to the
 synchronizer's two edges plus one. For the count bus the spread is also a term of
 the deskew budget.
 
-The count launch register sits at the middle of the west column, between links 1
-and 2, so that the four branches are short and alike. The project's Gray-bus
-report gives each bus from the routed layout. The figures below are those of flow
-run r9, the worst over the four links for the pointers.
+The floorplan holds the count launch register in a region of 14 × 8 um at
+mid-height, centred 12.5 um from the west edge of the core, between the pins of
+links 1 and 2, so that the four branches are short and alike. The project's
+Gray-bus report gives each bus from the routed layout. The figures below are those
+of flow run r9, the worst over the four links for the pointers.
 
 .. list-table::
    :header-rows: 1
@@ -520,7 +523,7 @@ larger.
      - about 21,200
      - 246.24 × 189.00
      - 62.8%
-   * - delivered, flow run r9
+   * - delivered, flow runs r9 and r10
      - 21,711
      - 247.32 × 190.35
      - 63.1%
@@ -531,59 +534,97 @@ run full1).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 35 65
 
-   * - region
-     - contents
-   * - west column, 25 um wide, full height
-     - the four lane front ends and elastic buffers, link 0 at the north, and the
-       count launch register at mid-height
-   * - north edge, east of x = 70 um
-     - the macros of links 0 and 1
-   * - south edge, mirrored
-     - the macros of links 2 and 3
-   * - middle band, west to east
-     - decoders, followers, queues' logic, then merge, configuration and the
-       east-edge port registers
+   * - item
+     - place held by the floorplan stage
+   * - lane ports
+     - west edge, link 0's quarter at the north, each ``lane_clk{n}`` in the
+       middle of its link's quarter
+   * - core-side ports
+     - east edge, ``core_clk`` at its middle
+   * - macros of links 0 and 1
+     - row along the north edge, link 0 outermost
+   * - macros of links 2 and 3
+     - the same row mirrored along the south edge, link 3 outermost
+   * - count launch register
+     - region of 14 × 8 um at mid-height, 12.5 um from the west edge of the core
+   * - east-edge port registers
+     - region 12 um deep along the whole east edge of the core
+
+Every other cell is placed by the timing-driven placer without a region. In flow
+run r10 it kept 95% of the cells of each lane front end and elastic buffer within
+75 um of the west edge, in link order from north to south but drawn towards
+mid-height (link 0 between y = 108 and 148 um, link 3 between 45 and 89 um). The
+decoders fill the west part north and south of them, as far east as x = 173 um.
+The followers and the queues' logic lie among their macros between x = 143 and
+235 um, and the merge, the configuration unit and the time records lie along the
+middle of the east half.
 
 Each macro row holds two codeword buffers, two ``fakeram7_128x64`` stacked, and
-four ``fakeram_256x64`` as back-to-back pairs. The row is 2 × 8.36 + 5 × 16.72 =
-100.3 um of macros and 45.2 um deep (the stacked pair with its halo). In the
-delivered outline, 177.3 um lie east of x = 70 um, which leaves 77.0 um for the
-pin channels, halos and the east margin of a row. The two rows take 90.4 um of the
-height and leave 100 um for the middle band, which carries the decode path, the
-count bus and the core clock trunk west to east without crossing a macro.
+four ``fakeram_256x64`` as back-to-back pairs. Its macros are 2 × 8.36 + 5 × 16.72
+= 100.3 um wide, and with three pin channels of 10 um and three halos of 2 um the
+row spans 136.3 um. It is 45.2 um deep at the stacked pair with its halo. The row
+ends 16 um short of the east edge of the core, clear of the port registers'
+region, and the floorplan stage widens the core if the row would then start west
+of x = 70 um. In the outline of flow run r10 both rows start at x = 96.07 um. The
+two rows take 90.4 um of the height and leave a band of about 100 um between
+them, and west of the rows the whole height is free of macros.
 
-The macro pins are all on one side, on M4. Macros are mirrored so that facing
-pins share one channel, and each pin side faces the logic that uses it. The
-scripts find the macros by master and link.
+The macros' signal pins are all on one side, on M4, the west side in R0. Macros
+are mirrored so that facing pins share one 10 um channel. The two codeword
+buffers face each other, the stacked control banks face the outer link's first
+video bank, and the outer link's second video bank faces the inner link's first.
+The inner link's second video bank faces the east margin. The scripts find the
+macros by master and link.
 
-The project's floorplan check reads every placed layout and confirms the outline's
+The project's floorplan check reads the placed layout and confirms the outline's
 aspect and starting utilization, the macro rows and their orientation, the pins
 in their quarters, the two register regions and the scan chains.
 
 Clock plan
 ----------
 
-``core_clk`` enters at the middle of the east edge. Its tree has one trunk running
-west along the middle band, with branches north and south to the macro rows and
-the decoders. Insertion is at most 380 ps (the tree is built for 320 ps) and skew
-at most 60 ps. The east-edge port registers form one balanced group within 25 ps
-of the domain's mean arrival at the slow and fast corners, because sign-off holds
-port registers within 5% of the period (33.9 ps) of the mean. The SRAM clock pins
-are left out while the tree is built and are joined to the register tree
-afterwards, so that the tree balances the registers and the macros get their
-clock from the nearest branch.
+``core_clk`` enters at the middle of the east edge, and each lane clock in the
+middle of its link's quarter of the west edge. The tree builder makes all five
+trees in one pass after placement, against the functional mode alone. With the
+shift mode loaded as well it delayed a lane tree by 16 ps towards the core tree
+(flow runs r6 and r7), so hold repair after the tree covers shift mode instead.
 
-Each lane clock has a small tree of its own inside its link's part of the west
-column, at most 150 ps of insertion and 60 ps of skew, with the clock pin in the
-middle of the link's pins. The count launch register is clocked from the core
-trunk's west end.
+The builder chooses each tree's topology itself from the placed sinks. It is given
+a ``BUFx24`` root buffer, ``BUFx4`` to ``BUFx16f`` buffers (all LVT), a skew target
+of 60 ps, and leaf clusters of at most 24 sinks within 40 um. In flow run r10 the
+core tree has five levels and 769 buffers with 22,090 um of wire, and each lane
+tree has three levels, 58 to 69 buffers and 1,396 to 1,536 um of wire (the tree
+stage's placement estimates). Clock wires are estimated on M5 while the trees are
+built. The router takes the clock nets on M4 to M7, and in flow run r10 the upper
+levels lie there, while the leaf nets from the last buffers to the flops run
+mostly on M2 and M3 (16,900 of their 21,400 um).
 
-In shift mode one 100 MHz clock drives all five clock pins. Chains stay within one
-domain, so no lockup latch is needed. Clock gates are the kit's integrated clock
-gates with their scan enable tied to ``scan_en``, and SRAM enables are forced off
-while ``scan_en`` is high.
+The 20 SRAM clock pins (the clock of each of the 12 banks, and the write and read
+clocks of the four codeword buffers) are taken off the clock net before the trees
+are built, because the builder would put them on a tree of their own, clocked far
+from the flops that talk to them. Afterwards each pin gets a buffer of its own, a
+copy of the leaf buffer that drives the register nearest the pin, driven from
+that leaf buffer's input and placed beside the pin. Each SRAM is thus clocked from
+the same branch as the registers around it. The clock report leaves the SRAM pins
+out, and the paths to and from them are judged by their slack alone.
+
+The east-edge port registers (228, the first flop behind every east-edge input and
+the last one ahead of every output) get no tree of their own. The floorplan holds
+them in their region along the east edge, and in flow run r10 the builder
+clustered them onto 12 leaves of the core tree, which clock 60 other flops
+besides. The clock report checks each of them against the domain's mean arrival
+at both corners, with a limit of 25 ps, because sign-off holds port registers
+within 5% of the period (33.9 ps) of the mean. The count
+launch register takes its clock from whichever core leaf serves its region, and
+the Gray-bus report bounds its launch and spread (see Gray buses).
+
+The clock report allows 380 ps of insertion for the core tree, 150 ps for each lane
+tree and 60 ps of skew in every tree. The builder has no insertion target of its
+own. The lane trees came back under 150 ps once synthesis priced SLVT at 0.25
+again and the trees were built against the functional mode alone (flow runs r6 to
+r8).
 
 .. list-table::
    :header-rows: 1
@@ -592,21 +633,34 @@ while ``scan_en`` is high.
      - insertion, ps, slow / fast
      - skew, ps, slow / fast
    * - ``core_clk``
-     - 268.8 / 161.4
-     - 36.8 / 24.4
+     - 271.7 / 162.3
+     - 36.1 / 22.4
    * - ``lane_clk0`` to ``lane_clk3``
-     - 118.0 to 134.8 / 72.6 to 83.0
-     - 3.0 to 5.8 / 3.1 to 5.2
+     - 119.8 to 133.5 / 74.0 to 82.4
+     - 3.1 to 5.1 / 3.2 to 4.5
    * - east-edge port registers (228)
-     - −4.0 to +0.2 / −3.9 to 0.0 of the mean
+     - −4.3 to +0.6 / −3.6 to +0.8 of the mean (223.9 / 135.7)
      -
 
-The figures are those of the project's clock report on flow run r9, in both
-modes. The same run meets setup by 17.9 ps at the slow corner on extracted wires,
-and hold by 25.8 ps at the slow corner and 6.5 ps at the fast corner in both
-modes, with 3.8% of the cells SLVT and 7,550 hold buffers. The fast-corner hold
-figure ends at an SRAM's write data. The SRAMs have a typical view only, which the
-constraints derate by 10%, so that figure is an estimate.
+The figures are those of the project's clock report on flow run r10, the same in
+both modes. The core tree keeps 108 ps of its insertion limit and 24 ps of its
+skew limit, the lane trees keep at least 16.5 ps of theirs, and no port register
+is more than 4.3 ps from the mean. Flow run r10 meets setup by 11.7 ps at the slow
+corner on extracted wires, and hold by 22.4 ps at the slow corner and 6.3 ps at
+the fast corner in both modes, with 3.7% of the cells SLVT and 7,548 hold
+buffers. The fast-corner hold figure ends at an SRAM's write data. The SRAMs have
+a typical view only, which the constraints derate by 10%, so that figure is an
+estimate.
+
+In shift mode one 100 MHz clock drives all five clock pins. The five trees are not
+balanced against each other, and their mean arrivals differ by 114.7 ps at the
+slow corner and 68.9 ps at the fast corner (flow run r10). Each chain stays within
+one domain, so the flow inserts no lockup latch. The paths between the trees are
+crossings into D pins, which no scan flop captures while shifting, and the shift
+constraints drop their hold checks. Flow run r10 was built before that change and
+carries hold buffers on them. The design has no clock gates, because the RTL's
+clock gate wrapper is not instantiated and synthesis leaves the kit's clock gate
+cells out. The SRAM wrappers force the SRAM enables off while ``scan_en`` is high.
 
 Power plan
 ----------
@@ -622,8 +676,9 @@ Static drop is held within 3% per rail, which is 18.9 mV at 0.63 V. The macros d
 42 mW (8 × 3.0 + 4 × 2.0 + 4 × 2.5 mW), 66.7 mA at 0.63 V, and they sit in the two
 macro rows. A back-to-back pair of video banks draws 9.5 mA from the straps above
 it. The standard cells' power comes from the workload run's activity after
-placement. The drop is divided along the supply path as below, and the strap
-widths are set by the drop analysis against it.
+placement. The drop is divided along the supply path as below. The strap widths
+are those of the first grid, and the pitches were chosen by drop trials on the
+routed layout of flow run r9 (see flow run r10).
 
 .. list-table::
    :header-rows: 1
@@ -647,7 +702,7 @@ widths are set by the drop analysis against it.
    * - figure
      - value
    * - standard-cell power, workload activity, typical corner
-     - 58.3 mW
+     - 58.5 mW
    * - macro power as sign-off counts it (estimate)
      - 123.5 mW
    * - total
@@ -657,8 +712,8 @@ widths are set by the drop analysis against it.
    * - worst static drop, VSS
      - 1.25%, 8.76 mV (estimate)
 
-The power figures come from sign-off run full1, and the drop from sign-off's power
-and drop checks on flow run r10, which has the delivered grid. Sign-off judges the
+The power and drop figures come from sign-off's power and drop checks in run
+ir-final on flow run r10, which has the delivered grid. Sign-off judges the
 drop at its typical corner, 0.7 V. The macro power rests on the SRAMs' typical-only
 views and is about three times the 42 mW assumed above. On the earlier grid, with
 M7 straps every 21.6 um that missed the codeword buffers, the drop was 5.7%.
