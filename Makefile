@@ -129,6 +129,10 @@ ci:
 	@echo "ci: bench at 2 and 3 symbols a cycle"
 	bash tests/bench/run_bench.sh -s 2 workload deskew resets config errors review
 	bash tests/bench/run_bench.sh -s 3 workload deskew resets config errors review
+	@echo "ci: elastic buffer checks at 4 symbols a cycle"
+	bash tests/bench/run_bench.sh -s 4 deskew
+	@echo "ci: unit tests against the survivors of the mutant runs"
+	python3 tests/mutants/run.py
 	@echo "ci: reset X check"
 	$(MAKE) xprop
 	@echo "ci: layout through detailed routing and routed repair"

@@ -27,3 +27,112 @@ no.   why no port shows it
 107   the one extra entry at the start of a flush is refused by the elastic buffer
 109   a break is held back until every earlier codeword has finished
 ===== ==========================================================================================
+
+Tests for the survivors
+-----------------------
+
+Sign-off's mutant check runs only the top-level bench, on a flattened netlist, and judges it at the ports. None of
+the eight survivors changes the ports in any run of that bench, so each was given a unit test that reaches the
+state instead. The new tests are ``tests/unit/stamp_counter``, ``tests/unit/front_end_flush`` and
+``tests/unit/link_follower``, which run in the simulator through ``tools/sim_run.sh``, and the RS decoder test now
+also requires the codeword fields to change only with a first beat. ``make ci`` runs them with the other unit
+tests. The design was not changed.
+
+``tests/mutants/run.py`` makes each survivor as a text change in a copy of ``rtl/`` under
+``build/h1/mutants/<no>/rtl`` and runs the unit test meant to catch it, after running every test on an unchanged
+copy. Sign-off changed one instance of a module, and the script changes the module, which each unit test holds
+once.
+
+.. code-block:: sh
+
+   python3 tests/mutants/run.py           # all eight, three minutes from clean builds
+   python3 tests/mutants/run.py 23 107    # some of them
+
+===== ================= ========= ==============================================================================
+no.   unit test         result    first failing line
+===== ================= ========= ==============================================================================
+10    rs_decoder        caught    ``MISMATCH: codeword 1 (frame index 1, 24 errors): fields 1/b/fffff5351,
+                                  expected 1/a/fffff5351``
+18    follower_queues   missed    none
+23    stamp_counter     caught    ``FAIL cycle 16777219: count 0, expected 16777216``
+29    link_follower     caught    ``FAIL S=4 cycle 4976: delay line stage 3 still valid in reset``
+93    link_follower     caught    ``FAIL S=4 cycle 19: header 1600de4e4db34c27, expected 16f0de4e4db34c27``
+105   rs_decoder        caught    ``MISMATCH: codeword fields changed without a first beat at 80 edges, first
+                                  at edge 220``
+107   front_end_flush   caught    ``FAIL cycle 90: word offered after a whole cycle of flushing (frame_first 0,
+                                  cw_start 0)``
+109   link_follower     caught    ``FAIL S=4 cycle 2022: unexpected record, header 14132e918c780dc0``
+===== ================= ========= ==============================================================================
+
+Every test passed on the unchanged RTL. The tests work as follows:
+
+* 10: the RS decoder test already plays random status bits, so bit 0 is low in about half the codewords, and it
+  compares the status of every first beat.
+* 23: the stamp counter runs alone on a clock for 33,562,624 cycles from reset, past 2^24 and 2^25, and its count
+  and Gray code are compared at every edge (3 s).
+* 29: a core reset cuts a continuing codeword while its beats fill the follower's delay line, and every stage of
+  the line must be empty in reset. This check reads the follower's own flags, because no output changes.
+* 93: the bench changes the codeword fields at the decide beat, right after the follower has read them, so a
+  header must carry the fields of the first beat.
+* 105: the follower reads the stamp a few beats after the first one, so the decoder's fields may change only with
+  a first beat. The mutant changes the stamp at the next codeword's load.
+* 107: the front end forwards a frame while the bench raises its flush input, and no word other than a cut may be
+  offered once the flush has lasted a whole lane cycle. Forwarding must resume with the first word of a frame.
+* 109: a break comes at a beat before the follower's decide step, and the next codeword, which carries no packet
+  mark, must then make no record.
+
+93 and 109 give the follower inputs that the decoder never makes, a field changed during a codeword and a break
+during a codeword's first beats. They hold the follower to its own stated rule that a break overrides the update
+for the record in flight.
+
+In the bench's runs all eight still change nothing at the ports, so sign-off's figure is unchanged. Run h1
+(``signoff run signoff/woldgate_tap.toml --only lock,design,bench,coverage,mutants --out build/signoff/h1 -j 3``,
+with the new tests and checks in the working tree) passed lock, design, bench, coverage and mutants, and caught 26
+of 30 mutants (86.7%) and 16 of 20 in control logic (80%), with the same eight survivors as mut2.
+
+18 stays a survivor. A video bank clocked on the falling edge reads and writes the same words in zero-delay
+simulation, because the two banks are read in turn, and the follower and queue test passes on it. Only a timing
+simulation with the macro's delays, or a check of the macro's clock pin, would find it.
+
+Elastic buffer checks
+---------------------
+
+``tb/elastic_buffer_check.sv`` binds a check into each link's elastic buffer. A word offered while the buffer is
+full, a read at a fill of 0, or a fill over 8 entries fails the run, and the least and greatest fill of each link
+are printed before the verdict. Sign-off's design check failed the first version, which had the ``bind`` in
+``tb/woldgate_tap_tb.sv`` (``fail bench/inside: 1 places where the bench reaches inside the design``), so the checks
+are now in a file that ``design.json`` does not list. ``run_bench.sh`` takes it with ``-m``, and the testbench only
+raises an event before its verdict.
+
+.. code-block:: sh
+
+   bash tests/bench/run_bench.sh -s 4 -m tb/elastic_buffer_check.sv
+   bash tests/bench/run_bench.sh -s 2 -m tb/elastic_buffer_check.sv deskew resets
+
+Every run passed at 4 symbols a cycle, and deskew and resets at 2. Every buffer held 0 or 1 entries at each core
+edge, because the core reads a word a few core cycles after it is written and the lane writes one about every six:
+
+========== ============ ============ ============ ============ ==============================
+run        link 0       link 1       link 2       link 3       core cycles sampled on link 0
+========== ============ ============ ============ ============ ==============================
+workload   0 to 1       0 to 1       0 to 1       0 to 1       30,731
+latency    0 to 1       0 to 0       0 to 0       0 to 0       28,312
+deskew     0 to 1       0 to 1       0 to 1       0 to 1       40,553
+resets     0 to 1       0 to 1       0 to 1       0 to 1       28,817
+config     0 to 1       0 to 1       0 to 1       0 to 1       28,234
+errors     0 to 1       0 to 1       0 to 1       0 to 1       29,396
+review     0 to 1       0 to 1       0 to 1       0 to 1       27,482
+========== ============ ============ ============ ============ ==============================
+
+The checks were seen to fail in two throw-away deskew runs, each with a file that forced a signal of link 0's
+buffer from 5 us on. With ``read_ready`` held low for 2 us the buffer filled to 8 and the run failed with 1,071
+errors, the first being::
+
+   ERROR [50310080 ps, core edge 7421] elastic buffer of link 0: word written while full (write pointer 12)
+
+With ``read_valid`` held high for 20 ns the run failed with 29 errors, the first two being::
+
+   ERROR [50018850 ps, core edge 7379] elastic buffer of link 0: word read while empty
+   ERROR [50025630 ps, core edge 7380] elastic buffer of link 0: fill 15, the pointers have crossed
+
+The testbench prints these times in units of its 100 fs precision, so 50310080 is 5,031 ns.

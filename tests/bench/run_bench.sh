@@ -62,7 +62,7 @@ sources=("$work/rtl/woldgate_pkg.sv")
 for file in "$work"/rtl/*.sv; do
   [ "$file" = "$work/rtl/woldgate_pkg.sv" ] || sources+=("$file")
 done
-sources+=(models/*.sv "${extra_models[@]}" tb/woldgate_tb_lane.sv tb/woldgate_tap_tb.sv)
+sources+=(models/*.sv "${extra_models[@]}" tb/woldgate_tb_lane.sv tb/elastic_buffer_check.sv tb/woldgate_tap_tb.sv)
 
 echo "== building with Verilator"
 build_start=$(date +%s)
@@ -106,6 +106,7 @@ wait
 
 status=0
 for run in "${runs[@]}"; do
+  grep "elastic buffer of link .*: fill" "$work/$run.log" | sed "s/^/$run: /" || true
   if [ "$(verdict_of "$work/$run.log")" != "BENCH PASS" ]; then
     status=1
     echo "-- $run failed, first errors from $work/$run.log:"

@@ -4,6 +4,7 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
+rtl=${RTL_DIR:-$root/rtl}
 build=${BUILD:-$root/build/follower}
 seed=${SEED:-1}
 mkdir -p "$build"
@@ -11,18 +12,18 @@ mkdir -p "$build"
 command -v verilator >/dev/null || { echo "FAIL: verilator not found"; exit 1; }
 
 sources=(
-  "$root/rtl/woldgate_pkg.sv"
-  "$root/rtl/link_follower.sv"
-  "$root/rtl/record_queue.sv"
-  "$root/rtl/link_queues.sv"
-  "$root/rtl/ram_256x64.sv"
-  "$root/rtl/ram_128x64.sv"
+  "$rtl/woldgate_pkg.sv"
+  "$rtl/link_follower.sv"
+  "$rtl/record_queue.sv"
+  "$rtl/link_queues.sv"
+  "$rtl/ram_256x64.sv"
+  "$rtl/ram_128x64.sv"
   "$root/models/fakeram_256x64.sv"
   "$root/models/fakeram7_128x64.sv"
 )
 
 # map the control bank onto its model when the wrapper names the macro differently
-macro=$(sed -n 's/^ *\(fakeram[a-z0-9_]*\) u_macro.*/\1/p' "$root/rtl/ram_128x64.sv")
+macro=$(sed -n 's/^ *\(fakeram[a-z0-9_]*\) u_macro.*/\1/p' "$rtl/ram_128x64.sv")
 if [ "$macro" != "fakeram7_128x64" ]; then
   echo "note: ram_128x64 instantiates $macro, mapped onto the fakeram7_128x64 model"
   cat > "$build/macro_map.sv" <<MAP

@@ -79,6 +79,8 @@ module rs_decoder_tb;
   end
 
   // log what crosses the edge, outputs having changed at the previous edge
+  logic [42:0] fields_before = '0;
+
   always @(posedge clk) begin
     took <= in_valid && in_ready;
     if (!rst) begin
@@ -97,7 +99,11 @@ module rs_decoder_tb;
       if (out_break) begin
         $fwrite(log_file, "B %0d\n", cycle - 1);
       end
+      if ({out_cw_index, out_cw_stamp, out_status} != fields_before) begin
+        $fwrite(log_file, "F %0d %0d\n", cycle - 1, out_valid && out_first);
+      end
     end
+    fields_before <= {out_cw_index, out_cw_stamp, out_status};
   end
 
   // play the entries

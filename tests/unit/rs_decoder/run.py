@@ -274,6 +274,7 @@ def parse_log(path):
     beats = []
     dones = []
     breaks = []
+    changes = []
     finished = False
     with open(path) as handle:
         for line in handle:
@@ -294,9 +295,11 @@ def parse_log(path):
                 dones.append((int(fields[1]), int(fields[2]), int(fields[3])))
             elif fields[0] == "B":
                 breaks.append(int(fields[1]))
+            elif fields[0] == "F":
+                changes.append((int(fields[1]), int(fields[2])))
             elif fields[0] == "E":
                 finished = True
-    return accepts, stalls, beats, dones, breaks, finished
+    return accepts, stalls, beats, dones, breaks, changes, finished
 
 
 def check(symbols, scenario, log_path):
@@ -310,7 +313,7 @@ def check(symbols, scenario, log_path):
             print("    MISMATCH: " + message)
         failures.append(message)
 
-    accepts, stalls, beats, dones, breaks, finished = parse_log(log_path)
+    accepts, stalls, beats, dones, breaks, changes, finished = parse_log(log_path)
     if not finished:
         fail("simulation did not reach its end")
     if len(accepts) != scenario.word_count:
@@ -403,8 +406,13 @@ def check(symbols, scenario, log_path):
         if before < len(groups) and groups[before][0]["edge"] <= edge:
             fail("break at edge %d comes after the next codeword's first beat" % edge)
 
-    summary = "    %d codewords, latency %s, last-byte positions %s, %d breaks" % (
-        len(groups), sorted(latencies), sorted(positions), len(breaks))
+    # The follower reads the fields several beats after the first one, so they may change only with a first beat.
+    stray = [edge for edge, first in changes if not first]
+    if stray:
+        fail("codeword fields changed without a first beat at %d edges, first at edge %d" % (len(stray), stray[0]))
+
+    summary = "    %d codewords, latency %s, last-byte positions %s, %d breaks, %d field changes" % (
+        len(groups), sorted(latencies), sorted(positions), len(breaks), len(changes))
     print(summary)
     return failures
 
@@ -420,6 +428,7 @@ def main():
     parser.add_argument("--symbols", type=int, nargs="+", default=[4, 3, 2])
     parser.add_argument("--build", default=os.path.join(REPO, "build", "rsdec"))
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--rtl", default="rtl", help="folder of the RTL, for a changed copy")
     arguments = parser.parse_args()
 
     for tool in ["verilator"]:
@@ -429,6 +438,12 @@ def main():
 
     os.makedirs(arguments.build, exist_ok=True)
     started = time.time()
+    rtl = os.path.abspath(arguments.rtl)
+    sources = [os.path.join(rtl, name[4:]) if name.startswith("rtl/") else name for name in SOURCES]
+    missing = [name for name in sources if not os.path.isfile(os.path.join(REPO, name))]
+    if missing:
+        print("FAIL: missing %s" % ", ".join(missing))
+        return 1
 
     # build every width in parallel
     print("building the bench for SYMBOLS_PER_CYCLE = %s" % arguments.symbols)
@@ -437,7 +452,7 @@ def main():
         directory = os.path.join(arguments.build, "s%d" % symbols)
         command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-O1", "--x-assign", "0",
                    "-GSYMBOLS_PER_CYCLE=%d" % symbols, "--top-module", "rs_decoder_tb",
-                   "-Mdir", directory, "-o", "bench"] + SOURCES + [BENCH]
+                   "-Mdir", directory, "-o", "bench"] + sources + [BENCH]
         log = open(os.path.join(arguments.build, "build_s%d.log" % symbols), "w")
         builds[symbols] = (subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, cwd=REPO), log, directory)
     for symbols, (process, log, directory) in builds.items():
