@@ -15,7 +15,7 @@ SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 COMMON := flow/settings.tcl flow/common.tcl flow/extract.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 STAGES := floorplan pdn scan place cts groute route eco final
-.PHONY: all synth $(STAGES) signoff checks check-placed check-routed equiv views ci clean FORCE
+.PHONY: all synth $(STAGES) signoff checks check-placed check-routed equiv views datasheet ci clean FORCE
 all: final checks
 
 # Content of each stage's inputs
@@ -99,6 +99,12 @@ views: final
 	python3 scripts/gray_report.py $(BUILD) --out $(VIEWS)/$(DESIGN)_gray.rst
 	python3 scripts/views_manifest.py $(VIEWS) --run $(BUILD)
 	@ls -l $(VIEWS)
+
+# Lane-port data sheet, from the views and the routed block
+RUN ?= $(notdir $(BUILD))
+datasheet: views
+	python3 scripts/clock_report.py $(BUILD) > $(VIEWS)/clock_report.txt
+	python3 scripts/lane_datasheet.py $(BUILD) --clock-report $(VIEWS)/clock_report.txt --run $(RUN) --out $(VIEWS)/lane_datasheet.rst
 
 # Full rebuild and sign-off
 # Every own check runs even after one fails, and the target fails if any did.
