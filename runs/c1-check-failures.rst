@@ -8,19 +8,26 @@ in, and once on the unchanged input, to see that it fails where it should. The c
 A script called straight from Python ran with ``PLATFORM_DIR=/opt/orfs/flow/platforms/asap7``, which
 make otherwise exports.
 
-Every check failed on its bad input and passed on the good one. Four other faults, listed under "Faults
-that passed", went through.
+Four faults went through at first: a mirrored macro, a missing report of the routed repair, an SLVT
+share diluted by tap cells and an open Gray bit. The four scripts were then fixed as described under
+"Fixed checks", and each of their rows below was run again with the fixed script, so the outputs shown
+under each heading are those of the fixed scripts. Every check now fails on its bad input and passes on
+the good one.
 
 ================== ======================================== =============== ============
 check              fault put in                             bad input       good input
 ================== ======================================== =============== ============
-check_floorplan.py video bank macro rotated by 90 degrees    exit 1, 3 FAIL  exit 0, PASS
+check_floorplan.py video bank macro rotated by 90 degrees    exit 1, 6 FAIL  exit 0, PASS
+check_floorplan.py video bank macro mirrored, FN to N       exit 1, 2 FAIL  exit 0, PASS
 check_floorplan.py lane pin moved to the east edge          exit 1, 1 FAIL  exit 0, PASS
 check_floorplan.py scan input of one flop taken off its net exit 1, 2 FAIL  exit 0, PASS
 check_route.py     router violations 0 changed to 7         exit 1          exit 0
 check_route.py     setup slack at SS changed to -6.4 ps     exit 1          exit 0
+check_route.py     ``8_eco.rpt`` deleted                    exit 1          exit 0
 slvt_share.py      52,000 RVT cells changed to SLVT         exit 1          exit 0
+slvt_share.py      SLVT at 32.5% of the logic cells         exit 1          exit 0
 gray_report.py     12 buffers ahead of one Gray bit         exit 1          exit 0
+gray_report.py     D pin of one Gray bit left open          exit 1          exit 0
 clock_report.py    3 buffers ahead of one port register     exit 1          exit 0
 scan_sim.py        scan input of one flop tied low          exit 1 (make 2) exit 0
 scan_sim.py        scan enable of one flop tied low         exit 1 (make 2) exit 0
@@ -37,6 +44,7 @@ Each bad DEF is a copy of ``build/flow/4_place.def`` with one line changed by se
 .. code-block:: text
 
    rotated.def    134813: ...g_video.g_bank\[0\].u_bank.u_macro fakeram_256x64 + FIXED ( 151506 149328 ) N ;  -> E ;
+   mirrored.def   140095: ...g_video.g_bank\[1\].u_bank.u_macro fakeram_256x64 + FIXED ( 215666 149328 ) FN ; -> N ;
    pin_edge.def   160407: lane1_data[5]      + PLACED ( 42 103980 ) N ;  -> + PLACED ( 249438 103980 ) N ;
    chain_cut.def  304566: ( link\[1\].u_follower.packet_remaining\[6\]$_DFFE_PP_ SI ) removed from net _005087_
 
@@ -46,10 +54,19 @@ read from ``build/flow``:
 .. code-block:: text
 
    $ python3 scripts/check_floorplan.py build/flow build/h2/floorplan/rotated.def
-     FAIL  link[0].u_queues.u_video.g_video.g_bank[0].u_bank.u_macro (fakeram_256x64) in the north row, E
-     FAIL  link[0].u_queues.u_control.g_control.u_bank.u_macro faces link[0].u_queues.u_video.g_video.g_bank[0].u_bank.u_macro across a 10.00 um channel
-     FAIL  link[1].u_queues.u_control.g_control.u_bank.u_macro faces link[0].u_queues.u_video.g_video.g_bank[0].u_bank.u_macro across a 10.00 um channel
-   FAIL: 3 floorplan or scan checks failed                                   (exit 1)
+     FAIL  link[0].u_queues.u_video.g_video.g_bank[0].u_bank.u_macro (fakeram_256x64) in the north row, E, planned N
+     FAIL  link[0].u_queues.u_control.g_control.u_bank.u_macro (FN) faces link[0].u_queues.u_video.g_video.g_bank[1].u_bank.u_macro (FN) across a 28.72 um channel
+     FAIL  link[1].u_queues.u_control.g_control.u_bank.u_macro (FN) faces link[0].u_queues.u_video.g_video.g_bank[0].u_bank.u_macro (E) across a 10.00 um channel
+     FAIL  link[1].u_queues.u_video.g_video.g_bank[0].u_bank.u_macro (N) faces link[0].u_queues.u_video.g_video.g_bank[0].u_bank.u_macro (E) across a 3.44 um channel
+           link[0].u_queues.u_video.g_video.g_bank[0].u_bank.u_macro and link[0].u_queues.u_video.g_video.g_bank[1].u_bank.u_macro overlap by 16.72 um
+     FAIL  1 macro pairs closer than 2.0 um
+     FAIL  664 cells within 2.0 um of a macro
+   FAIL: 6 floorplan or scan checks failed                                   (exit 1)
+
+   $ python3 scripts/check_floorplan.py build/flow build/h2/floorplan/mirrored.def
+     FAIL  link[1].u_queues.u_video.g_video.g_bank[1].u_bank.u_macro (fakeram_256x64) in the north row, N, planned FN
+     FAIL  link[1].u_queues.u_video.g_video.g_bank[1].u_bank.u_macro (N) faces link[1].u_queues.u_video.g_video.g_bank[0].u_bank.u_macro (N) across a 2.00 um channel
+   FAIL: 2 floorplan or scan checks failed                                   (exit 1)
 
    $ python3 scripts/check_floorplan.py build/flow build/h2/floorplan/pin_edge.def
      FAIL  lane1_data[5] on the west edge in link 1's quarter (249.44, 103.98)
@@ -63,13 +80,14 @@ read from ``build/flow``:
    $ python3 scripts/check_floorplan.py build/flow build/h2/floorplan/4_place.def
    PASS: floorplan and scan                                                  (exit 0)
 
-The unchanged copy also passes as ``check_floorplan.py build/flow``, the Makefile's own call, in 16 s.
+The unchanged copy also passes as ``check_floorplan.py build/flow``, the Makefile's own call, in 14 s.
 
 Router violations and slack
 ---------------------------
 
-``build/h2/route/*/reports`` hold copies of ``7_route.rpt`` and ``8_eco.rpt``. The router's count is
-only in ``7_route.rpt``, because the routed repair found nothing to mend and routed nothing again.
+``build/h2/route/*/reports`` hold copies of ``7_route.rpt`` and ``8_eco.rpt``, and ``no_eco/reports``
+holds ``7_route.rpt`` alone. The router's count is only in ``7_route.rpt``, because the routed repair
+found nothing to mend and routed nothing again.
 
 .. code-block:: text
 
@@ -84,53 +102,82 @@ only in ``7_route.rpt``, because the routed repair found nothing to mend and rou
      FAIL     setup/func/slow         -6.4 ps
    FAIL: setup/func/slow                                                     (exit 1)
 
+   $ python3 scripts/check_route.py build/h2/route/no_eco
+   reading build/h2/route/no_eco/reports/7_route.rpt
+   FAIL: missing build/h2/route/no_eco/reports/8_eco.rpt                     (exit 1)
+
    $ python3 scripts/check_route.py build/h2/route/good
    PASS: routed layout                                                       (exit 0)
 
 SLVT share
 ----------
 
-The bad netlist is ``8_eco.v`` with the first 52,000 RVT logic cells made SLVT:
+The share is taken over the logic cells, without the 6,119 ``TAPCELL_ASAP7_75t_L`` cells (fill and
+decap cells are left out as well, though ``8_eco.v`` has none). The first bad netlist is ``8_eco.v`` with
+the first 52,000 RVT logic cells made SLVT. ``taps_dilute.v`` was made with the same awk line and a count
+of 45,807, which puts 52,000 SLVT cells among the 159,948 logic cells:
 
 .. code-block:: text
 
    $ awk '!/TAPCELL/ && n < 52000 && sub(/_ASAP7_75t_R /, "_ASAP7_75t_SL ") {n++} {print}' \
        build/h2/slvt/8_eco.v > build/h2/slvt/rvt_to_slvt.v
    $ python3 scripts/slvt_share.py build/h2/slvt/rvt_to_slvt.v
-   build/h2/slvt/rvt_to_slvt.v: 166067 cells, LVT 47351, RVT 60523, SLVT 58193
-   SLVT share 35.0% (limit 32%)
+   build/h2/slvt/rvt_to_slvt.v: 166067 cells, 6119 tap, fill and decap cells left out
+   159948 logic cells, LVT 41232, RVT 60523, SLVT 58193
+   SLVT share of the logic cells 36.4% (limit 32%)
+   FAIL: SLVT share over its limit                                           (exit 1)
+
+   $ python3 scripts/slvt_share.py build/h2/slvt/taps_dilute.v
+   build/h2/slvt/taps_dilute.v: 166067 cells, 6119 tap, fill and decap cells left out
+   159948 logic cells, LVT 41232, RVT 66716, SLVT 52000
+   SLVT share of the logic cells 32.5% (limit 32%)
    FAIL: SLVT share over its limit                                           (exit 1)
 
    $ python3 scripts/slvt_share.py build/h2/slvt/8_eco.v
-   build/h2/slvt/8_eco.v: 166067 cells, LVT 47351, RVT 112523, SLVT 6193
-   SLVT share 3.7% (limit 32%)
+   build/h2/slvt/8_eco.v: 166067 cells, 6119 tap, fill and decap cells left out
+   159948 logic cells, LVT 41232, RVT 112523, SLVT 6193
+   SLVT share of the logic cells 3.9% (limit 32%)
    PASS: SLVT share                                                          (exit 0)
 
 Gray buses and clock trees
 --------------------------
 
-Both bad layouts were made in OpenROAD from ``build/flow/final/woldgate_tap.def``. The session read the
+The bad layouts were made in OpenROAD from ``build/flow/final/woldgate_tap.def``. The session read the
 kit's LEF and the DEF, took one pin off its net, chained buffers from that net to the pin with
 ``odb::dbInst_create`` and ``odb::dbNet_create``, placed every buffer at the flop's origin, and wrote the
-DEF into ``build/h2/gray/bad/final`` or ``build/h2/clock/bad/final``. The SPEF was copied unchanged, so
-the new nets have no parasitics and the delay is that of the cells alone.
+DEF into ``build/h2/gray/bad/final`` or ``build/h2/clock/bad/final``. For ``build/h2/gray/open`` the pin
+was moved onto a new net with no driver instead. The SPEF was copied unchanged, so the new nets have no
+parasitics and the delay is that of the cells alone.
 
 ============== ========================================================================= =====================
 layout         pin                                                                       buffers
 ============== ========================================================================= =====================
 gray/bad       ``link[1].u_lane_link.u_elastic_buffer.u_write_gray_sync.first_stage[0]``  12 ``BUFx2_ASAP7_75t_R``
                D
+gray/open      the same D pin                                                             none, left open
 clock/bad      ``u_merge.out_valid`` CLK, an east-edge port register of core_clk          3 ``BUFx2_ASAP7_75t_R``
 ============== ========================================================================= =====================
 
 .. code-block:: text
 
    $ python3 scripts/gray_report.py build/h2/gray/bad
+   100 first stages at slow: 9 Gray buses, 20 single-bit synchronizers left out
    FAIL slow link[1].u_lane_link.u_elastic_buffer.u_write_gray_sync       bits   4 launch   815.4 ps spread   374.4 ps
    ok   fast link[1].u_lane_link.u_elastic_buffer.u_write_gray_sync       bits   4 launch   418.6 ps spread   185.8 ps
    FAIL: slow link[1].u_lane_link.u_elastic_buffer.u_write_gray_sync           (exit 1)
 
+   $ python3 scripts/gray_report.py build/h2/gray/open
+   100 first stages at slow: 9 Gray buses, 20 single-bit synchronizers left out
+   FAIL slow link[1].u_lane_link.u_elastic_buffer.u_write_gray_sync.first_stage[0]$_DFF_P_: no launch register
+   FAIL slow link[1].u_lane_link.u_elastic_buffer.u_write_gray_sync       bits   3 launch   516.3 ps spread    75.2 ps, 4 expected
+   FAIL fast link[1].u_lane_link.u_elastic_buffer.u_write_gray_sync.first_stage[0]$_DFF_P_: no launch register
+   FAIL fast link[1].u_lane_link.u_elastic_buffer.u_write_gray_sync       bits   3 launch   269.7 ps spread    36.9 ps, 4 expected
+   FAIL: slow link[1].u_lane_link.u_elastic_buffer.u_write_gray_sync.first_stage[0]$_DFF_P_, slow link[1].u_lane_link.u_elastic_buffer.u_write_gray_sync, fast link[1].u_lane_link.u_elastic_buffer.u_write_gray_sync.first_stage[0]$_DFF_P_, fast link[1].u_lane_link.u_elastic_buffer.u_write_gray_sync
+                                                                             (exit 1)
+
    $ python3 scripts/gray_report.py build/flow
+   100 first stages at slow: 9 Gray buses, 20 single-bit synchronizers left out
+   ok   slow count (48 bits)                                              bits  48 launch   391.1 ps spread   116.6 ps
    ok   slow link[1].u_lane_link.u_elastic_buffer.u_write_gray_sync       bits   4 launch   523.7 ps spread    82.7 ps
    PASS: Gray buses                                                          (exit 0)
 
@@ -146,8 +193,9 @@ clock/bad      ``u_merge.out_valid`` CLK, an east-edge port register of core_clk
    ok   func  slow east-edge port registers 228, from -4.3 to +0.6 ps of the mean 223.9 ps (limit 25); farthest u_config.request_tag[10]$_DFFE_PP_
    PASS: clock trees                                                         (exit 0)
 
-Every other bus and tree gave the same figures as on ``build/flow``. The Gray report took 7 to 8 minutes on
-each layout, and the clock report 10 minutes.
+Every other bus and tree gave the same figures as on ``build/flow``. The Gray report took 7 to 9 minutes on
+each layout, and the clock report 10 minutes. The timing session asks OpenROAD for 4 threads, so the fixed
+Gray report was run under ``taskset`` on 2 cores, one layout at a time.
 
 Scan shift
 ----------
@@ -213,55 +261,59 @@ copy of ``build/flow/synth/woldgate_tap.v``.
    $ make xprop-netlist DFT_BUILD=build/h2/xprop/netlist_good XPROP_NETLIST=build/h2/xprop/woldgate_tap.v
    PASS: checked 3000 core cycles, 3 words out, 0 faults, 2 s                (exit 0)
 
-Faults that passed
-------------------
+Fixed checks
+------------
 
-These faults are ones that the check's own purpose covers, and it passed each of them.
+These four faults are ones that the check's own purpose covers, and each went through the script as it
+was first run. The scripts were then fixed, and the table gives the result before and after the fix.
 
-=================== ============================================== ==============================================
-check               fault                                          result
-=================== ============================================== ==============================================
-check_floorplan.py  video bank macro mirrored, FN to N             exit 0, PASS
-check_route.py      ``8_eco.rpt`` missing                          exit 0, PASS on ``7_route.rpt`` alone
-slvt_share.py       SLVT at 32.5% of the cells other than taps     exit 0, 31.3% reported
-gray_report.py      D pin of one Gray bit left open                exit 0, PASS, the bus with 3 bits
-=================== ============================================== ==============================================
+=================== ========================================== ===================================== ======================
+check               fault                                      before the fix                        after the fix
+=================== ========================================== ===================================== ======================
+check_floorplan.py  video bank macro mirrored, FN to N         exit 0, PASS                          exit 1, 2 FAIL
+check_route.py      ``8_eco.rpt`` missing                      exit 0, PASS on ``7_route.rpt`` alone exit 1
+slvt_share.py       SLVT at 32.5% of the cells other than taps exit 0, 31.3% reported                exit 1, 32.5% reported
+gray_report.py      D pin of one Gray bit left open            exit 0, PASS, the bus with 3 bits     exit 1, 3 of 4 bits
+=================== ========================================== ===================================== ======================
 
-Mirrored macro. ``mirrored.def`` changes line 140095,
-``link\[1\].u_queues.u_video.g_video.g_bank\[1\].u_bank.u_macro`` at (215666, 149328), from FN to N.
-Its pins lie on the west edge of the LEF view (x = 0), so they now face the pinless east side of
-``g_bank[0]`` across a 2.0 um gap, not the core to the east. The report shows the macro as
-``in the north row, N`` and passes. The row check accepts N and FN alike, and the channel check starts
-only from a macro that faces east (FN or S) and looks east, so a macro that faces west is never checked
-against what lies to its west. The same holds for FS in the south row.
+Mirrored macro. ``mirrored.def`` turns ``link[1]...g_bank[1]``, the inner link's second video bank, from
+FN to N. Its pins lie on the west edge of the LEF view (x = 0), so they then face the pinless east side of
+``g_bank[0]`` across a 2.0 um gap, not the east margin. The row check accepted N and FN alike, and the
+channel check started only from a macro that faces east and looked east, so a macro facing west was
+never checked against what lies to its west. The row check now demands the orientation that the
+floorplan stage gives each macro, which it finds as that stage does, by master, link and the order of the
+names (pins east are FN in the north row and S in the south, pins west N and FS). The channel check starts
+from every macro whose pins face east or west and looks that way. It wants either a macro whose pins face
+back across at least the channel less 0.5 um, or the edge of the core at that distance. Every macro's box
+is now taken at its rotated size, and a new check keeps the macros a halo apart. With the rotated bank
+overlapping its neighbour and 664 cells inside its halo, the rotated case now fails six checks instead of
+three.
 
-Missing routed repair report. With ``8_eco.rpt`` deleted from a copy, the check read ``7_route.rpt``
-alone and passed. The slack of the routed repair's layout, which is the one handed on, was then not
-judged, and only the list of files read shows it.
+Missing routed repair report. With ``8_eco.rpt`` deleted, the check read ``7_route.rpt`` alone and passed,
+so the slack of the routed repair's layout, which is the one handed on, was not judged. Each of the two
+reports must now be present and give the slack of all four scenes, or the check fails before it judges
+anything. A copy in ``build/h10/route/no_route`` that holds ``8_eco.rpt`` alone fails the same way
+(``FAIL: missing build/h10/route/no_route/reports/7_route.rpt``).
 
-Tap cells in the SLVT share. The share is taken over every instance in the netlist, which includes the
-6,119 ``TAPCELL_ASAP7_75t_L`` cells. ``taps_dilute.v``, made with the awk line above and a count of
-45,807, has 52,000 SLVT cells. The script reports 31.3% and passes, while the share among the 159,948
-other cells is 32.5%. The README states the limit as a share of instances, so this is a question of
-definition, but with tap cells counted the limit allows 1.2 points more than among the logic cells.
+Tap cells in the SLVT share. The share was taken over every instance, including the 6,119 tap cells, all
+LVT, so the limit allowed 1.2 points more than among the logic cells. The script now leaves tap, fill and
+decap cells (``TAPCELL*``, ``FILLER*``, ``DECAP*``) out of both counts and prints how many it left out.
+Flow run r10's share is 3.9% of its logic cells, where it was 3.7% of all cells.
 
-Open Gray bit. ``build/h2/gray/open`` was made like the Gray fault above, but the D pin of
-``link[1]...u_write_gray_sync.first_stage[0]`` was moved onto a new net with no driver. That bit then
-has neither an arrival nor a path, so the script dropped it and judged the bus on the other three:
-
-.. code-block:: text
-
-   ok   slow link[1].u_lane_link.u_elastic_buffer.u_write_gray_sync       bits   3 launch   516.3 ps spread    75.2 ps
-   ok   fast link[1].u_lane_link.u_elastic_buffer.u_write_gray_sync       bits   3 launch   269.7 ps spread    36.9 ps
-   PASS: Gray buses                                                          (exit 0)
-
-The script does not compare the bits of a bus with the width the RTL gives (4 for each pointer, 48 for
-the count), and it skips any first stage whose launch register has no ``gray``, ``ptr`` or ``pointer``
-in its name, so a bus whose launch registers were renamed would, by a reading of the script, vanish from
-the report in the same way. That case was not run.
-
-In the rotated case the keep-out and channel checks still took the macro's unrotated LEF size, so a
-rotated macro's own footprint is not checked against the halo. The row check caught it all the same.
+Open Gray bit. The bit with the open D pin had neither an arrival nor a path, so the script dropped it and
+judged the bus on the other three. It also skipped any first stage whose launch register had no ``gray``,
+``ptr`` or ``pointer`` in its name, so a bus whose launch registers were renamed would have vanished from
+the report. The timing session now lists every first stage with its launch, whether it has an arrival or
+not. Each synchronizer's width is taken from its first stages in the netlist, as their count or the
+highest bit index plus one, whichever is more. A bus is expected to have as many timed bits as its
+synchronizers have first stages, which gives 4 for each pointer and 48 for the count (four 12-bit
+synchronizers, all launched from ``u_stamp_counter.count_gray``), and a bus with fewer timed bits fails. A first stage also fails when it has
+no launch, when its synchronizer carries a Gray bus but its own launch is not a Gray register, or when its
+synchronizer has more than one bit and no Gray launch at all. The 20 single-bit synchronizers (flush
+request and acknowledge, settings request and acknowledge, and the lane reset, launched by the
+``lane_rst_n`` port) are counted and left out of the buses. The renamed case was tried only by calling the
+script's classifier on a made-up list of first stages, where every bit of the renamed bus failed, and not
+on a layout.
 
 Not checked
 -----------

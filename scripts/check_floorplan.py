@@ -9,11 +9,52 @@ from defread import Def, lef_sizes
 
 FAILURES = []
 
+# Pin side of each macro orientation, the pins being on the west side in N
+PIN_SIDE = {"N": "west", "FS": "west", "FN": "east", "S": "east"}
+ROTATED = ("R90", "R270", "E", "W", "FE", "FW")
+
+# Planned pin side by master, outer or inner link, and index within the link
+# Facing pins share a channel, and the inner link's last video bank faces the east margin.
+PLANNED_SIDE = {
+    ("fakeregfile_64x64", "outer", 0): "east",
+    ("fakeregfile_64x64", "inner", 0): "west",
+    ("fakeram7_128x64", "outer", 0): "east",
+    ("fakeram7_128x64", "inner", 0): "east",
+    ("fakeram_256x64", "outer", 0): "west",
+    ("fakeram_256x64", "outer", 1): "east",
+    ("fakeram_256x64", "inner", 0): "west",
+    ("fakeram_256x64", "inner", 1): "east",
+}
+ORIENTATION = {("north", "east"): "FN", ("north", "west"): "N", ("south", "east"): "S", ("south", "west"): "FS"}
+
 
 def check(condition, message):
     print(("  ok    " if condition else "  FAIL  ") + message)
     if not condition:
         FAILURES.append(message)
+
+
+def footprint(size, orient):
+    width, height = size[0], size[1]
+    return (height, width) if orient in ROTATED else (width, height)
+
+
+def planned_orientations(macros):
+    # Order the macros of each master and link by name, as the floorplan stage does
+    groups = {}
+    for name, (master, _, _) in macros.items():
+        link = re.search(r"link[^0-9]*([0-3])", name)
+        if link:
+            groups.setdefault((master, int(link.group(1))), []).append(name)
+    planned = {}
+    for (master, link), names in groups.items():
+        edge = "north" if link in (0, 1) else "south"
+        role = "outer" if link in (0, 3) else "inner"
+        for index, name in enumerate(sorted(names)):
+            side = PLANNED_SIDE.get((master, role, index))
+            if side:
+                planned[name] = ORIENTATION[(edge, side)]
+    return planned
 
 
 def read_settings(path):
@@ -73,46 +114,63 @@ def main():
 
     print("macros")
     check(len(macros) == 16, f"{len(macros)} macros (16)")
-    north = {"N", "FN"}
-    south = {"FS", "S"}
     middle = (core[1] + core[3]) / 2
+    planned = planned_orientations(macros)
+    boxes = []
     for name, (master, location, orient) in sorted(macros.items()):
         link = re.search(r"link[^0-9]*([0-3])", name)
-        width, height, _ = sizes[master]
-        if orient in ("R90", "R270", "E", "W", "FE", "FW"):
-            width, height = height, width
         if not link or location is None:
             check(False, f"{name} names no link or is not placed")
             continue
-        link = int(link.group(1))
-        top = location[1] + height
-        if link in (0, 1):
-            check(orient in north and top > middle and location[1] > middle, f"{name} ({master}) in the north row, {orient}")
-        else:
-            check(orient in south and location[1] < middle and top < middle, f"{name} ({master}) in the south row, {orient}")
-        check(location[0] >= west_limit - 0.1, f"{name} starts at x = {location[0]:.2f} um (east of {west_limit})")
-    # Pins face a shared channel: an east-facing macro has a west-facing one just east of it, or nothing
-    boxes = []
-    for name, (master, location, orient) in macros.items():
-        width, height, _ = sizes[master]
+        width, height = footprint(sizes[master], orient)
         boxes.append((name, location[0], location[1], location[0] + width, location[1] + height, orient))
+        wanted = planned.get(name)
+        top = location[1] + height
+        if int(link.group(1)) in (0, 1):
+            check(orient == wanted and top > middle and location[1] > middle,
+                  f"{name} ({master}) in the north row, {orient}, planned {wanted}")
+        else:
+            check(orient == wanted and location[1] < middle and top < middle,
+                  f"{name} ({master}) in the south row, {orient}, planned {wanted}")
+        check(location[0] >= west_limit - 0.1, f"{name} starts at x = {location[0]:.2f} um (east of {west_limit})")
+
+    # Check that pins face a channel
+    # A macro's pins face a macro whose pins face back, or the edge of the core, across at least one channel.
     for name, x0, y0, x1, y1, orient in boxes:
-        if orient not in ("FN", "S"):
+        side = PIN_SIDE.get(orient)
+        if side is None:
             continue
-        east = [b for b in boxes if b[1] > x1 - 0.01 and b[2] < y1 and b[4] > y0]
-        if not east:
+        level = [b for b in boxes if b[0] != name and b[2] < y1 - 0.01 and b[4] > y0 + 0.01]
+        if side == "east":
+            ahead = {b: b[1] - x1 for b in level if b[1] > x1 - 0.01}
+            edge = core[2] - x1
+        else:
+            ahead = {b: x0 - b[3] for b in level if b[3] < x0 + 0.01}
+            edge = x0 - core[0]
+        if not ahead:
+            check(edge >= channel - 0.5, f"{name} ({orient}) faces the {side} edge of the core across {edge:.2f} um")
             continue
-        nearest = min(east, key=lambda b: b[1])
-        gap = nearest[1] - x1
-        check(nearest[5] in ("N", "FS") and gap >= channel - 0.5,
-              f"{name} faces {nearest[0]} across a {gap:.2f} um channel")
+        gap = min(ahead.values())
+        back = "west" if side == "east" else "east"
+        for other in sorted(b for b, distance in ahead.items() if distance < gap + 0.01):
+            check(PIN_SIDE.get(other[5]) == back and gap >= channel - 0.5,
+                  f"{name} ({orient}) faces {other[0]} ({other[5]}) across a {gap:.2f} um channel")
 
     print("keep-outs")
+    crowded = 0
+    for index, first in enumerate(boxes):
+        for second in boxes[index + 1:]:
+            apart = max(second[1] - first[3], first[1] - second[3], second[2] - first[4], first[2] - second[4])
+            if apart < halo - 0.01:
+                crowded += 1
+                closeness = f"overlap by {-apart:.2f} um" if apart < 0 else f"are {apart:.2f} um apart"
+                print(f"        {first[0]} and {second[0]} {closeness}")
+    check(crowded == 0, f"{crowded} macro pairs closer than {halo} um")
     intruders = 0
     for name, (master, location, orient) in layout.components.items():
         if name in macros or location is None or master not in sizes:
             continue
-        width, height, _ = sizes[master]
+        width, height = footprint(sizes[master], orient)
         for _, x0, y0, x1, y1, _ in boxes:
             if location[0] < x1 + halo - 0.01 and location[0] + width > x0 - halo + 0.01 and \
                location[1] < y1 + halo - 0.01 and location[1] + height > y0 - halo + 0.01:

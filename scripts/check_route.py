@@ -55,20 +55,19 @@ def main():
     rows = read_pending(pending_file)
 
     # Take slack from the last routed stage, violations from the last route
-    slacks = None
+    # Every stage's report must be there, so that the routed repair's layout is never passed unjudged.
     violations = None
     for stage in STAGES:
         path = os.path.join(build, "reports", f"{stage}.rpt")
         if not os.path.exists(path):
-            continue
+            raise SystemExit(f"FAIL: missing {path}")
         print(f"reading {path}")
-        stage_slacks, stage_violations = read_stage(path)
-        if stage_slacks:
-            slacks = stage_slacks
+        slacks, stage_violations = read_stage(path)
+        if set(slacks) != set(SCENES):
+            missing = ", ".join(sorted(set(SCENES) - set(slacks)))
+            raise SystemExit(f"FAIL: no slack for {missing} in {path}")
         if stage_violations is not None:
             violations = stage_violations
-    if slacks is None or set(slacks) != set(SCENES):
-        raise SystemExit(f"FAIL: no routed slack for every scene under {build}/reports")
     if violations is None:
         raise SystemExit(f"FAIL: no router violation count under {build}/reports")
 

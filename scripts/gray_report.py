@@ -13,13 +13,15 @@ LAUNCH_LIMIT = 678.0
 SPREAD_LIMIT = 340.0
 
 # Arrival at every synchronizer first stage, with the register that launches it
+# Every first stage gets a STAGE line, so that one without an arrival or a launch is still seen.
 BODY = r"""
 foreach inst [get_cells -hierarchical *first_stage*] {
   set pin [get_pins -of_objects $inst -filter "lib_pin_name == D"]
   with_output_to_variable text [list report_arrival -digits 3 $pin]
   set path [lindex [find_timing_paths -through $pin -path_delay max -unconstrained] 0]
-  set start ""
+  set start "-"
   if {$path ne ""} { set start [get_full_name [get_property $path startpoint]] }
+  puts "STAGE [get_full_name $inst] $start"
   foreach {all clock early late} [regexp -all -inline {\((\S+) \^\) [rf] (-?[0-9.]+):(-?[0-9.]+)} $text] {
     puts "FIRST [get_full_name $inst] $clock $early $late $start"
   }
@@ -27,10 +29,40 @@ foreach inst [get_cells -hierarchical *first_stage*] {
 """
 
 
-def bus_of(instance, start):
-    if "count_gray" in start:
-        return "count (48 bits)"
+def synchronizer_of(instance):
     return re.sub(r"\.first_stage.*$", "", instance)
+
+
+def is_gray(start):
+    return "gray" in start or "ptr" in start or "pointer" in start
+
+
+def synchronizer_widths(stages):
+    # Take each width from the highest bit index as well, so that a first stage lost in synthesis still counts
+    bits = {}
+    for instance in stages:
+        index = re.search(r"\.first_stage\[(\d+)\]", instance)
+        bits.setdefault(synchronizer_of(instance), []).append(int(index.group(1)) if index else 0)
+    return {name: max(len(indices), max(indices) + 1) for name, indices in bits.items()}
+
+
+def classify(stages, widths):
+    """Return {synchronizer: bus} for the Gray buses, and the first stages that fit no class."""
+    owners = {}
+    for instance, start in stages.items():
+        if is_gray(start):
+            name = synchronizer_of(instance)
+            owners[name] = "count" if "count_gray" in start else name
+    unclassified = []
+    for instance, start in sorted(stages.items()):
+        name = synchronizer_of(instance)
+        if start == "-":
+            unclassified.append((instance, "no launch register"))
+        elif name in owners and not is_gray(start):
+            unclassified.append((instance, f"launched by {start}, not a Gray register"))
+        elif name not in owners and widths[name] > 1:
+            unclassified.append((instance, f"{widths[name]}-bit synchronizer launched by {start}, not a Gray register"))
+    return owners, unclassified
 
 
 def write_report(path, build, results):
@@ -44,9 +76,9 @@ def write_report(path, build, results):
                 row += ["missing", "missing"]
                 verdict = "FAIL"
                 continue
-            bits, latest, spread, corner_verdict = results[corner][bus]
-            row[1] = str(bits)
-            row += [f"{latest:.1f}", f"{spread:.1f}"]
+            bits, width, latest, spread, corner_verdict = results[corner][bus]
+            row[1] = str(bits) if bits == width else f"{bits} of {width}"
+            row += [f"{latest:.1f}", f"{spread:.1f}"] if latest is not None else ["none", "none"]
             if corner_verdict != "ok":
                 verdict = "FAIL"
         rows.append(row + [verdict])
@@ -81,27 +113,50 @@ def main():
     results = {}
     for corner in ("slow", "fast"):
         output = timing_session.run(build, corner, BODY)
-        buses = {}
+        stages = {}
+        arrivals = {}
         for line in output.splitlines():
             words = line.split()
-            if words[:1] != ["FIRST"] or len(words) < 6:
-                continue
-            instance, clock, early, late, start = words[1], words[2], float(words[3]), float(words[4]), words[5]
-            if "gray" not in start and "ptr" not in start and "pointer" not in start:
-                continue
-            buses.setdefault(bus_of(instance, start), []).append((early, late))
-        if not buses:
+            if words[:1] == ["STAGE"] and len(words) == 3:
+                stages[words[1]] = words[2]
+            elif words[:1] == ["FIRST"] and len(words) >= 6:
+                arrivals.setdefault(words[1], []).append((float(words[3]), float(words[4])))
+        if not stages:
+            raise SystemExit(f"FAIL: no synchronizer first stage found at {corner}")
+        widths = synchronizer_widths(stages)
+        owners, unclassified = classify(stages, widths)
+        if not owners:
             raise SystemExit(f"FAIL: no Gray bus found at {corner}")
+
+        # Size each bus from its synchronizers' first stages in the netlist
+        expected = {}
+        for name, bus in owners.items():
+            expected[bus] = expected.get(bus, 0) + widths[name]
+        labels = {bus: f"count ({width} bits)" if bus == "count" else bus for bus, width in expected.items()}
+        single = sum(1 for name, width in widths.items() if width == 1 and name not in owners)
+        print(f"{len(stages)} first stages at {corner}: {len(expected)} Gray buses, "
+              f"{single} single-bit synchronizers left out", flush=True)
+        for instance, reason in unclassified:
+            print(f"FAIL {corner:4} {instance}: {reason}", flush=True)
+            failures.append(f"{corner} {instance}")
+
         results[corner] = {}
-        for bus, arrivals in sorted(buses.items()):
-            latest = max(late for _, late in arrivals)
-            spread = latest - min(early for early, _ in arrivals)
-            verdict = "ok" if latest <= LAUNCH_LIMIT and spread <= SPREAD_LIMIT else "FAIL"
-            print(f"{verdict:4} {corner:4} {bus:60} bits {len(arrivals):3} launch {latest:7.1f} ps "
-                  f"spread {spread:7.1f} ps", flush=True)
-            results[corner][bus] = (len(arrivals), latest, spread, verdict)
+        for bus in sorted(expected, key=lambda bus: labels[bus]):
+            times = [(min(early for early, _ in arrivals[instance]), max(late for _, late in arrivals[instance]))
+                     for instance, start in stages.items()
+                     if owners.get(synchronizer_of(instance)) == bus and is_gray(start) and instance in arrivals]
+            bits = len(times)
+            latest = max((late for _, late in times), default=None)
+            spread = latest - min(early for early, _ in times) if times else None
+            verdict = "ok"
+            if bits != expected[bus] or latest is None or latest > LAUNCH_LIMIT or spread > SPREAD_LIMIT:
+                verdict = "FAIL"
+            timing = f"launch {latest:7.1f} ps spread {spread:7.1f} ps" if times else "no arrival"
+            short = f", {expected[bus]} expected" if bits != expected[bus] else ""
+            print(f"{verdict:4} {corner:4} {labels[bus]:60} bits {bits:3} {timing}{short}", flush=True)
+            results[corner][labels[bus]] = (bits, expected[bus], latest, spread, verdict)
             if verdict != "ok":
-                failures.append(f"{corner} {bus}")
+                failures.append(f"{corner} {labels[bus]}")
     if options.out:
         write_report(options.out, build, results)
     if failures:
