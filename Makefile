@@ -12,7 +12,7 @@ include tools/tools.mk
 RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/$(DESIGN)_func.sdc
 SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
-COMMON := flow/settings.tcl flow/common.tcl flow/extract.tcl $(FUNC_SDC) $(SHIFT_SDC)
+COMMON := flow/settings.tcl flow/common.tcl flow/extract.tcl flow/slew_check.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 STAGES := floorplan pdn scan place cts groute route eco final
 .PHONY: all synth $(STAGES) signoff checks check-placed check-routed equiv views datasheet ci clean FORCE

@@ -57,22 +57,22 @@ set_output_delay {*}$tester -min 2000 $data_outputs
 # keeps its checks.
 set handshake_sources [get_cells [list \
   {u_stamp_counter.count_gray*} \
-  {link\[*\].u_lane_link.u_elastic_buffer.write_gray*} \
-  {link\[*\].u_lane_link.u_elastic_buffer.read_gray*} \
-  {link\[*\].u_lane_link.u_elastic_buffer.flush_request*} \
-  {link\[*\].u_lane_link.u_elastic_buffer.flush_acknowledge*} \
-  {link\[*\].u_lane_link.u_settings_sender.request*} \
-  {link\[*\].u_lane_link.u_settings_sender.held*} \
-  {link\[*\].u_lane_link.u_settings_receiver.acknowledge*}]]
+  {link*.u_lane_link.u_elastic_buffer.write_gray*} \
+  {link*.u_lane_link.u_elastic_buffer.read_gray*} \
+  {link*.u_lane_link.u_elastic_buffer.flush_request*} \
+  {link*.u_lane_link.u_elastic_buffer.flush_acknowledge*} \
+  {link*.u_lane_link.u_settings_sender.request*} \
+  {link*.u_lane_link.u_settings_sender.held*} \
+  {link*.u_lane_link.u_settings_receiver.acknowledge*}]]
 set handshake_targets [get_pins -of_objects [get_cells [list \
-  {link\[*\].u_lane_link.u_count_sync.first_stage*} \
-  {link\[*\].u_lane_link.u_elastic_buffer.u_*_sync.first_stage*} \
-  {link\[*\].u_lane_link.u_settings_sender.u_acknowledge_sync.first_stage*} \
-  {link\[*\].u_lane_link.u_settings_receiver.u_request_sync.first_stage*} \
-  {link\[*\].u_lane_link.u_settings_receiver.settings*}]] -filter "lib_pin_name == D"]
+  {link*.u_lane_link.u_count_sync.first_stage*} \
+  {link*.u_lane_link.u_elastic_buffer.u_*_sync.first_stage*} \
+  {link*.u_lane_link.u_settings_sender.u_acknowledge_sync.first_stage*} \
+  {link*.u_lane_link.u_settings_receiver.u_request_sync.first_stage*} \
+  {link*.u_lane_link.u_settings_receiver.settings*}]] -filter "lib_pin_name == D"]
 set_false_path -hold -from $handshake_sources -to $handshake_targets
 
 # The elastic buffers' entries are written by the lane and read only by the
 # core, so every D pin that they reach is in the core domain.
-set buffer_entries [get_cells {link\[*\].u_lane_link.u_elastic_buffer.storage*}]
+set buffer_entries [get_cells {link*.u_lane_link.u_elastic_buffer.storage*}]
 set_false_path -hold -from $buffer_entries -to [get_pins -of_objects [all_registers -cells] -filter "lib_pin_name == D"]

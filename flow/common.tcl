@@ -55,6 +55,44 @@ proc time_extracted {name} {
   return $spef
 }
 
+# Upsize the drivers of nets over the slew limit
+# The open timer finds them on the extracted wires. Each driver takes the
+# smallest cell of its kind and threshold with at least twice its drive.
+proc upsize_slew_drivers {name} {
+  global build_dir
+  set ::env(EXTRACT_DEF) $build_dir/$name.def
+  set ::env(EXTRACT_SPEF) $build_dir/$name.spef
+  set ::env(SLEW_DRIVERS) $build_dir/reports/${name}_slew_drivers.txt
+  exec openroad -no_init -no_splash -exit flow/slew_check.tcl > $build_dir/logs/slew_check_$name.log 2>@1
+  set file [open $::env(SLEW_DRIVERS)]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+  set count 0
+  foreach line $lines {
+    if {$line eq ""} continue
+    lassign $line inst master
+    if {![regexp {^(.*)x([0-9]+)f?_(ASAP7_75t_[A-Z]+)$} $master -> kind drive vt]} {
+      error "upsize: no drive in master $master of $inst"
+    }
+    set best ""
+    set best_drive 0
+    foreach cell [get_lib_cells "${kind}x*_$vt"] {
+      set cell_name [get_property $cell name]
+      if {![regexp {^(.*)x([0-9]+)f?_(ASAP7_75t_[A-Z]+)$} $cell_name -> cell_kind cell_drive cell_vt]} continue
+      if {$cell_kind ne $kind || $cell_vt ne $vt || $cell_drive < 2 * $drive} continue
+      if {$best eq "" || $cell_drive < $best_drive} {
+        set best $cell_name
+        set best_drive $cell_drive
+      }
+    }
+    if {$best eq ""} { error "upsize: no stronger cell than $master for $inst" }
+    replace_cell [get_cells $inst] $best
+    puts "upsize: $inst from $master to $best"
+    incr count
+  }
+  return $count
+}
+
 proc open_stage {name {modes {func shift}}} {
   global build_dir
   read_db $build_dir/$name.odb
@@ -88,6 +126,7 @@ proc report_stage {name} {
     report_checks -scenes $scenes -path_delay max -group_path_count 10 -format full_clock_expanded >> $file
     report_checks -scenes $scenes -path_delay min -group_path_count 10 >> $file
   }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
   report_design_area >> $file
   puts "stage $name: [join $summary {, }], tns [format %.1f [total_negative_slack -max]] ps"
 }

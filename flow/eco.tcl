@@ -13,19 +13,39 @@ set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 puts "eco: routed setup $setup_slack ps, hold $hold_slack ps, both modes"
 
+# Repair slew and load on the extracted wires
+# Setup repair before routing can leave a small driver on a long net, which
+# only the extracted wires show.
+global_route -start_incremental
+repair_design -slew_margin $routed_slew_margin -cap_margin $routed_slew_margin
+puts "eco: upsized [upsize_slew_drivers 7_route] drivers over the slew limit"
+
 # Repair what falls short of the targets, then route the touched nets again
-if {$setup_slack < $routed_setup_target || $hold_slack < $routed_hold_target} {
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $routed_setup_target
-  repair_timing -hold -hold_margin $routed_hold_target
-  detailed_placement
-  global_route -end_incremental
-  detailed_route -bottom_routing_layer M1 -top_routing_layer $max_signal_layer \
-    -output_drc $build_dir/reports/eco_drc.rpt
-  set route_violations [detailed_route_num_drvs]
-}
+repair_timing -setup -setup_margin $routed_setup_target
+repair_timing -hold -hold_margin $routed_hold_target
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
+  -output_drc $build_dir/reports/eco_drc.rpt
+set route_violations [detailed_route_num_drvs]
 save_stage 8_eco
 write_verilog $build_dir/8_eco.v
 
 time_extracted 8_eco
 report_stage 8_eco
+
+# Check slew again on the repaired wires
+set ::env(EXTRACT_DEF) $build_dir/8_eco.def
+set ::env(EXTRACT_SPEF) $build_dir/8_eco.spef
+set ::env(SLEW_DRIVERS) $build_dir/reports/8_eco_slew_drivers.txt
+exec openroad -no_init -no_splash -exit flow/slew_check.tcl > $build_dir/logs/slew_check_8_eco.log 2>@1
+set file [open $::env(SLEW_DRIVERS)]
+set slew_drivers 0
+foreach line [split [read $file] \n] {
+  if {[string trim $line] ne ""} { incr slew_drivers }
+}
+close $file
+set out [open $build_dir/reports/8_eco.rpt a]
+puts $out "slew drivers over the limit $slew_drivers"
+close $out
+puts "eco: $slew_drivers drivers over the slew limit after repair"

@@ -13,8 +13,10 @@ foreach {layer adjustment} $route_adjustment {
 # Route globally again for the guides
 global_route
 
-# Route in detail on M1 to M7; M8 and M9 stay for power
-detailed_route -bottom_routing_layer M1 -top_routing_layer $max_signal_layer \
+# Route in detail on M2 to M7; M8 and M9 stay for power
+# M1 keeps to the cells' pins. Router wires on M1 ran across pin contacts
+# whose M1 is exactly as wide as the V0, which breaks V0.M1.AUX.3.
+detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
   -output_drc $build_dir/reports/route_drc.rpt -verbose 1
 set route_violations [detailed_route_num_drvs]
 

@@ -110,3 +110,7 @@ set route_adjustment {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
 # last report here and sign-off.
 set routed_hold_target 7
 set routed_setup_target 12
+# Slew and load repair keeps this share, in percent, under Liberty's limits,
+# which give every standard-cell pin 320 ps
+set routed_slew_margin 10
+set liberty_max_slew 320
