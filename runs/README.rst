@@ -31,10 +31,18 @@ r7 (r6-lane-trees)      uncommitted      final, GDS  -0.0     -0.04    +7.6     
 r8 (r6-lane-trees)      uncommitted      final, GDS  +17.9    0        +6.5     12       0     31412
 r9                      uncommitted      final, GDS  +17.9    0        +6.5     12       0     31412
 r10 (r10-ir-grid)       uncommitted      final, GDS  +11.7    0        +6.3     24       0     31436
+r11 (r11-routed-timing) ca0b900 (tree)   final, GDS  +33.4    0        +10.1    18       0     31126
+r12 (s3-signoff-r12)    48939b7          final, GDS  +33.4    0        +10.1    18       0     31126
+r13 (s3-signoff-r12)    7687a80 (tree)   eco only    +33.4    0        +10.1    18       0     31126
+r14 (s4-signoff-r14)    e5caed4          final, GDS  +32.6    0        +10.3    18       0     31129
 ======================= ================ =========== ======== ======== ======== ======== ===== ======
 
-Every run was made from a working tree with uncommitted changes to the flow, so none has a commit of its
-own. The r1 figures come from the final layout timed again with its SPEF, since the flow of r1 timed the routed
+Runs r1 to r10 were made from a working tree with uncommitted changes to the flow, so none has a commit of
+its own. From r11 on, the routed figures are timed on the open extraction that sign-off uses, so they are
+not comparable with the earlier rows on setup (``r11-routed-timing.rst``). Run r11 was made from the
+working tree while commit ca0b900 was written, with that commit's flow inputs, and r13 reran only the
+routed repair of r12's database with the flow of commit 7687a80, to try the slew repair. Runs r12 and r14
+were built from nothing by ``make signoff`` in clean checkouts of the commits named. The r1 figures come from the final layout timed again with its SPEF, since the flow of r1 timed the routed
 stages without wires. The r3 hold figure comes from the new shift-mode port budgets, read only by its
 final stage.
 
@@ -48,11 +56,17 @@ Records
 - r5: the project's checks on the full flow (``r5-checks.rst``)
 - r6 to r8: the lane trees' insertion (``r6-lane-trees.rst``)
 - r10: the supply grid against the IR drop (``r10-ir-grid.rst``)
+- r11: routed timing on the open extraction, and the shift-mode crossings (``r11-routed-timing.rst``)
+- d1: the V0.M1.AUX.3 markers and router wires on M1 (``d1-drc-aux3.rst``)
+- p1: the floorplan and unit pictures of r10 (``p1-pictures.rst``)
+- c1: each project check failing once on a bad input (``c1-check-failures.rst``)
 
 Sign-off runs and the mutant runs have records of their own:
 
 - s1: the first whole sign-off run, full1, on r2 (``s1-signoff-full1.rst``)
 - s2: the whole sign-off run full2 on r9 (``s2-signoff-full2.rst``)
+- s3: make signoff on commit 48939b7, flow run r12 (``s3-signoff-r12.rst``)
+- s4: make signoff on commit e5caed4, flow run r14 (``s4-signoff-r14.rst``)
 - m1: the mutant runs mut and mut2 (``m1-mutants.rst``)
 
 Run r9 is r8's settings run again in ``build/flow`` by ``make FLOW_THREADS=4 final``,
@@ -61,5 +75,8 @@ equal to the RTL (``make equiv``), ``make views`` wrote its hand-off views, and 
 SLVT checks passed on it. The clock and Gray-bus reports passed on r8, in both modes and at both corners,
 with the lane trees between 118 and 135 ps at SS.
 
-Run r10 is the delivered flow. It is r9 with the denser supply grid of its record, run again in
+Run r10 was the delivered flow until r14. It is r9 with the denser supply grid of its record, run again in
 ``build/flow``, and the project's checks passed on it.
+
+Run r14 is the delivered flow. ``make signoff`` built it in a clean checkout of commit e5caed4, and
+sign-off run s4 judged it.
