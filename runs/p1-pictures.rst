@@ -5,6 +5,11 @@ The pictures in this folder show the final layout of flow run r10, made in ``bui
 of commit 6c0d8e3. ``make picture`` draws them from ``final/woldgate_tap.def`` of the build folder in
 about 30 seconds.
 
+The pictures now committed were drawn again by ``make picture`` from flow run r14 (commit e5caed4, in
+the checkout of sign-off run s4). Its floorplan, placement and tree stages report the same figures as
+r10's, and the pictures show the same placement, so the reading below holds for r14. The figures quoted
+below were measured on r10.
+
 ================= ============ ========================================================
 picture           size (px)    contents
 ================= ============ ========================================================
