@@ -7,63 +7,96 @@ frames of each lane, stamps every codeword with a Gray-coded core-cycle count, c
 layer's headers, and queues video and control records in 16 SRAMs. A merge sends the oldest record of
 eight queues, with configuration replies and time records, on one 64-bit credit-based output stream.
 
-![Layout of woldgate_tap, run full2](runs/layout.png)
+[![Floorplan of woldgate_tap, flow run r14](runs/layout_small.png)](runs/layout.png)
 
-The design is **not signed off yet**. The sign-off run full2 passed 26 checks and failed three: the
-static IR drop, two DRC markers and the missing record of figures. A denser grid (flow run r10) has since
-brought the drop to 1.35%, judged by sign-off's power, drop, grid, routing and DRC checks alone (run
-ir-final); one DRC marker and the record remain in `signoff/pending` with their figures and reasons. No
-whole sign-off run has judged r10 yet.
+`make signoff` in a clean checkout of commit e5caed4 built flow run r14 and the sign-off command passed
+it: **SIGNOFF PASS** (sign-off run s4, `runs/s4-signoff-r14.rst`), and every project check passed on its
+final layout and netlist. RELEASE_SENTENCE
 
 ## Targets and results
 
-Figures come from the sign-off command's run `full2` on flow run r9 (commit 5d4b9a7, judged with the sign-off
-configuration of commit c876088), unless the row names another run. The SRAMs have typical-only timing and power views, so every figure that involves
-them is an estimate.
+Figures come from sign-off run s4 on flow run r14, commit e5caed4, unless the row names another source.
+"Clock report" and "Gray-bus report" are the project's own checks (`scripts/clock_report.py`,
+`scripts/gray_report.py`) that `make signoff` ran on r14 after the sign-off command. The SRAMs have
+typical-only timing and power views, so every figure that involves them is an estimate.
 
-| target | limit | measured | run |
+| target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 677.9 ps | setup slack +22.7 ps (SS), hold +1.8 ps (FF) | full2 |
-| lane clocks | 3998.8 ps | met in both modes | full2 |
-| tapped throughput, four lanes at the top rate | at least 64 Gb/s | 64.01 Gb/s | full2, bench workload |
-| latency, last symbol out of the elastic buffer to the first payload word | at most 40 cycles, constant | 38 cycles for every codeword | full2, bench latency |
-| deskew of one event on four links | at most 2 cycles | 1.439 cycles | full2, bench deskew |
-| core clock insertion and skew | 380 ps, 60 ps | 268.8 ps, 36.8 ps (SS) | r9, clock report |
-| lane clock insertion | 150 ps (plan) | 118 to 135 ps (SS) | r9, clock report |
-| east-edge port registers against the mean arrival | 25 ps | within 4.0 ps | r9, clock report |
-| Gray buses, launch to first stage and spread | 678 ps, 340 ps | pass, worst launch 441 ps (SS) | r9, Gray-bus report |
-| outline | about 1.3:1 at 63% starting utilization | die 249.48 x 192.51 um (1.30:1), 62.8% at the start, 66.7% routed | full2 |
-| signal routing layers | M1 to M7 | M1 to M7, 0 router violations | full2 |
-| static IR drop per rail | at most 3% | 1.35% (VDD), 1.25% (VSS); 5.7% on the earlier grid of full2 | ir-final on flow run r10 |
-| DRC | no rule beyond a stock block's | 1 marker of V0.M1.AUX.3 in 100 of 500 windows: open (2 in full2) | ir-final on flow run r10 |
-| power on the workload | | 181.9 mW, 123.5 mW of it in the macros (estimate) | full2 |
-| SLVT share of instances | at most 32% | 3.8% | r9, SLVT report |
-| size | about 80,000 instances | 143,729 synthesized cells, 159,870 placed | full2 |
-| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.6%, 98.7%; 26 of 30 and 16 of 20 | full2 |
+| core clock at SS, 0.63 V, 100 C | 677.9 ps | setup slack +34.8 ps (SS) | s4 |
+| lane clocks | 3998.8 ps | met in both modes | s4 |
+| hold, functional mode | at least +5 ps (block margin for the top) | +10.3 ps (FF), +31.5 ps (SS) | s4 |
+| hold, shift mode | at least +5 ps | +10.3 ps (FF), +31.5 ps (SS) | s4 |
+| core clock insertion and skew | 380 ps, 60 ps | insertion 279.1 ps, skew 37.0 ps (SS); 168.8 ps, 24.6 ps (FF) | r14, clock report |
+| lane clock insertion and skew | 150 ps, 60 ps | insertion 119.7 to 134.2 ps, skew 2.5 to 5.6 ps (SS); 74.0 to 82.9 ps, 3.3 to 5.4 ps (FF) | r14, clock report |
+| east-edge port registers against the mean arrival | 25 ps | within -4.3 to +1.1 ps of the mean 229.8 ps (SS); -3.5 to +0.0 ps of 140.6 ps (FF) | r14, clock report |
+| stamp count bus, launch to first stage and spread | 678 ps, 340 ps | 397.6 ps, 117.8 ps (SS) | r14, Gray-bus report |
+| elastic buffer read pointers | 678 ps, 340 ps | worst 360.4 ps, 61.6 ps (SS) | r14, Gray-bus report |
+| elastic buffer write pointers | 678 ps, 340 ps | worst 223.2 ps, 38.3 ps (SS) | r14, Gray-bus report |
+| tapped throughput, four lanes at the top rate | at least 64 Gb/s | 64.01 Gb/s | s4, bench workload |
+| latency, last symbol out of the elastic buffer to the first payload word | at most 40 cycles, constant | 38 cycles for every codeword | s4, bench latency |
+| deskew of one event on four links | at most 2 cycles | 1.439 cycles | s4, bench deskew |
+| die area | at most 48,100 um2 | 48,027 um2 (249.48 x 192.51 um) | s4 |
+| die aspect | 1.25 to 1.35 | 1.296 | s4 |
+| utilization | about 63% at the start | 63.1% at the floorplan, 66.1% placed | r14, s4 |
+| signal routing layers | M1 to M7 | M2 to M7 in detail, 0 router violations | s4 |
+| static IR drop per rail | at most 3% | 1.35% (VDD), 1.26% (VSS) | s4 |
+| DRC | no rule beyond a stock block's | 0 markers in 100 of 500 windows (and 0 in the 100 of seed 3) | s4 |
+| LVS | clean | pass | s4 |
+| power on the workload | | 181.8 mW, 123.5 mW of it in the macros (estimate) | s4 |
+| SLVT share of the logic cells | at most 32% | 3.5% | r14, SLVT report |
+| size | about 80,000 instances; at most 160,000 cells synthesized | 143,729 synthesized cells, 157,493 placed logic cells | s4 |
+| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.6%, 98.7%; 26 of 30 and 16 of 20 | s4 |
+| hold buffers | | 5,173 (407.8 um2), none on shift-mode crossings; 7,548 on r10 | r14, `scripts/hold_buffers.py` |
+
+## Closed and open
+
+Closed in this round: the V0.M1.AUX.3 markers (router wires on M1, `runs/d1-drc-aux3.rst`), the hold
+gap between the flow and sign-off (the router's extraction, `runs/r11-routed-timing.rst`), the shift-mode
+hold buffers on crossings between clock domains, a slew miss on the scan enable tree
+(`runs/s3-signoff-r12.rst`), and the record of figures (`runs/signoff.csv`, written by s4).
+
+Open, with their figures:
+
+- The flow's last report agrees with sign-off within 2 ps for hold in both modes at both corners and for
+  fast-corner functional setup, but not for slow-corner setup: 2.2 ps in the functional mode and 31.6 ps
+  in the shift mode, the flow being pessimistic (`runs/s4-signoff-r14.rst`).
+- The DRC deck checked 100 of the die's 500 windows on r14, and 200 with a second seed. On r10, seven
+  seeds covered 345 windows.
+- One mutant survivor, a video bank clocked on the other edge, can't be seen by any zero-delay test
+  (`runs/m1-mutants.rst`).
+- Four project checks passed faults that they should have caught; they were fixed and shown failing
+  (`runs/c1-check-failures.rst`).
 
 ## RTL freeze
 
 The RTL is frozen at commit 6aa5709 (rtl/ and models/). After the freeze an RTL change needs a reason from
-a report, a review or a failing test. At the freeze the layout of run full2 has a die of 249.48 x 192.51 um
-(48,027 um2), a core of 247.32 x 190.35 um (47,077 um2) and a utilization of 66.7% after routing, from
-62.8% at the floorplan. These figures are offered for the outline goal of the limits.
+a report, a review or a failing test. The outline frozen with it is a die of 249.48 x 192.51 um (48,027
+um2) and a core of 247.32 x 190.35 um, at 63.1% starting utilization.
+
+## Release 1.0
+
+RELEASE_SECTION
 
 ## Building and testing
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the unit tests, the model
-tests, sign-off's function checks (lock, design, bench, coverage, mutants), the bench at 2 and 3
-symbols a cycle, the reset X check, the flow at full size through detailed routing, the router and
-slack check, the equivalence check of the routed netlist, the early sign-off and the floorplan check.
+tests, the unit tests against the mutant survivors, sign-off's function checks (lock, design, bench,
+coverage, mutants), the bench at 2, 3 and 4 symbols a cycle with the elastic buffer checks, the reset X
+check, the flow at full size through detailed routing and routed repair, the router and slack check, the
+equivalence check of the routed netlist, the early sign-off and the floorplan check.
 
-`make final` builds the layout from synthesis to the GDS, `make views` writes the hand-off views, and
-`make signoff` rebuilds everything from a clean tree and runs the sign-off command and the project's
-own checks.
+`make final` builds the layout from synthesis to the GDS. `make signoff` rebuilds everything from a clean
+tree, runs the sign-off command with `--record`, and then every project check on the final layout and
+netlist, and fails if any of them fails. `make views` writes the hand-off views with the Gray-bus report,
+the scan chain list and a manifest, `make datasheet` the lane-port data sheet, and `make picture` the
+two pictures in runs/.
 
 ## What the project needs
 
 The machine's `signoff` command is the project's sign-off. Synthesis, place and route, simulation and
 equivalence run on the tools listed in `tools/README.rst`, with Verilator, OpenROAD, KLayout and Python 3
-beside them. The ASAP7 platform of OpenROAD-flow-scripts provides the kit.
+beside them. OpenROAD also extracts the routed stages for the timer. The ASAP7 platform of
+OpenROAD-flow-scripts provides the kit.
 
 ## Documents
 
@@ -72,3 +105,4 @@ beside them. The ASAP7 platform of OpenROAD-flow-scripts provides the kit.
 - `doc/integration.rst`: integration notes and the lane-port data sheet
 - `doc/design_review.rst`: the review table
 - `runs/README.rst`: the runs and their records
+- `runs/units.png`: the cells coloured by unit (`runs/p1-pictures.rst`)
