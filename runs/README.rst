@@ -35,6 +35,7 @@ r11 (r11-routed-timing) ca0b900 (tree)   final, GDS  +33.4    0        +10.1    
 r12 (s3-signoff-r12)    48939b7          final, GDS  +33.4    0        +10.1    18       0     31126
 r13 (s3-signoff-r12)    7687a80 (tree)   eco only    +33.4    0        +10.1    18       0     31126
 r14 (s4-signoff-r14)    e5caed4          final, GDS  +32.6    0        +10.3    18       0     31129
+r14 again (release-1.0) be47532          final, GDS  +32.6    0        +10.3    18       0     31129
 ======================= ================ =========== ======== ======== ======== ======== ===== ======
 
 Runs r1 to r10 were made from a working tree with uncommitted changes to the flow, so none has a commit of
@@ -42,7 +43,9 @@ its own. From r11 on, the routed figures are timed on the open extraction that s
 not comparable with the earlier rows on setup (``r11-routed-timing.rst``). Run r11 was made from the
 working tree while commit ca0b900 was written, with that commit's flow inputs, and r13 reran only the
 routed repair of r12's database with the flow of commit 7687a80, to try the slew repair. Runs r12 and r14
-were built from nothing by ``make signoff`` in clean checkouts of the commits named. The r1 figures come from the final layout timed again with its SPEF, since the flow of r1 timed the routed
+were built from nothing by ``make signoff`` in clean checkouts of the commits named. After the machine
+was replaced, ``make signoff`` built r14 again from nothing at commit be47532 for release 1.0 (sign-off run s5),
+with the same build inputs, the same figures at every stage and the same routed netlist. The r1 figures come from the final layout timed again with its SPEF, since the flow of r1 timed the routed
 stages without wires. The r3 hold figure comes from the new shift-mode port budgets, read only by its
 final stage.
 
@@ -67,6 +70,8 @@ Sign-off runs and the mutant runs have records of their own:
 - s2: the whole sign-off run full2 on r9 (``s2-signoff-full2.rst``)
 - s3: make signoff on commit 48939b7, flow run r12 (``s3-signoff-r12.rst``)
 - s4: make signoff on commit e5caed4, flow run r14 (``s4-signoff-r14.rst``)
+- s5 and the release run: make signoff and the release run on commit be47532, flow run r14 built again
+  (``release-1.0.rst``)
 - m1: the mutant runs mut and mut2 (``m1-mutants.rst``)
 
 Run r9 is r8's settings run again in ``build/flow`` by ``make FLOW_THREADS=4 final``,
@@ -79,4 +84,5 @@ Run r10 was the delivered flow until r14. It is r9 with the denser supply grid o
 ``build/flow``, and the project's checks passed on it.
 
 Run r14 is the delivered flow. ``make signoff`` built it in a clean checkout of commit e5caed4, and
-sign-off run s4 judged it.
+sign-off run s4 judged it. It is the layout of release 1.0, built again at commit be47532, where sign-off run s5 and
+the release run passed it (``release-1.0.rst``).

@@ -2,20 +2,16 @@ Woldgate-TAP hand-off views
 ===========================
 
 The views were written from the layout in build folder ``flow`` at commit
-``e5caed4aebad9b24b802c12bc4990be626a9f16b``. The working tree was not clean, 1 paths differ from the commit.
-
-.. code-block:: text
-
-   ?? runs/signoff.csv
+``be47532c5ee37d73de58058795db1e65e4772a3b``. The working tree was clean.
 
 All 44 stage inputs that the build folder records match the working tree.
 
 ============================  ===========  ================================================================
 file                          bytes        sha256
 ============================  ===========  ================================================================
-woldgate_tap.gds              199,385,738  355f668327e3abb6cf37df646880ce2d5fdc3cefd81beedac5d9dbabb6a822c6
+woldgate_tap.gds              199,385,738  0437b4f20b72a0526c84bad1856670c251d88a8b759756dbf5186aaceab38673
 woldgate_tap.lef                6,313,447  b13572cecad0db160c45f485f8ac122beeaba5e8d9ed5aee19e1daca058e5a53
-woldgate_tap.spef             257,297,790  58bc1e07a9d330bae61d87c64cc5c10dc2e9a370738549d0997e59c55223fc0b
+woldgate_tap.spef             257,297,790  804c2742bc84608e5a33ab83991027fedca86f76b5f8b130427b031e673532aa
 woldgate_tap.v                 27,060,772  9609868ff1bb1086c11198903e5613021d386a3a99d7a2edc99c8e85973dd529
 woldgate_tap_fast.lib           1,231,335  7f28f92584ee7e7c3904ded391165cbaf6c1ccdd5ec1f8853b03dd08e52e0755
 woldgate_tap_func.sdc             214,237  6bc4ca1ba4ac4e4091a8d047a97eb5c21769e3fe0643da9204eab42ad3d0daaf

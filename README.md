@@ -11,11 +11,15 @@ eight queues, with configuration replies and time records, on one 64-bit credit-
 
 `make signoff` in a clean checkout of commit e5caed4 built flow run r14 and the sign-off command passed
 it: **SIGNOFF PASS** (sign-off run s4, `runs/s4-signoff-r14.rst`), and every project check passed on its
-final layout and netlist. RELEASE_SENTENCE
+final layout and netlist. Release 1.0 is that layout, built again from nothing at commit be47532 after
+the machine was replaced: `make signoff` (sign-off run s5) gave the same figures and SIGNOFF PASS, every
+project check passed, and the release run (`signoff run ... --release`, nothing may be open) gave
+**SIGNOFF PASS** (`runs/release-1.0.rst`).
 
 ## Targets and results
 
-Figures come from sign-off run s4 on flow run r14, commit e5caed4, unless the row names another source.
+Figures come from sign-off run s4 on flow run r14, commit e5caed4, unless the row names another source;
+sign-off run s5 and the release run, on r14 built again at commit be47532, gave the same figures.
 "Clock report" and "Gray-bus report" are the project's own checks (`scripts/clock_report.py`,
 `scripts/gray_report.py`) that `make signoff` ran on r14 after the sign-off command. The SRAMs have
 typical-only timing and power views, so every figure that involves them is an estimate.
@@ -75,7 +79,25 @@ um2) and a core of 247.32 x 190.35 um, at 63.1% starting utilization.
 
 ## Release 1.0
 
-RELEASE_SECTION
+Release 1.0 is flow run r14 at commit be47532, whose build inputs are those of commit e5caed4 (the
+commits between them change only documents and records).
+
+- Sign-off run s4: `make signoff` in a clean checkout of e5caed4 built r14; SIGNOFF PASS, 28 checks
+  passed, and every project check passed (`runs/s4-signoff-r14.rst`).
+- Sign-off run s5: `make signoff` in a clean checkout of be47532, on the replacement machine, built r14
+  again with the same figures at every stage and the same routed netlist; SIGNOFF PASS, and every project
+  check passed. It wrote `runs/signoff.csv` back unchanged.
+- Release run: `signoff run signoff/woldgate_tap.toml --release` on s5's build: **SIGNOFF PASS**, 29
+  checks passed, the record among them, with nothing open and `signoff/pending` empty.
+- DRC: the default draw and seed 1 checked 178 of the die's 500 windows on this build, with 0 markers
+  of judged rules; the other 322 were not checked.
+- Hand-off: `make views` and `make datasheet RUN=r14` in s5's checkout wrote the views, the Gray-bus
+  report, the scan chain list, the manifest and the lane-port data sheet; the text files are in
+  `runs/views`, and the integration notes (doc/integration.rst) carry the data sheet.
+- CI: `.ci/run` on a clean checkout of be47532 with an empty HOME passed in 51 minutes.
+
+The release record (`runs/release-1.0.rst`) lists the release run's notes and what covers each, and
+what stays open.
 
 ## Building and testing
 
