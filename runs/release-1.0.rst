@@ -84,24 +84,37 @@ What the notes of the release run leave to the project, and where the project co
   RTL with scan_en held at 0, in the CI dry run of this commit.
 - Power leaves out glitch power, and every figure that involves the SRAMs rests on their typical-only views
   and is an estimate.
-- The DRC deck ran on 100 of the die's 500 windows; the runs below add others.
+- The DRC deck ran on 100 of the die's 500 windows; the runs under DRC windows add others.
 
 DRC windows
 -----------
 
 The window places were estimated from the small M1, M2 and V1 shapes that each window's GDS holds,
-and two windows count as one when their centres lie within 3 um. The default draw is the same in every
-run on this die, and a seed draws the same windows on r10 and r14, as the counts below bear out against
-the r10 runs of ``d1-drc-aux3.rst``. Every run below judged the build of s5.
+and two windows count as one when their centres lie within 3 um. The default draws of s5 and of the
+release run were the same 100 windows. Every run below judged the build of s5.
 
 =============== ======= ============= ============ ============ ============================
 run             seed    new windows   covered      time (s)     markers of judged rules
 =============== ======= ============= ============ ============ ============================
 s5, release     none    100           100          3566, 3452   0
 drc-s1          1       78            178          1162         0
+drc-s2          2       58            236          1021         0
+drc-s3          3       34            270          1067         0
+drc-s4          4       30            300          1059         0
+drc-s5          5       23            323          1117         0
+drc-s6          6       21            344          1090         0
+drc-s7          7       15            359          1072         0
+drc-s8          8       6             365          1194         0
+drc-s9          9       11            376          1171         0
+drc-s10         10      7             383          1134         0
 =============== ======= ============= ============ ============ ============================
 
-On r14 in s4's checkout, seed 3 had passed as well (``s4-signoff-r14.rst``).
+Ten seeds and the default draw checked 383 of the die's 500 windows (77%), with no marker of a judged rule
+in any, so the V0.M1.AUX.3 fix holds over them. The other 117 windows were not checked; each further seed
+adds fewer new windows (7 with seed 10), at about 19 minutes a run. The stock rules' markers, which are
+not judged, ranged from 107,916 to 111,782 a run. Seeds 1 to 6 added the same numbers of new windows as
+on r10 (``d1-drc-aux3.rst``) but for seed 2 (58 against 60) and seed 4 (30 against 29), which ended at 344
+where r10's ended at 345: the window places are estimates, and the counts may be off by a few.
 
 Hand-off
 --------
@@ -122,9 +135,10 @@ in 51 minutes.
 Open at the release
 -------------------
 
-- The flow's last report and sign-off differ by 2.2 ps on slow-corner functional setup and 31.6 ps on
-  slow-corner shift setup, the flow being pessimistic; hold agrees within 2 ps in both modes at both
-  corners.
-- The DRC deck saw 178 of the die's 500 windows on this build (0 markers of judged rules), and 322 were not checked.
+- The flow's last report and sign-off differ on setup by 2.2 ps in the functional mode at the slow
+  corner, and by 31.6 ps (slow) and 10.3 ps (fast) in the shift mode, the flow being pessimistic; hold
+  agrees within 2 ps in both modes at both corners, and so does fast-corner functional setup.
+- The DRC deck saw 383 of the die's 500 windows on this build, over the default draw and ten seeds, with
+  no marker of a judged rule; 117 windows were not checked.
 - One mutant survivor (a video bank clocked on the other edge) is seen by no zero-delay test.
 - Every figure that involves the SRAMs rests on their typical-only views and is an estimate.

@@ -44,7 +44,7 @@ typical-only timing and power views, so every figure that involves them is an es
 | utilization | about 63% at the start | 63.1% at the floorplan, 66.1% placed | r14, s4 |
 | signal routing layers | M1 to M7 | M2 to M7 in detail, 0 router violations | s4 |
 | static IR drop per rail | at most 3% | 1.35% (VDD), 1.26% (VSS) | s4 |
-| DRC | no rule beyond a stock block's | 0 markers in 100 of 500 windows (and 0 in the 100 of seed 3) | s4 |
+| DRC | no rule beyond a stock block's | 0 markers in 100 of 500 windows; 0 in 383 of 500 over ten seeds | s4; seeds: release record |
 | LVS | clean | pass | s4 |
 | power on the workload | | 181.8 mW, 123.5 mW of it in the macros (estimate) | s4 |
 | SLVT share of the logic cells | at most 32% | 3.5% | r14, SLVT report |
@@ -57,15 +57,18 @@ typical-only timing and power views, so every figure that involves them is an es
 Closed in this round: the V0.M1.AUX.3 markers (router wires on M1, `runs/d1-drc-aux3.rst`), the hold
 gap between the flow and sign-off (the router's extraction, `runs/r11-routed-timing.rst`), the shift-mode
 hold buffers on crossings between clock domains, a slew miss on the scan enable tree
-(`runs/s3-signoff-r12.rst`), and the record of figures (`runs/signoff.csv`, written by s4).
+(`runs/s3-signoff-r12.rst`), the record of figures (`runs/signoff.csv`, written by s4), and release 1.0,
+whose release run passed with nothing open (`runs/release-1.0.rst`).
 
 Open, with their figures:
 
 - The flow's last report agrees with sign-off within 2 ps for hold in both modes at both corners and for
-  fast-corner functional setup, but not for slow-corner setup: 2.2 ps in the functional mode and 31.6 ps
-  in the shift mode, the flow being pessimistic (`runs/s4-signoff-r14.rst`).
-- The DRC deck checked 100 of the die's 500 windows on r14, and 200 with a second seed. On r10, seven
-  seeds covered 345 windows.
+  fast-corner functional setup (0.7 ps), but not for the other setup figures: 2.2 ps in the functional
+  mode at the slow corner, and 31.6 ps (slow) and 10.3 ps (fast) in the shift mode. The router's timer
+  reads long paths about 1% slower than sign-off's on the same SPEF, so the flow is pessimistic in each
+  case (`runs/s4-signoff-r14.rst`).
+- The DRC deck checked 383 of the die's 500 windows on r14 (built again at be47532), over the default
+  draw and ten seeds, with no marker of a judged rule; 117 windows were not checked (`runs/release-1.0.rst`).
 - One mutant survivor, a video bank clocked on the other edge, can't be seen by any zero-delay test
   (`runs/m1-mutants.rst`).
 - Four project checks passed faults that they should have caught; they were fixed and shown failing
@@ -89,8 +92,8 @@ commits between them change only documents and records).
   check passed. It wrote `runs/signoff.csv` back unchanged.
 - Release run: `signoff run signoff/woldgate_tap.toml --release` on s5's build: **SIGNOFF PASS**, 29
   checks passed, the record among them, with nothing open and `signoff/pending` empty.
-- DRC: the default draw and seed 1 checked 178 of the die's 500 windows on this build, with 0 markers
-  of judged rules; the other 322 were not checked.
+- DRC: the default draw and ten seeds checked 383 of the die's 500 windows on this build, with no marker
+  of a judged rule; the other 117 were not checked.
 - Hand-off: `make views` and `make datasheet RUN=r14` in s5's checkout wrote the views, the Gray-bus
   report, the scan chain list, the manifest and the lane-port data sheet; the text files are in
   `runs/views`, and the integration notes (doc/integration.rst) carry the data sheet.
