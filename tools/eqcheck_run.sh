@@ -11,7 +11,9 @@ mkdir -p "$work/in"
 # Write the reference without the scan outputs, which the RTL ties low
 # The macros' models only give their ports; they are compared at their pins.
 echo "equiv: writing the reference"
+# The SRAM wrappers' clock gates are kit cells, read from the LVT library.
 gatesyn ref --top woldgate_tap -G SYMBOLS_PER_CYCLE=${SYMBOLS_PER_CYCLE:-4} \
+  --lib "$(ls "$PLATFORM_DIR"/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib* | head -n 1)" \
   --blackbox fakeram_256x64 --blackbox fakeram7_128x64 --blackbox fakeregfile_64x64 \
   --remove-port scan_out -o "$work/in/ref.v" $RTL_FILES \
   models/fakeram_256x64.sv models/fakeram7_128x64.sv models/fakeregfile_64x64.sv
@@ -32,7 +34,9 @@ if count != 1:
     sys.exit("no scan_out declaration in " + sys.argv[1])
 open(sys.argv[2], "w").write(text)
 PY
-cp -r "$build/synth/stages" "$work/in/stages"
+# Synthesis's hints carry its stages and the registers that it put behind
+# clock gates
+cp -r "$build/synth/hints" "$work/in/hints"
 
 # Fill in the job and run it in the real folder
 libs=$(ls "$PLATFORM_DIR"/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib* | grep -v SRAM | sed "s/.*/'&'/" | paste -sd, -)
