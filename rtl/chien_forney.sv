@@ -172,16 +172,20 @@ module chien_forney #(
   end
 
   always_ff @(posedge clk) begin
-    group_index <= evaluate_group;
+    if (evaluate_valid) begin
+      group_index <= evaluate_group;
+    end
   end
 
   for (genvar m = 0; m < S; m++) begin : g_first_products
     always_ff @(posedge clk) begin
-      root_first[m] <= evaluate_in_range[m] && even_sum[m] == odd_sum[m];
-      product_0[m] <= gf_mul(evaluator_sum[m], gf_frobenius(odd_sum[m], 1));
-      product_1[m] <= gf_mul(gf_frobenius(odd_sum[m], 2), gf_frobenius(odd_sum[m], 3));
-      product_2[m] <= gf_mul(gf_frobenius(odd_sum[m], 4), gf_frobenius(odd_sum[m], 5));
-      product_3[m] <= gf_mul(gf_frobenius(odd_sum[m], 6), gf_frobenius(odd_sum[m], 7));
+      if (evaluate_valid) begin
+        root_first[m] <= evaluate_in_range[m] && even_sum[m] == odd_sum[m];
+        product_0[m] <= gf_mul(evaluator_sum[m], gf_frobenius(odd_sum[m], 1));
+        product_1[m] <= gf_mul(gf_frobenius(odd_sum[m], 2), gf_frobenius(odd_sum[m], 3));
+        product_2[m] <= gf_mul(gf_frobenius(odd_sum[m], 4), gf_frobenius(odd_sum[m], 5));
+        product_3[m] <= gf_mul(gf_frobenius(odd_sum[m], 6), gf_frobenius(odd_sum[m], 7));
+      end
     end
   end
 
@@ -195,15 +199,19 @@ module chien_forney #(
   end
 
   always_ff @(posedge clk) begin
-    final_first <= group_index == 8'd0;
-    final_last <= group_index == 8'(GROUPS - 1);
+    if (group_valid) begin
+      final_first <= group_index == 8'd0;
+      final_last <= group_index == 8'(GROUPS - 1);
+    end
   end
 
   for (genvar m = 0; m < S; m++) begin : g_second_products
     always_ff @(posedge clk) begin
-      root[m] <= root_first[m];
-      numerator_part[m] <= gf_mul(product_0[m], product_1[m]);
-      inverse_part[m] <= gf_mul(product_2[m], product_3[m]);
+      if (group_valid) begin
+        root[m] <= root_first[m];
+        numerator_part[m] <= gf_mul(product_0[m], product_1[m]);
+        inverse_part[m] <= gf_mul(product_2[m], product_3[m]);
+      end
     end
 
     // finish the error values

@@ -324,13 +324,17 @@ module link_follower #(
   end
 
   always_ff @(posedge clk) begin
-    delay_data[0] <= dec_data;
-    delay_first[0] <= dec_first;
-    delay_last[0] <= dec_last;
+    if (dec_valid && live_continue) begin
+      delay_data[0] <= dec_data;
+      delay_first[0] <= dec_first;
+      delay_last[0] <= dec_last;
+    end
     for (int i = 1; i < DELAY; i++) begin
-      delay_data[i] <= delay_data[i - 1];
-      delay_first[i] <= delay_first[i - 1];
-      delay_last[i] <= delay_last[i - 1];
+      if (delay_valid[i - 1]) begin
+        delay_data[i] <= delay_data[i - 1];
+        delay_first[i] <= delay_first[i - 1];
+        delay_last[i] <= delay_last[i - 1];
+      end
     end
   end
 
@@ -351,7 +355,7 @@ module link_follower #(
     if (select_delayed) begin
       beat_data <= delay_data[DELAY - 1];
       beat_last <= delay_last[DELAY - 1];
-    end else begin
+    end else if (live_valid) begin
       beat_data <= dec_data;
       beat_last <= dec_last;
     end

@@ -14,8 +14,18 @@ module ram_256x64 (
   logic macro_enable;
   assign macro_enable = enable && !scan_en;
 
+  // clock the macro only in a cycle that accesses it
+  logic macro_clk;
+
+  clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .scan_en   (scan_en),
+    .gated_clk (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_enable),
     .we_in   (write),
     .addr_in (address),

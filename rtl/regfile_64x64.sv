@@ -17,9 +17,27 @@ module regfile_64x64 (
   assign macro_write = write_enable && !scan_en;
   assign macro_read = read_enable && !scan_en;
 
+  // clock each port only in a cycle that uses it
+  logic write_clk;
+  logic read_clk;
+
+  clock_gate u_write_clock_gate (
+    .clk       (clk),
+    .enable    (write_enable),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  clock_gate u_read_clock_gate (
+    .clk       (clk),
+    .enable    (read_enable),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
   fakeregfile_64x64 u_macro (
-    .wclk      (clk),
-    .rclk      (clk),
+    .wclk      (write_clk),
+    .rclk      (read_clk),
     .wen_in    (macro_write),
     .ren_in    (macro_read),
     .waddr_in  (write_address),

@@ -126,10 +126,12 @@ module rs_corrector #(
   end
 
   always_ff @(posedge clk) begin
-    beat_first <= group_index == 8'd0;
-    beat_last <= group_index == 8'(DATA_BEATS - 1);
-    for (int j = 0; j < S; j++) begin
-      beat_data[j] <= window[int'(offset) + j];
+    if (produce) begin
+      beat_first <= group_index == 8'd0;
+      beat_last <= group_index == 8'(DATA_BEATS - 1);
+      for (int j = 0; j < S; j++) begin
+        beat_data[j] <= window[int'(offset) + j];
+      end
     end
   end
 
@@ -147,12 +149,14 @@ module rs_corrector #(
   end
 
   always_ff @(posedge clk) begin
-    out_count <= beat_last ? 3'(LAST_COUNT) : 3'(S);
-    for (int j = 0; j < S; j++) begin
-      if (beat_last && j >= LAST_COUNT) begin
-        out_data[8 * S - 1 - 8 * j -: 8] <= 8'd0;
-      end else begin
-        out_data[8 * S - 1 - 8 * j -: 8] <= beat_data[j] ^ error_value[j];
+    if (beat_valid) begin
+      out_count <= beat_last ? 3'(LAST_COUNT) : 3'(S);
+      for (int j = 0; j < S; j++) begin
+        if (beat_last && j >= LAST_COUNT) begin
+          out_data[8 * S - 1 - 8 * j -: 8] <= 8'd0;
+        end else begin
+          out_data[8 * S - 1 - 8 * j -: 8] <= beat_data[j] ^ error_value[j];
+        end
       end
     end
   end

@@ -18,6 +18,8 @@ sources=(
   "$rtl/link_queues.sv"
   "$rtl/ram_256x64.sv"
   "$rtl/ram_128x64.sv"
+  "$rtl/clock_gate.sv"
+  "$root/models/clock_gate_cell.sv"
   "$root/models/fakeram_256x64.sv"
   "$root/models/fakeram7_128x64.sv"
 )

@@ -20,6 +20,8 @@ SOURCES = [
     "rtl/rs_corrector.sv",
     "rtl/rs_decoder.sv",
     "rtl/regfile_64x64.sv",
+    "rtl/clock_gate.sv",
+    "models/clock_gate_cell.sv",
     "models/fakeregfile_64x64.sv",
 ]
 
