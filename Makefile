@@ -2,7 +2,7 @@
 
 DESIGN := woldgate_tap
 SYMBOLS_PER_CYCLE ?= 4
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 BUILD := build/flow
 FLOW_BUILD := $(abspath $(BUILD))
 export FLOW_BUILD FLOW_THREADS SYMBOLS_PER_CYCLE
@@ -107,16 +107,22 @@ datasheet: views
 	python3 scripts/lane_datasheet.py $(BUILD) --clock-report $(VIEWS)/clock_report.txt --run $(RUN) --out $(VIEWS)/lane_datasheet.rst
 
 # Full rebuild and sign-off
-# Every own check runs even after one fails, and the target fails if any did.
+# The own checks run beside the sign-off command, each even after one fails,
+# and the target fails if any did.
 SIGNOFF_ARGS ?= --record
 signoff:
 	$(MAKE) clean
 	$(MAKE) final
 	@status=0; \
+	( own=0; \
+	  $(MAKE) checks || own=1; \
+	  $(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v || own=1; \
+	  $(MAKE) xprop-netlist XPROP_NETLIST=$(BUILD)/final/$(DESIGN).v || own=1; \
+	  echo $$own > $(BUILD)/logs/own_checks.status ) > $(BUILD)/logs/own_checks.log 2>&1 & \
 	signoff run signoff/$(DESIGN).toml -j 4 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) checks || status=1; \
-	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v || status=1; \
-	$(MAKE) xprop-netlist XPROP_NETLIST=$(BUILD)/final/$(DESIGN).v || status=1; \
+	wait; \
+	cat $(BUILD)/logs/own_checks.log; \
+	[ "$$(cat $(BUILD)/logs/own_checks.status 2>/dev/null)" = 0 ] || { echo "signoff: an own check failed"; status=1; }; \
 	if [ $$status -ne 0 ]; then echo "signoff: a check failed"; else echo "signoff: every step exited 0"; fi; \
 	exit $$status
 

@@ -15,7 +15,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Scan enable is held high while shifting
-set_case_analysis 1 [get_ports scan_en]
+# OpenSTA passes no edge through a clock gate whose test enable is held at 1,
+# so the project's OpenSTA reports set shift_enable_at_flops and hold the scan
+# flops' own enables instead. Every clock gate is open while shifting anyway.
+if {[info exists ::shift_enable_at_flops] && $::shift_enable_at_flops} {
+  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == SE"]
+} else {
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95

@@ -180,6 +180,37 @@ foreach n $core_chains {
 set_io_pin_constraint -pin_names $east_ports -region right:*
 place_pins -hor_layers "$pin_hor_layers M6" -ver_layers $pin_ver_layers -min_distance 0.144
 
+# Spread the east pins evenly around core_clk
+# The pin placer crowded them into 17 um, and global routing overflowed on
+# M2 and M4 behind them. Each layer keeps the placer's order.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set clock_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set clock_y [expr {([$clock_box yMin] + [$clock_box yMax]) / 2.0 / $dbu}]
+set east_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] eq "core_clk"} continue
+  foreach bpin [$bterm getBPins] {
+    set box [lindex [$bpin getBoxes] 0]
+    if {[$box xMax] < round($die_urx * $dbu) - 1} continue
+    set layer [[$box getTechLayer] getName]
+    dict lappend east_pins $layer [list [$bterm getName] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
+      [expr {([$box xMax] - [$box xMin]) / double($dbu)}] [expr {([$box yMax] - [$box yMin]) / double($dbu)}]]
+  }
+}
+dict for {layer pins} $east_pins {
+  set pins [lsort -real -index 1 $pins]
+  set pitch [expr {$east_pin_span / [llength $pins]}]
+  set y [expr {$clock_y - $east_pin_span / 2.0 + $pitch / 2.0}]
+  foreach pin $pins {
+    lassign $pin name old_y width height
+    if {abs($y - $clock_y) < 0.5} { set y [expr {$y + 0.5}] }
+    place_pin -pin_name $name -layer $layer -location [list [expr {$die_urx - $width / 2.0}] $y] -pin_size [list $width $height] -force_to_die_boundary
+    set y [expr {$y + $pitch}]
+  }
+  puts "east pins on $layer: [llength $pins] at a pitch of [format %.3f $pitch] um"
+}
+
 # Gather instances into a placement region
 proc make_region {name box instances} {
   set block [ord::get_db_block]
@@ -233,7 +264,22 @@ proc port_flops {inputs outputs} {
 set east_inputs [get_ports {cfg_data* cfg_valid cfg_last time_base* out_credit}]
 set east_outputs [get_ports {out_data* out_valid out_sop out_eop cfg_ready}]
 set east_flops [port_flops $east_inputs $east_outputs]
-make_region east_ports [list [expr {$core_urx - $east_register_depth}] $core_lly $core_urx $core_ury] $east_flops
+
+# Span the east pins
+set dbu [[ord::get_db_block] getDefUnits]
+set east_low $core_ury
+set east_high $core_lly
+foreach bterm [[ord::get_db_block] getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    if {[$box xMax] < round($die_urx * $dbu) - 1} continue
+    set east_low [expr {min($east_low, [$box yMin] / double($dbu))}]
+    set east_high [expr {max($east_high, [$box yMax] / double($dbu))}]
+  }
+}
+set east_low [expr {max($core_lly, $east_low - $east_region_margin)}]
+set east_high [expr {min($core_ury, $east_high + $east_region_margin)}]
+make_region east_ports [list [expr {$core_urx - $east_register_depth}] $east_low $core_urx $east_high] $east_flops
 
 report_design_area
 save_stage 1_floorplan

@@ -11,7 +11,8 @@ foreach {layer adjustment} $route_adjustment {
 }
 
 # Route globally
-global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+# Every round is run, without the router's early end.
+global_route -congestion_report_file $build_dir/reports/congestion.rpt -congestion_iterations 50 -verbose
 
 # Repair on routed estimates
 estimate_parasitics -global_routing

@@ -54,9 +54,11 @@ set macro_channel 10.0
 set macro_east_margin 16.0
 set macro_west_limit 70.0
 set east_register_depth 12.0
+set east_region_margin 2.0
 set gray_region_size {14.0 8.0}
 set pin_hor_layers M4
 set pin_ver_layers M5
+set east_pin_span 90.0
 
 # Power grid
 set rail_width 0.018

@@ -80,6 +80,13 @@ def main():
                     if mode == "func":
                         tree_of[inst] = clock
                     trees.setdefault(name, {})[inst] = times
+            if mode == "shift":
+                seen = {inst for sinks in arrivals.values() for inst in sinks}
+                missing = [inst for inst in tree_of if inst not in seen]
+                if missing:
+                    failures.append(f"{mode} {corner}: {len(missing)} functional sinks get no shift clock")
+                    print(f"FAIL {mode} {corner}: {len(missing)} functional sinks get no shift clock, "
+                          f"such as {missing[0]}", flush=True)
             if "unknown" in trees:
                 failures.append(f"{mode} {corner}: {len(trees['unknown'])} sinks on no functional tree")
                 print(f"FAIL {mode} {corner}: {len(trees.pop('unknown'))} sinks on no functional tree")

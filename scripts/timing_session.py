@@ -49,6 +49,7 @@ def run(build, corner, body, sdc="constraints/woldgate_tap_func.sdc"):
     lines += [
         f"read_def {def_file}",
         "set ::clock_tree_built 1",
+        "set ::shift_enable_at_flops 1",
         f"read_sdc {sdc}",
         "set_propagated_clock [all_clocks]",
     ]

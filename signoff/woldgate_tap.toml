@@ -106,3 +106,14 @@ name = "*"
 modes = ["shift"]
 input_ns = [1.0, 2.0]
 output_ns = [2.0, 2.0]
+
+# Power on the workload, release 1.1
+[[goal]]
+figure = "power_mw"
+max = 140
+
+# Standard cells, the total less the SRAM views and their drop figures
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 50
