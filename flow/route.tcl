@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 read_constraints
 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
-foreach {layer adjustment} $route_adjustment {
+foreach {layer adjustment} $groute_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
