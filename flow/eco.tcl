@@ -23,6 +23,31 @@ puts "eco: upsized [upsize_slew_drivers 7_route] drivers over the slew limit"
 # Repair what falls short of the targets, then route the touched nets again
 repair_timing -setup -setup_margin $routed_setup_target
 repair_timing -hold -hold_margin $routed_hold_target
+
+# Buffer every port that meets logic directly
+# Setup repair can take out a port's own buffer, which sign-off wants between
+# every port and the logic. core_rst_n lost its buffer so in flow run r17.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core_east [expr {[[$block getCoreArea] xMax] / double($dbu)}]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+  }
+  if {!$bare} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min([$box xMin] / double($dbu), $core_east - 2.0)}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer_cell -location [list $x $y] \
+    -buffer_name port_buffer -net_name port_buffer_net
+  incr port_buffers
+  puts "eco: buffered port [$bterm getName]"
+}
+puts "eco: $port_buffers ports buffered"
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \

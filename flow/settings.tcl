@@ -115,6 +115,7 @@ set groute_adjustment {M2 0.4 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
 # setup. The routed repair aims 2 ps above each, the agreement between the
 # last report here and sign-off.
 set routed_hold_target 7
+set port_buffer_cell BUFx2_ASAP7_75t_R
 set routed_setup_target 12
 # Slew and load repair keeps this share, in percent, under Liberty's limits,
 # which give every standard-cell pin 320 ps
