@@ -21,8 +21,9 @@ TESTS = {
     "follower_queues": (["bash", "tests/unit/follower_queues/run.sh"], r"^FAIL cycle|^FAILED"),
 }
 
-# Each survivor of run mut2 as a change of the source. The check made its change in one
-# instance, and here it is made in the module, which the unit tests hold once.
+# Each survivor of runs mut2 and s7 as a change of the source, numbered as in the
+# run that first drew it. The check made its change in one instance, and here it
+# is made in the module, which the unit tests hold once.
 MUTANTS = [
     {
         "number": 10,
@@ -105,6 +106,16 @@ MUTANTS = [
         "old": "        packet_active <= record_more && !broken;\n",
         "new": "        packet_active <= record_more;\n",
         "test": "link_follower",
+        "expect": "caught",
+    },
+    {
+        "number": 14,
+        "where": "regfile_64x64.sv:33 (s7)",
+        "what": "the codeword buffer's read clock gate held open",
+        "file": "regfile_64x64.sv",
+        "old": "    .enable    (read_enable),\n",
+        "new": "    .enable    (1'b1),\n",
+        "test": "rs_decoder",
         "expect": "caught",
     },
 ]

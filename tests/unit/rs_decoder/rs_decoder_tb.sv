@@ -107,6 +107,20 @@ module rs_decoder_tb;
   end
 
   // play the entries
+  // count the codeword buffer's clock edges against its accesses
+  int write_edges;
+  int write_cycles;
+  int read_edges;
+  int read_cycles;
+
+  always @(posedge dut.u_buffer.write_clk) write_edges++;
+  always @(posedge dut.u_buffer.read_clk) read_edges++;
+
+  always @(posedge clk) begin
+    if (dut.u_buffer.write_enable) write_cycles++;
+    if (dut.u_buffer.read_enable) read_cycles++;
+  end
+
   initial begin
     if (!$value$plusargs("stimulus=%s", stimulus_name)) begin
       $fatal(1, "no +stimulus file");
@@ -148,6 +162,7 @@ module rs_decoder_tb;
     end
 
     repeat (600) @(negedge clk);
+    $fwrite(log_file, "G %0d %0d %0d %0d\n", write_edges, write_cycles, read_edges, read_cycles);
     $fwrite(log_file, "E %0d\n", cycle);
     $fclose(log_file);
     $finish;

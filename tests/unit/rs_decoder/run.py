@@ -277,6 +277,7 @@ def parse_log(path):
     dones = []
     breaks = []
     changes = []
+    gating = None
     finished = False
     with open(path) as handle:
         for line in handle:
@@ -299,9 +300,11 @@ def parse_log(path):
                 breaks.append(int(fields[1]))
             elif fields[0] == "F":
                 changes.append((int(fields[1]), int(fields[2])))
+            elif fields[0] == "G":
+                gating = tuple(int(field) for field in fields[1:5])
             elif fields[0] == "E":
                 finished = True
-    return accepts, stalls, beats, dones, breaks, changes, finished
+    return accepts, stalls, beats, dones, breaks, changes, gating, finished
 
 
 def check(symbols, scenario, log_path):
@@ -315,9 +318,21 @@ def check(symbols, scenario, log_path):
             print("    MISMATCH: " + message)
         failures.append(message)
 
-    accepts, stalls, beats, dones, breaks, changes, finished = parse_log(log_path)
+    accepts, stalls, beats, dones, breaks, changes, gating, finished = parse_log(log_path)
     if not finished:
         fail("simulation did not reach its end")
+
+    # the codeword buffer sees a clock edge only in a cycle that accesses it
+    if gating is None:
+        fail("no count of the codeword buffer's clock edges")
+    else:
+        write_edges, write_cycles, read_edges, read_cycles = gating
+        print("    buffer clock edges: %d writes in %d write cycles, %d reads in %d read cycles"
+              % (write_edges, write_cycles, read_edges, read_cycles))
+        if write_edges != write_cycles:
+            fail("%d write clock edges for %d write cycles" % (write_edges, write_cycles))
+        if read_edges != read_cycles:
+            fail("%d read clock edges for %d read cycles" % (read_edges, read_cycles))
     if len(accepts) != scenario.word_count:
         fail("accepted %d words, expected %d" % (len(accepts), scenario.word_count))
         return failures
