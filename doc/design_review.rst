@@ -281,3 +281,91 @@ Found during the design work
        credits return), unit test
        merge_config (no header chosen within two cycles of a trailer, and the
        oldest compared header always chosen)
+
+Clock gating review
+-------------------
+
+Release 1.1 adds clock gates for power (see the Woldgate-TAP plan, sections Clock
+plan, Scan and Power plan). Before the RTL changed, the plan of the gating was
+reviewed against the requirements by a reviewer who had no part in it. DR-14 and
+DR-15 were found first, and DR-16 to DR-21 are that review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 28 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-14
+     - A gate enabled by a write strobe alone loses the synchronous reset. The
+       configuration registers load under a reset term and a write term. Gated by
+       the write alone they see no edge during ``core_rst_n``, so link 0's cable
+       delay written as 37 stays 37 after the reset, and at power-up the time
+       record's period register stays X, so ``due`` and ``out_valid`` go X.
+     - high
+     - Register gates are inferred by synthesis, which takes every load term,
+       reset and clear included, into the enable. The only gates instantiated by
+       hand are the SRAM gates, whose enable is the whole access of their port.
+     - four-state reset simulation and bench resets run on the RTL and on the
+       gated synthesized and routed netlists, configuration run, equivalence of
+       the gated netlists against the RTL
+   * - DR-15
+     - The mutant bar of release 1.0 stood at 26 of 30 with no margin, and the
+       bench is frozen. A new enable that no port shows, such as a stage register
+       loading every cycle again, can survive and fail the check.
+     - medium
+     - Sign-off's mutant check runs on the gated RTL before any layout work, and a
+       survivor gets a unit test. The design is not changed to remove a mutant.
+     - mutant run m2 on the gated RTL: 27 of 30 and 16 of 20 in control logic,
+       against bars of 26 and 14. Its seven survivors are release 1.0's, and the
+       unit tests in ``tests/mutants`` still kill each of them.
+   * - DR-16
+     - Inferred gates leave synthesis with their test enable SE tied low. Until
+       the layout joins SE to ``scan_en``, a gated flop would not shift, and a
+       check of the synthesized netlist with ``scan_en`` high would fail.
+     - medium
+     - The scan stage of the layout joins the SE pin of every clock gate, inferred
+       or instantiated, to the ``scan_en`` buffer tree. Every check of the
+       synthesized netlist holds ``scan_en`` at 0.
+     - scan shift simulation of the routed netlist through all 12 chains,
+       equivalence of the synthesized and routed netlists with ``scan_en`` at 0
+   * - DR-17
+     - The SRAM gates are hung on the tree after it is built, so nothing balances
+       the macro clock pins. In flow run r15 they came 50 to 65 ps after the
+       registers at SS, and the core tree's skew rose to 83.2 ps.
+     - medium
+     - Each SRAM gate takes the net one level above the nearest ungated leaf
+       buffer, so that the gate's own delay stands in for that level.
+     - clock report, which counts the SRAM clock pins with the registers, at both
+       corners and in both modes
+   * - DR-18
+     - A valid enable that is tied to 1 by a mutant gives release 1.0's behavior,
+       which no port shows.
+     - low
+     - None is needed in the design. Such a mutant is judged by sign-off's mutant
+       check like any other, and a survivor would get a unit test.
+     - mutant run m2, which drew none of these
+   * - DR-19
+     - The first and last flags of the gated stages have no reset and stay X after
+       reset until the first valid beat.
+     - low
+     - Every reader qualifies them with the stage's valid, which is reset.
+     - four-state reset simulation of the gated netlists
+   * - DR-20
+     - The plan's rule of 16 bits a gate would also gate the elastic buffer
+       entries on the lane clocks.
+     - low
+     - Synthesis excepts the lane front ends and the elastic buffers by name.
+     - register record of synthesis (no gated flop on a lane clock)
+   * - DR-21
+     - A read and a write of one address of the codeword buffer in the same cycle
+       would depend on the skew between its two gates.
+     - low
+     - The case cannot occur. The buffer holds two codewords, and the corrector
+       reads the half that the gearbox finished while the gearbox writes the other
+       (see Codeword buffer reuse in the plan).
+     - RS decoder unit test and every bench run (corrected data checked against
+       the model)

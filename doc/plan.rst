@@ -527,10 +527,14 @@ larger.
      - 21,711
      - 247.32 × 190.35
      - 63.1%
+   * - gated, release 1.1 (flow runs r16 and r17)
+     - 20,958
+     - 244.08 × 187.92
+     - 63.1%
 
-The die of the delivered layout is 249.48 × 192.51 um. After routing, 160,641
-placed cells take 23,262 um² and the macros 7,999 um², 66.8% of the core (sign-off
-run full1).
+The die of release 1.0 was 249.48 × 192.51 um. Clock gating took the enable
+multiplexers out of the gated banks, and the die of release 1.1 is 246.24 × 190.08
+um (46,806 um², aspect 1.295).
 
 .. list-table::
    :header-rows: 1
@@ -550,7 +554,9 @@ run full1).
    * - count launch register
      - region of 14 × 8 um at mid-height, 12.5 um from the west edge of the core
    * - east-edge port registers
-     - region 12 um deep along the whole east edge of the core
+     - region 12 um deep beside the east pins, which are spread evenly over 90 um
+       around ``core_clk``; 93.7 um tall (1,124 um²), from the span of the pins
+       and 2 um beyond
 
 Every other cell is placed by the timing-driven placer without a region. In flow
 run r10 it kept 95% of the cells of each lane front end and elastic buffer within
@@ -601,30 +607,135 @@ built. The router takes the clock nets on M4 to M7, and in flow run r10 the uppe
 levels lie there, while the leaf nets from the last buffers to the flops run
 mostly on M2 and M3 (16,900 of their 21,400 um).
 
-The 20 SRAM clock pins (the clock of each of the 12 banks, and the write and read
-clocks of the four codeword buffers) are taken off the clock net before the trees
-are built, because the builder would put them on a tree of their own, clocked far
-from the flops that talk to them. Afterwards each pin gets a buffer of its own, a
-copy of the leaf buffer that drives the register nearest the pin, driven from
-that leaf buffer's input and placed beside the pin. Each SRAM is thus clocked from
-the same branch as the registers around it. The clock report leaves the SRAM pins
-out, and the paths to and from them are judged by their slack alone.
+Release 1.1 gates the core clock. Synthesis infers 251 clock gates from the
+registers' own enables, each an LVT ``ICGx2`` that drives 16 to 64 flops, and
+puts 10,806 of the 21,973 flops behind them. The enable of each gate is the whole
+load condition of its registers, reset and clear terms included, so a gate opens
+whenever its registers would load. The decode-path stage registers that loaded on
+every edge now load only with valid data, so they are gated too. The lane front
+ends and the elastic buffers load on every lane edge by function and stay on the
+free lane trees. The groups below are summed over the four links.
 
-The east-edge port registers (228, the first flop behind every east-edge input and
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 10 10 16
+
+   * - unit
+     - enable of its gates
+     - gates
+     - flops
+     - edges passed
+   * - follower
+     - step decode of the header fields, valid of each delay stage
+     - 56
+     - 2,052
+     - 6.8%
+   * - Chien-Forney
+     - start or scanning, then the valid of each product stage
+     - 36
+     - 1,780
+     - 31.1%
+   * - key-equation solver
+     - load or running
+     - 32
+     - 1,660
+     - 4.7%
+   * - gearbox
+     - accept, emit and beat valid
+     - 28
+     - 1,168
+     - 16.9%
+   * - corrector
+     - load, produce and beat valid
+     - 24
+     - 1,124
+     - 13.9%
+   * - syndromes
+     - beat valid, last beat
+     - 16
+     - 1,024
+     - 15.8%
+   * - control queues
+     - store, fetch and pointer updates
+     - 24
+     - 792
+     - 4.8%
+   * - video queues
+     - store, fetch and pointer updates
+     - 24
+     - 792
+     - 7.5%
+   * - configuration
+     - request parse and reply entry write
+     - 6
+     - 262
+     - 0.0%
+   * - settings senders
+     - start of a settings transfer
+     - 4
+     - 88
+     - 0.0%
+   * - merge
+     - send of an output word
+     - 1
+     - 64
+     - 43.8%
+   * - codeword buffer clocks
+     - write enable, read enable
+     - 8
+     - 4 macros
+     - 15.6%
+   * - video bank clocks
+     - bank access
+     - 8
+     - 8 macros
+     - 4.0%
+   * - control bank clocks
+     - bank access
+     - 4
+     - 4 macros
+     - 5.8%
+
+The last column is the share of core edges that the gates pass on the workload,
+weighted by their flops, from the activity of sign-off's power check on flow run
+r18 (``scripts/gate_activity.py``; r15 and r17 gave the same figures). A gate that serves two units is counted where
+most of its flops are. The other 11,167 flops stay on free clocks: the lane
+domains (4,860), banks of fewer than 16 flops that share an enable (3,356, such
+as the queues' one-bit end-of-packet flags), and registers that load every cycle
+by function, such as the Gray count, the time record and the synchronizers.
+
+The tree builder places the inferred gates and balances each gated branch against
+the free ones. It hangs the gates 128 ps ahead of the last register at SS, so an
+enable has that much less time than a register-to-register path. The gates'
+own setup and hold checks cover every enable.
+
+The 20 SRAM clock pins (the clock of each of the 12 banks, and the write and read
+clocks of the four codeword buffers) are each driven by a gate of their own in
+the SRAM wrapper, an LVT ``ICGx4`` enabled by that port's access, so a macro sees
+an edge only in a cycle in which it is read or written. The gates are taken off
+the clock net before the trees are built, because the builder would put the
+macros on a tree of their own, clocked far from the flops that talk to them.
+Afterwards each gate is placed beside its pin and driven from the net one level
+above the leaf buffer of the nearest ungated register. On the leaf's own input
+net (flow run r15) the gate's delay put the macros 50 to 65 ps after the
+registers at SS, and the core tree's skew rose to 83.2 ps. The clock report
+counts the SRAM clock pins with the registers.
+
+The east-edge port registers (227, the first flop behind every east-edge input and
 the last one ahead of every output) get no tree of their own. The floorplan holds
-them in their region along the east edge, and in flow run r10 the builder
-clustered them onto 12 leaves of the core tree, which clock 60 other flops
-besides. The clock report checks each of them against the domain's mean arrival
-at both corners, with a limit of 25 ps, because sign-off holds port registers
-within 5% of the period (33.9 ps) of the mean. The count
+them in their region beside the east pins, and the builder clusters them onto
+leaves of the core tree. The clock report checks each of them against the
+domain's mean arrival at both corners, with a limit of 25 ps, because sign-off
+holds port registers within 5% of the period (33.9 ps) of the mean. The count
 launch register takes its clock from whichever core leaf serves its region, and
 the Gray-bus report bounds its launch and spread (see Gray buses).
 
-The clock report allows 380 ps of insertion for the core tree, 150 ps for each lane
-tree and 60 ps of skew in every tree. The builder has no insertion target of its
-own. The lane trees came back under 150 ps once synthesis priced SLVT at 0.25
-again and the trees were built against the functional mode alone (flow runs r6 to
-r8).
+The clock report allows 380 ps of insertion for the core tree, 150 ps for each
+lane tree and 60 ps of skew in every tree. The 380 ps is the requirement's limit
+for every clock, and 150 ps is this plan's own bound for the lane trees. The
+builder has no insertion target of its own. The lane trees came back under 150 ps
+once synthesis priced SLVT at 0.25 again and the trees were built against the
+functional mode alone (flow runs r6 to r8).
 
 .. list-table::
    :header-rows: 1
@@ -633,34 +744,57 @@ r8).
      - insertion, ps, slow / fast
      - skew, ps, slow / fast
    * - ``core_clk``
-     - 271.7 / 162.3
-     - 36.1 / 22.4
+     - 294.7 / 182.7
+     - 39.2 / 26.9
    * - ``lane_clk0`` to ``lane_clk3``
-     - 119.8 to 133.5 / 74.0 to 82.4
-     - 3.1 to 5.1 / 3.2 to 4.5
-   * - east-edge port registers (228)
-     - −4.3 to +0.6 / −3.6 to +0.8 of the mean (223.9 / 135.7)
+     - 121.3 to 144.3 / 74.3 to 90.2
+     - 2.8 to 6.0 / 2.7 to 6.1
+   * - east-edge port registers (227)
+     - −11.8 to +1.8 / −9.5 to −0.0 of the mean (256.6 / 156.8)
      -
 
-The figures are those of the project's clock report on flow run r10, the same in
-both modes. The core tree keeps 108 ps of its insertion limit and 24 ps of its
-skew limit, the lane trees keep at least 16.5 ps of theirs, and no port register
-is more than 4.3 ps from the mean. Flow run r10 meets setup by 11.7 ps at the slow
-corner on extracted wires, and hold by 22.4 ps at the slow corner and 6.3 ps at
-the fast corner in both modes, with 3.7% of the cells SLVT and 7,548 hold
-buffers. The fast-corner hold figure ends at an SRAM's write data. The SRAMs have
-a typical view only, which the constraints derate by 10%, so that figure is an
-estimate.
+The figures are those of the project's clock report on flow run r18 (sign-off run
+s8), the same in both modes. The core tree keeps 85 ps of its insertion limit and
+20.8 ps of its skew limit, the lane trees keep at least 5.7 ps of their bound, and
+no port register is more than 11.8 ps from the mean. In release 1.0 (flow run r14) the
+core tree had 279.1 ps of insertion and 37.0 ps of skew at SS, the lane trees
+119.7 to 134.2 ps, and the port registers lay within −4.3 to +1.1 ps of the mean.
+Flow run r18 meets setup by 32.2 ps at the slow corner on extracted wires, and
+hold by 29.9 ps at the slow corner and 10.9 ps at the fast corner in both modes.
 
 In shift mode one 100 MHz clock drives all five clock pins. The five trees are not
-balanced against each other, and their mean arrivals differ by 114.7 ps at the
-slow corner and 68.9 ps at the fast corner (flow run r10). Each chain stays within
+balanced against each other, and their mean arrivals differ by 145.6 ps at the
+slow corner and 89.1 ps at the fast corner (flow run r18). Each chain stays within
 one domain, so the flow inserts no lockup latch. The paths between the trees are
 crossings into D pins, which no scan flop captures while shifting, and the shift
-constraints drop their hold checks. Flow run r10 was built before that change and
-carries hold buffers on them. The design has no clock gates, because the RTL's
-clock gate wrapper is not instantiated and synthesis leaves the kit's clock gate
-cells out. The SRAM wrappers force the SRAM enables off while ``scan_en`` is high.
+constraints drop their hold checks. Every clock gate is open while shifting (see
+Scan).
+
+Scan
+----
+
+Every flop of the design but the synchronizers' is swapped for the kit's scan flop
+after the floorplan and stitched by location after a first placement, into 12
+chains: one for each lane domain and eight in the core. The SRAM wrappers force
+the SRAM enables off while ``scan_en`` is high, so the macros keep their contents
+and drive nothing new.
+
+Every clock gate takes ``scan_en`` on its test enable (SE). The SRAM wrappers
+connect it in the RTL. Synthesis leaves the inferred gates with SE tied low, and
+the scan stage of the layout joins their SE pins to the ``scan_en`` buffer tree
+together with the scan flops'. While shifting, every gate is open and every flop
+of a chain takes an edge at each shift clock. In capture, ``scan_en`` is low and
+each gate follows its functional enable, as in function. The scan shift
+simulation flushes all 12 chains of the routed netlist, the gated flops among
+them.
+
+OpenSTA passes no edge through a clock gate whose test enable is held at 1, so in
+shift mode it would leave every gated flop without a clock (10,822 core sinks in
+flow run r15). The shift constraints therefore hold the scan flops' own enables at
+1 instead of the port when the project's OpenSTA reports set
+``shift_enable_at_flops``, and the clock report fails if any functional sink gets
+no shift clock. The router's timer and sign-off time the gated flops in shift mode
+from the port's case analysis.
 
 Power plan
 ----------
@@ -696,24 +830,119 @@ routed layout of flow run r9 (see flow run r10).
      - 40%
      - 7.6
 
+Sign-off counts power on the workload run of the top-level testbench, at its
+typical corner, from the activity of every net in a run of the routed netlist
+without delays. Its figure has three parts: the standard cells, the SRAMs as their
+Liberty views charge them, and the macro power that the limits add for the drop
+analysis, 3.0, 2.0 and 2.5 mW a macro, 42 mW in all. The SRAM views charge their
+clock pins on every edge whatever the enables hold, so in release 1.0 the 16
+macros took 81.5 mW of the 181.8 mW. Release 1.1 gates every SRAM clock pin by
+its access and 10,806 flops by their enables (see Clock plan). The requirement
+allows 140 mW in all and 50 mW for the standard cells, and
+``signoff/woldgate_tap.toml`` holds both as goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part, mW
+     - release 1.0 (r14)
+     - release 1.1 (r18)
+   * - flops
+     - 34.53
+     - 18.28
+   * - clock gates
+     - 0
+     - 0.66
+   * - clock tree buffers
+     - 15.08
+     - 10.98
+   * - other standard cells
+     - 8.61
+     - 7.79
+   * - standard cells
+     - 58.22
+     - 37.71
+   * - SRAM views
+     - 81.54
+     - 9.33
+   * - macro power added by the limits
+     - 42.00
+     - 42.00
+   * - total as sign-off counts it
+     - 181.76
+     - 89.04
+
+By unit, summed over the four links, the flops, gates and macros that keep a
+unit's name in the netlist draw as below. The logic, the clock tree and the
+repair buffers carry no unit name after flat synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit, mW
+     - release 1.0 (r14)
+     - release 1.1 (r18)
+   * - video queues, with the 8 video banks
+     - 38.38
+     - 6.71
+   * - codeword buffers (4 macros)
+     - 32.33
+     - 5.56
+   * - control queues, with the 4 control banks
+     - 19.04
+     - 2.86
+   * - follower
+     - 6.01
+     - 2.60
+   * - gearbox
+     - 4.16
+     - 2.56
+   * - Chien-Forney
+     - 3.85
+     - 1.70
+   * - key-equation solver
+     - 3.15
+     - 0.26
+   * - corrector
+     - 2.38
+     - 0.74
+   * - syndromes
+     - 2.05
+     - 0.70
+   * - configuration
+     - 1.24
+     - 0.76
+   * - elastic buffers (lane clocks, ungated)
+     - 1.13
+     - 1.14
+   * - lane front ends (lane clocks, ungated)
+     - 0.93
+     - 0.89
+   * - merge, settings, time record, count and synchronizers
+     - 1.38
+     - 1.17
+   * - no unit: logic, clock tree, repair buffers
+     - 23.69
+     - 19.37
+
+The tables are made by ``scripts/power_parts.py`` from ``power/instances.tsv`` of
+sign-off's release run of release 1.0 (r14) and of sign-off run s8 (r18). The SRAM
+figures rest on typical-only views and are estimates. Glitch power is left out,
+because the activity comes from a run without delays.
+
 .. list-table::
    :header-rows: 1
 
    * - figure
      - value
-   * - standard-cell power, workload activity, typical corner
-     - 58.5 mW
-   * - macro power as sign-off counts it (estimate)
-     - 123.5 mW
-   * - total
-     - 182.0 mW
    * - worst static drop, VDD
-     - 1.35%, 9.46 mV (estimate)
+     - 1.00%, 7.0 mV (estimate)
    * - worst static drop, VSS
-     - 1.25%, 8.76 mV (estimate)
+     - 1.02%, 7.1 mV (estimate)
 
-The power and drop figures come from sign-off's power and drop checks in run
-ir-final on flow run r10, which has the delivered grid. Sign-off judges the
-drop at its typical corner, 0.7 V. The macro power rests on the SRAMs' typical-only
-views and is about three times the 42 mW assumed above. On the earlier grid, with
+The drop figures come from sign-off's drop check in sign-off run s8 on flow run
+r18, whose grid is that of flow run r10. Release 1.0 read 1.35% and 1.26% (run
+s4), and the gating took the drop down with the power. Sign-off judges the drop at its typical corner,
+0.7 V. The macro power rests on the SRAMs' typical-only views, and in release
+1.0 it was about three times the 42 mW assumed above. On the earlier grid, with
 M7 straps every 21.6 um that missed the codeword buffers, the drop was 5.7%.

@@ -323,3 +323,24 @@ its scope it covers. The router's count in ``8_eco.rpt`` was not tried, because 
 routed nothing. No fault was put into the start DEF (``3_scan.def``), the routed DEF or the placement
 regions. The lane trees, and the split of the shift clock into the functional trees, were not given a
 fault of their own.
+
+Release 1.1
+-----------
+
+Two checks were added with the clock gates, and each was seen to fail on a bad input.
+
+====================== ============================================== =============== ============
+check                  bad input                                      bad input       good input
+====================== ============================================== =============== ============
+clock_report.py        flow run r15 timed with the shift constraints  exit 1          exit 0, PASS
+                       holding the port, as before the fix            (r16)
+gate_activity.py       register record cut to its first line          exit 1          exit 0
+gate_activity.py       one gate's GCLK taken out of the activity      exit 1          exit 0
+====================== ============================================== =============== ============
+
+The clock report was run on ``build/r15`` from a copy of the scripts whose timing session does not set
+``shift_enable_at_flops``. Its shift rows then counted 6,307 core sinks against 17,129 in function, and it
+failed with ``10822 functional sinks get no shift clock`` at both corners. With the variable set, the same
+layout counted 17,129 sinks in both modes and that line was gone, while r15's own skew and lane-tree
+failures stayed. r16 passed with 17,129 sinks in both modes. ``gate_activity.py`` failed on the cut record with a gate that drives no register of
+the record, and on the cut activity with a gate of the record that has no activity.

@@ -136,3 +136,34 @@ With ``read_valid`` held high for 20 ns the run failed with 29 errors, the first
    ERROR [50025630 ps, core edge 7380] elastic buffer of link 0: fill 15, the pointers have crossed
 
 The testbench prints these times in units of its 100 fs precision, so 50310080 is 5,031 ns.
+
+m2: the gated RTL
+-----------------
+
+Run m2 is sign-off's function checks (lock, design, bench, coverage, mutants) on the RTL of release 1.1
+before any layout work, with the default draw, as design review finding DR-15 asks. The SRAM wrappers'
+gate was still the ``ICGx2`` cell then; the ``ICGx4`` that replaced it has the same function. The bench
+passed 14 of 14 items and coverage 3 of 3. The check caught 27 of 30 mutants over all modules (bar 26)
+and 16 of 20 in control logic (bar 14), with 2 proved equivalent and 1 set aside and drawn again.
+
+Three drawn mutants touch the gating. A video bank whose gated clock is inverted at the macro pin (18) was
+caught, a stage valid held at 1 as its registers' load enable (91, ``group_valid`` in the Chien-Forney
+unit) was proved equivalent, as the plan expects of such an enable, and an inverted test enable at an SRAM
+gate (19) was set aside as scan mode only. The seven survivors are the seven of mut2 that unit tests
+already kill, numbered up to two higher in the new draw:
+
+===== ===== =====================================================================================
+m2    mut2  mutant
+===== ===== =====================================================================================
+10    10    codeword status bit 0 held at 1 at the first beat
+24    23    bit 24 of the stamp count held at 0
+30    29    a delay line valid written at the wrong stage in reset
+94    93    record status loaded every cycle, not at the prepare step
+107   105   codeword fields taken at every beat but the first
+109   107   body words not stopped while the buffer flushes
+111   109   a break before the decide step no longer ends the packet
+===== ===== =====================================================================================
+
+``tests/mutants/run.py`` applied the eight mut2 survivors to the gated RTL and its unit tests caught the
+seven that they caught before. The video bank clocked on the other edge stays missed by the unit tests;
+sign-off's mutant at that place (18) was caught in m2.
