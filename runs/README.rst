@@ -36,6 +36,9 @@ r12 (s3-signoff-r12)    48939b7          final, GDS  +33.4    0        +10.1    
 r13 (s3-signoff-r12)    7687a80 (tree)   eco only    +33.4    0        +10.1    18       0     31126
 r14 (s4-signoff-r14)    e5caed4          final, GDS  +32.6    0        +10.3    18       0     31129
 r14 again (release-1.0) be47532          final, GDS  +32.6    0        +10.3    18       0     31129
+r15 (g1-clock-gating)   uncommitted      final, GDS  +13.9    0        +8.4     17       0     31229
+r16 (g1-clock-gating)   f926537 (tree)   final, GDS  +31.3    0        +11.0    1        0     31080
+r17 (release-1.1)       5a8ca9b          final, GDS  +32.2    0        +10.9    0        0     31030
 ======================= ================ =========== ======== ======== ======== ======== ===== ======
 
 Runs r1 to r10 were made from a working tree with uncommitted changes to the flow, so none has a commit of
@@ -45,7 +48,17 @@ working tree while commit ca0b900 was written, with that commit's flow inputs, a
 routed repair of r12's database with the flow of commit 7687a80, to try the slew repair. Runs r12 and r14
 were built from nothing by ``make signoff`` in clean checkouts of the commits named. After the machine
 was replaced, ``make signoff`` built r14 again from nothing at commit be47532 for release 1.0 (sign-off run s5),
-with the same build inputs, the same figures at every stage and the same routed netlist. The r1 figures come from the final layout timed again with its SPEF, since the flow of r1 timed the routed
+with the same build inputs, the same figures at every stage and the same routed netlist.
+
+Runs r15 to r18 are the gated design of release 1.1, built with 8 threads. Run r15 was made from a
+working tree on top of commit 2f42ac7, and r16 from the working tree while commit f926537 was written, with
+that commit's flow inputs. Run r17 was built from nothing by ``make signoff`` in a clean checkout of commit
+5a8ca9b (sign-off run s7); it equals r16 up to the tree stage, and its global routing holds back less of
+M2. Sign-off failed it on one item, the port ``core_rst_n`` without a buffer. Run r18 is r17 with the
+routed repair that buffers such ports, built from nothing by ``make signoff`` at commit 4977b36 (sign-off
+run s8), and it is release 1.1.
+
+The r1 figures come from the final layout timed again with its SPEF, since the flow of r1 timed the routed
 stages without wires. The r3 hold figure comes from the new shift-mode port budgets, read only by its
 final stage.
 
@@ -63,6 +76,7 @@ Records
 - d1: the V0.M1.AUX.3 markers and router wires on M1 (``d1-drc-aux3.rst``)
 - p1: the floorplan and unit pictures of r10 (``p1-pictures.rst``)
 - c1: each project check failing once on a bad input (``c1-check-failures.rst``)
+- r15 and r16: the first layouts of the gated design (``g1-clock-gating.rst``)
 
 Sign-off runs and the mutant runs have records of their own:
 
@@ -72,7 +86,9 @@ Sign-off runs and the mutant runs have records of their own:
 - s4: make signoff on commit e5caed4, flow run r14 (``s4-signoff-r14.rst``)
 - s5 and the release run: make signoff and the release run on commit be47532, flow run r14 built again
   (``release-1.0.rst``)
-- m1: the mutant runs mut and mut2 (``m1-mutants.rst``)
+- m1: the mutant runs mut and mut2, and m2 on the gated RTL (``m1-mutants.rst``)
+- s7 and s8, and the release run of release 1.1: make signoff on commits 5a8ca9b (flow run r17) and 4977b36
+  (flow run r18), and the release run on s8's build (``release-1.1.rst``)
 
 Run r9 is r8's settings run again in ``build/flow`` by ``make FLOW_THREADS=4 final``,
 in 14 minutes on 4 threads. Its stage figures equal r8's to the last digit. Its routed netlist was proved

@@ -10,13 +10,13 @@ launch and 340 ps for the spread, and every time is in ps.
 ======================================================  ====  ===========  ===========  ===========  ===========  =======
 bus                                                     bits  launch slow  spread slow  launch fast  spread fast  verdict
 ======================================================  ====  ===========  ===========  ===========  ===========  =======
-count (48 bits)                                           48        397.6        117.8        230.0         62.1  ok
-link[0].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        343.0         50.3        202.4         28.8  ok
-link[0].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        217.7         33.5        122.3         17.7  ok
-link[1].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        348.8         52.2        206.0         29.8  ok
-link[1].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        213.6         36.6        118.9         18.5  ok
-link[2].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        329.0         45.6        195.0         26.2  ok
-link[2].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        211.3         37.3        117.9         19.7  ok
-link[3].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        360.4         61.6        209.5         33.5  ok
-link[3].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        223.2         38.3        126.5         21.0  ok
+count (48 bits)                                           48        479.3        174.9        273.5         89.0  ok
+link[0].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        362.2         55.0        213.8         31.0  ok
+link[0].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        223.7         37.4        126.2         20.2  ok
+link[1].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        373.3         64.0        222.3         35.7  ok
+link[1].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        224.5         37.3        125.5         19.1  ok
+link[2].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        366.8         54.9        216.7         31.6  ok
+link[2].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        210.4         34.3        117.7         18.0  ok
+link[3].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        378.3         55.8        224.8         32.1  ok
+link[3].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        231.4         36.5        131.0         19.5  ok
 ======================================================  ====  ===========  ===========  ===========  ===========  =======
