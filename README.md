@@ -7,70 +7,96 @@ frames of each lane, stamps every codeword with a Gray-coded core-cycle count, c
 layer's headers, and queues video and control records in 16 SRAMs. A merge sends the oldest record of
 eight queues, with configuration replies and time records, on one 64-bit credit-based output stream.
 
-[![Floorplan of woldgate_tap, flow run r14](runs/layout_small.png)](runs/layout.png)
+[![Floorplan of woldgate_tap, flow run r18](runs/layout_small.png)](runs/layout.png)
 
-`make signoff` in a clean checkout of commit e5caed4 built flow run r14 and the sign-off command passed
-it: **SIGNOFF PASS** (sign-off run s4, `runs/s4-signoff-r14.rst`), and every project check passed on its
-final layout and netlist. Release 1.0 is that layout, built again from nothing at commit be47532 after
-the machine was replaced: `make signoff` (sign-off run s5) gave the same figures and SIGNOFF PASS, every
-project check passed, and the release run (`signoff run ... --release`, nothing may be open) gave
-**SIGNOFF PASS** (`runs/release-1.0.rst`).
+Release 1.1 adds clock gating for power. Synthesis infers 251 clock gates from the registers' enables,
+and each SRAM wrapper gates its macro's clock pins by their access, which took sign-off's power figure on
+the workload from 181.8 mW to 89.0 mW. `make signoff` in a clean checkout of commit 4977b36 built flow run
+r18 and the sign-off command passed it: **SIGNOFF PASS** (sign-off run s8), and every project check passed
+on its final layout and netlist. The release run on that build (`signoff run ... --release`, nothing may be
+open) gave **SIGNOFF PASS** (`runs/release-1.1.rst`). Release 1.0 (flow run r14, commit be47532) is
+described below and stays as it was.
 
 ## Targets and results
 
-Figures come from sign-off run s4 on flow run r14, commit e5caed4, unless the row names another source;
-sign-off run s5 and the release run, on r14 built again at commit be47532, gave the same figures.
-"Clock report" and "Gray-bus report" are the project's own checks (`scripts/clock_report.py`,
-`scripts/gray_report.py`) that `make signoff` ran on r14 after the sign-off command. The SRAMs have
+Figures of release 1.1 come from sign-off run s8 on flow run r18, commit 4977b36, unless the row names
+another source, and those of release 1.0 from sign-off run s4 on flow run r14, commit e5caed4. "Clock
+report" and "Gray-bus report" are the project's own checks (`scripts/clock_report.py`,
+`scripts/gray_report.py`), which `make signoff` ran beside the sign-off command. The SRAMs have
 typical-only timing and power views, so every figure that involves them is an estimate.
 
-| target | limit | measured | source |
-|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 677.9 ps | setup slack +34.8 ps (SS) | s4 |
-| lane clocks | 3998.8 ps | met in both modes | s4 |
-| hold, functional mode | at least +5 ps (block margin for the top) | +10.3 ps (FF), +31.5 ps (SS) | s4 |
-| hold, shift mode | at least +5 ps | +10.3 ps (FF), +31.5 ps (SS) | s4 |
-| core clock insertion and skew | 380 ps, 60 ps | insertion 279.1 ps, skew 37.0 ps (SS); 168.8 ps, 24.6 ps (FF) | r14, clock report |
-| lane clock insertion and skew | 150 ps, 60 ps | insertion 119.7 to 134.2 ps, skew 2.5 to 5.6 ps (SS); 74.0 to 82.9 ps, 3.3 to 5.4 ps (FF) | r14, clock report |
-| east-edge port registers against the mean arrival | 25 ps | within -4.3 to +1.1 ps of the mean 229.8 ps (SS); -3.5 to +0.0 ps of 140.6 ps (FF) | r14, clock report |
-| stamp count bus, launch to first stage and spread | 678 ps, 340 ps | 397.6 ps, 117.8 ps (SS) | r14, Gray-bus report |
-| elastic buffer read pointers | 678 ps, 340 ps | worst 360.4 ps, 61.6 ps (SS) | r14, Gray-bus report |
-| elastic buffer write pointers | 678 ps, 340 ps | worst 223.2 ps, 38.3 ps (SS) | r14, Gray-bus report |
-| tapped throughput, four lanes at the top rate | at least 64 Gb/s | 64.01 Gb/s | s4, bench workload |
-| latency, last symbol out of the elastic buffer to the first payload word | at most 40 cycles, constant | 38 cycles for every codeword | s4, bench latency |
-| deskew of one event on four links | at most 2 cycles | 1.439 cycles | s4, bench deskew |
-| die area | at most 48,100 um2 | 48,027 um2 (249.48 x 192.51 um) | s4 |
-| die aspect | 1.25 to 1.35 | 1.296 | s4 |
-| utilization | about 63% at the start | 63.1% at the floorplan, 66.1% placed | r14, s4 |
-| signal routing layers | M1 to M7 | M2 to M7 in detail, 0 router violations | s4 |
-| static IR drop per rail | at most 3% | 1.35% (VDD), 1.26% (VSS) | s4 |
-| DRC | no rule beyond a stock block's | 0 markers in 100 of 500 windows; 0 in 383 of 500 over ten seeds | s4; seeds: release record |
-| LVS | clean | pass | s4 |
-| power on the workload | | 181.8 mW, 123.5 mW of it in the macros (estimate) | s4 |
-| SLVT share of the logic cells | at most 32% | 3.5% | r14, SLVT report |
-| size | about 80,000 instances; at most 160,000 cells synthesized | 143,729 synthesized cells, 157,493 placed logic cells | s4 |
-| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.6%, 98.7%; 26 of 30 and 16 of 20 | s4 |
-| hold buffers | | 5,173 (407.8 um2), none on shift-mode crossings; 7,548 on r10 | r14, `scripts/hold_buffers.py` |
+| target | limit | release 1.1 (r18) | release 1.0 (r14) | source |
+|---|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C | 677.9 ps | setup slack +29.1 ps (SS) | +34.8 ps | s8; s4 |
+| lane clocks | 3998.8 ps | met in both modes | met | s8; s4 |
+| hold, functional mode | at least +5 ps (block margin for the top) | +10.9 ps (FF), +29.9 ps (SS) | +10.3, +31.5 ps | s8; s4 |
+| hold, shift mode | at least +5 ps | +10.9 ps (FF), +29.9 ps (SS) | +10.3, +31.5 ps | s8; s4 |
+| clock gates | setup and hold of every gate at SS and FF, both modes | met (within the slack rows above) | no gates | s8 |
+| core clock insertion and skew | 380 ps, 60 ps | 294.7 ps, 39.2 ps (SS); 182.7 ps, 26.9 ps (FF) | 279.1, 37.0 ps (SS); 168.8, 24.6 ps (FF) | clock report |
+| lane clock insertion and skew | 380 ps (the plan's own bound: 150 ps), 60 ps | 121.3 to 144.3 ps, 2.8 to 6.0 ps (SS); 74.3 to 90.2 ps, 2.7 to 6.1 ps (FF) | 119.7 to 134.2 ps (SS); 74.0 to 82.9 ps (FF) | clock report |
+| east-edge port registers against the mean arrival | 25 ps | -11.8 to +1.8 ps of the mean 256.6 ps (SS); -9.5 to -0.0 ps of 156.8 ps (FF) | -4.3 to +1.1 ps (SS), -3.5 to +0.0 ps (FF) | clock report |
+| stamp count bus, launch to first stage and spread | 678 ps, 340 ps | 479.3 ps, 174.9 ps (SS) | 397.6 ps, 117.8 ps | Gray-bus report |
+| elastic buffer read pointers | 678 ps, 340 ps | worst 378.3 ps, 64.0 ps (SS) | 360.4, 61.6 ps | Gray-bus report |
+| elastic buffer write pointers | 678 ps, 340 ps | worst 231.4 ps, 37.4 ps (SS) | 223.2, 38.3 ps | Gray-bus report |
+| tapped throughput, four lanes at the top rate | at least 64 Gb/s | 64.01 Gb/s | 64.01 Gb/s | bench workload |
+| latency, last symbol out of the elastic buffer to the first payload word | at most 40 cycles, constant | 38 cycles for every codeword | 38 cycles | bench latency |
+| deskew of one event on four links | at most 2 cycles | 1.439 cycles | 1.439 cycles | bench deskew |
+| power on the workload, as sign-off counts it | at most 140 mW | 89.0 mW | 181.8 mW | s8; s4 |
+| standard cells' power (total less the SRAMs' part) | at most 50 mW | 37.7 mW | 58.2 mW | s8; s4 |
+| die area | at most 48,100 um2 | 46,805 um2 (246.24 x 190.08 um) | 48,027 um2 | s8; s4 |
+| die aspect | 1.25 to 1.35 | 1.295 | 1.296 | s8; s4 |
+| utilization | about 63% at the start | 63.1% at the floorplan, 67.7% placed | 63.1%, 66.1% | r18, s8 |
+| east-edge register region | the port registers' own region | 12 x 93.7 um (1,124 um2) beside the east pins | 12 um x full height (2,284 um2) | floorplan |
+| global routing overflow before detailed routing | 0 | 0 gcell edges | 18 | r18 flow log |
+| signal routing layers | M1 to M7 | M2 to M7 in detail, 0 router violations | same | s8 |
+| static IR drop per rail | at most 3% | 1.00% (VDD, 7.0 mV), 1.02% (VSS, 7.1 mV) | 1.35% (VDD), 1.26% (VSS) | s8; s4 |
+| DRC | no rule beyond a stock block's | 0 markers in 100 of 500 windows | 0 in 383 of 500 over ten seeds | s8; release 1.0 |
+| LVS | clean | pass | pass | s8; s4 |
+| SLVT share of the logic cells | at most 32% | 3.2% | 3.5% | SLVT report |
+| size | about 80,000 instances; at most 160,000 cells synthesized | 137,366 synthesized cells, 156,946 placed logic cells | 143,729, 157,493 | s8; s4 |
+| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.6%, 98.7%; 27 of 30 and 16 of 20 | 99.6%, 98.7%; 26 of 30, 16 of 20 | s8; s4 |
+| hold buffers | | 10,956 (870.5 um2), none on shift-mode crossings | 5,173 (407.8 um2) | `scripts/hold_buffers.py` |
+
+The lane trees' limit of the requirement is 380 ps, as for every clock. The plan bounds the lane trees at
+150 ps of its own, and the clock report holds them to that bound. How the power figure is made up, by part
+and by unit before and after, is in the Woldgate-TAP plan, section Power plan: the standard cells, the
+SRAMs as their Liberty views charge them, and the 42 mW that the limits add for the macros' drop (3.0, 2.0
+and 2.5 mW a macro).
+
+| part of the power figure, mW | release 1.1 (r18, s8) | release 1.0 (r14, s4) |
+|---|---|---|
+| flops | 18.28 | 34.53 |
+| clock gates | 0.66 | 0 |
+| clock tree buffers | 10.98 | 15.08 |
+| other standard cells | 7.79 | 8.61 |
+| standard cells | 37.71 | 58.22 |
+| SRAM views | 9.33 | 81.54 |
+| macro power added by the limits | 42.00 | 42.00 |
+| total | 89.04 | 181.76 |
 
 ## Closed and open
 
-Closed in this round: the V0.M1.AUX.3 markers (router wires on M1, `runs/d1-drc-aux3.rst`), the hold
-gap between the flow and sign-off (the router's extraction, `runs/r11-routed-timing.rst`), the shift-mode
-hold buffers on crossings between clock domains, a slew miss on the scan enable tree
-(`runs/s3-signoff-r12.rst`), the record of figures (`runs/signoff.csv`, written by s4), and release 1.0,
-whose release run passed with nothing open (`runs/release-1.0.rst`).
+Closed for release 1.1: clock gating of the registers and of every SRAM clock pin, reviewed against the
+requirements before the RTL changed (doc/design_review.rst, DR-14 to DR-21); sign-off's mutant check run on
+the gated RTL before the layout work (`runs/m1-mutants.rst`, run m2); the gated netlists proved equal to
+the RTL with synthesis's hints; the east-edge register region sized from the east pins; global routing
+overflow brought to 0 (`runs/g1-clock-gating.rst`); a port left without its buffer by setup repair, which
+sign-off run s7 found, now buffered by the routed repair; and the power targets, as goals of the sign-off
+configuration.
 
 Open, with their figures:
 
-- The flow's last report agrees with sign-off within 2 ps for hold in both modes at both corners and for
-  fast-corner functional setup (0.7 ps), but not for the other setup figures: 2.2 ps in the functional
-  mode at the slow corner, and 31.6 ps (slow) and 10.3 ps (fast) in the shift mode. The router's timer
-  reads long paths about 1% slower than sign-off's on the same SPEF, so the flow is pessimistic in each
-  case (`runs/s4-signoff-r14.rst`).
-- The DRC deck checked 383 of the die's 500 windows on r14 (built again at be47532), over the default
-  draw and ten seeds, with no marker of a judged rule; 117 windows were not checked (`runs/release-1.0.rst`).
-- One mutant survivor, a video bank clocked on the other edge, can't be seen by any zero-delay test
-  (`runs/m1-mutants.rst`).
+- The flow's last report agrees with sign-off within 2 ps for hold in both modes at both corners (+10.9
+  and +29.9 ps against +10.865 and +29.881 ps on r18), but not for setup: the flow reads +32.2 ps at SS
+  and +137.0 ps at FF in the functional mode where sign-off reads +29.1 and +130.8 ps, and 6959.2 ps in
+  the shift mode at SS where sign-off reads 6984.1 ps (release 1.0: 2.2 ps apart in the functional mode,
+  31.6 ps in the shift mode).
+- The hold buffers doubled with the gated tree, from 5,173 to 10,956 (r18), 8,510 of them on paths between
+  core registers alone, because a gated and a free register share less of their clock path
+  (`runs/g1-clock-gating.rst`).
+- The DRC deck checked 100 of the die's 500 windows on r18 (one draw), with no marker of a judged rule.
+- One mutant of release 1.0, a video bank clocked on the other edge, is missed by the unit tests; sign-off's
+  mutant at that place was caught in run m2 (`runs/m1-mutants.rst`).
 - Four project checks passed faults that they should have caught; they were fixed and shown failing
   (`runs/c1-check-failures.rst`).
 
@@ -80,10 +106,38 @@ The RTL is frozen at commit 6aa5709 (rtl/ and models/). After the freeze an RTL 
 a report, a review or a failing test. The outline frozen with it is a die of 249.48 x 192.51 um (48,027
 um2) and a core of 247.32 x 190.35 um, at 63.1% starting utilization.
 
+The clock gating of release 1.1 (commit 2f42ac7) is such a change. Its reasons are sign-off's power report
+on r14 (181.8 mW, 81.5 mW of it in SRAM views that are clocked on every edge, and no clock gate) and the
+design review of the gating. The floorplan stage derives the outline from the netlist, and the gated
+netlist gave a die of 246.24 x 190.08 um at the same 63.1%.
+
+## Release 1.1
+
+Release 1.1 is flow run r18 at commit 4977b36. It gates the core clock for power, on the testbench and
+cases of release 1.0, which were frozen for it so that the power figure is measured on the same workload.
+The RTL changed after the freeze for the power report of release 1.0 and the design review of the gating
+(doc/design_review.rst, DR-14 to DR-21).
+
+- Mutant run m2: sign-off's function checks on the gated RTL before any layout work, 27 of 30 and 16 of
+  20 caught (`runs/m1-mutants.rst`).
+- Flow runs r15 and r16: the first layouts of the gated design (`runs/g1-clock-gating.rst`).
+- Sign-off run s7: `make signoff` in a clean checkout of 5a8ca9b built r17; SIGNOFF FAIL on one item, the
+  port `core_rst_n` without a buffer, and every other check passed.
+- Sign-off run s8: `make signoff` in a clean checkout of 4977b36 built r18; SIGNOFF PASS, and every project
+  check passed. It wrote `runs/signoff.csv`.
+- Release run: `signoff run signoff/woldgate_tap.toml --release` on s8's build: **SIGNOFF PASS**, with
+  nothing open and `signoff/pending` empty.
+- Hand-off: `make datasheet RUN=r18` in s8's checkout wrote the views, the Gray-bus report, the scan chain
+  list, the manifest and the lane-port data sheet; the text files are in `runs/views`.
+
+The release record (`runs/release-1.1.rst`) has the before-and-after table, the release run's notes and
+what covers each, and what stays open.
+
 ## Release 1.0
 
 Release 1.0 is flow run r14 at commit be47532, whose build inputs are those of commit e5caed4 (the
-commits between them change only documents and records).
+commits between them change only documents and records). That commit still rebuilds it with `make
+signoff`.
 
 - Sign-off run s4: `make signoff` in a clean checkout of e5caed4 built r14; SIGNOFF PASS, 28 checks
   passed, and every project check passed (`runs/s4-signoff-r14.rst`).
@@ -111,8 +165,8 @@ check, the flow at full size through detailed routing and routed repair, the rou
 equivalence check of the routed netlist, the early sign-off and the floorplan check.
 
 `make final` builds the layout from synthesis to the GDS. `make signoff` rebuilds everything from a clean
-tree, runs the sign-off command with `--record`, and then every project check on the final layout and
-netlist, and fails if any of them fails. `make views` writes the hand-off views with the Gray-bus report,
+tree, runs the sign-off command with `--record` and, beside it, every project check on the final layout
+and netlist, and fails if any of them fails. `make views` writes the hand-off views with the Gray-bus report,
 the scan chain list and a manifest, `make datasheet` the lane-port data sheet, and `make picture` the
 two pictures in runs/.
 
