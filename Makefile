@@ -27,7 +27,7 @@ $(BUILD)/hash/%.sha: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
 
 $(BUILD)/hash/synth.sha: $(RTL_FILES) tools/synth.tcl $(FUNC_SDC)
-$(BUILD)/hash/floorplan.sha: flow/floorplan.tcl $(COMMON) $(BUILD)/synth/$(DESIGN).v
+$(BUILD)/hash/floorplan.sha: flow/floorplan.tcl flow/abstract/woldgate_tap_abstract.tcl $(COMMON) $(BUILD)/synth/$(DESIGN).v
 $(BUILD)/hash/pdn.sha: flow/pdn.tcl $(COMMON) $(BUILD)/1_floorplan.odb
 $(BUILD)/hash/scan.sha: flow/scan.tcl $(COMMON) $(BUILD)/2_pdn.odb
 $(BUILD)/hash/place.sha: flow/place.tcl $(COMMON) $(BUILD)/3_scan.odb

@@ -20,31 +20,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core from the netlist
-# Every flop becomes a scan flop, so the area counts each at the scan size.
-set cell_area 0.0
-set macro_area 0.0
-set flop_count 0
-set scan_master [[ord::get_db] findMaster $scan_flop]
-set scan_area [expr {[$scan_master getWidth] * [$scan_master getHeight] / double($dbu * $dbu)}]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } elseif {[regexp {^DFFHQN} [$master getName]]} {
-    set cell_area [expr {$cell_area + $scan_area}]
-    incr flop_count
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set site_width 0.054
-set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_height * $core_aspect / 1.08) * 1.08}]
+# Make the die and rows from the fixed abstract
+source flow/abstract/woldgate_tap_abstract.tcl
+set die_urx [lindex $abstract_die 2]
+lassign $abstract_core core_llx core_lly core_urx core_ury
+initialize_floorplan -die_area $abstract_die -core_area $abstract_core -site $abstract_site
+puts [format "core %.2f x %.2f um from the fixed abstract" [expr {$core_urx - $core_llx}] [expr {$core_ury - $core_lly}]]
 
-# Widen the core where the macro rows would reach west of their limit
+# Measure the macro rows
 proc macro_size {master} {
   set cell [[ord::get_db] findMaster $master]
   set dbu [[ord::get_db_block] getDefUnits]
@@ -54,24 +37,6 @@ lassign [macro_size fakeregfile_64x64] regfile_width regfile_height
 lassign [macro_size fakeram7_128x64] control_width control_height
 lassign [macro_size fakeram_256x64] video_width video_height
 set row_width [expr {2 * $regfile_width + 5 * $video_width + 3 * $macro_channel + 3 * $macro_halo}]
-set least_width [expr {$macro_west_limit + $row_width + $macro_east_margin}]
-if {$core_width < $least_width} {
-  puts "WARNING: core widened from [format %.2f $core_width] to fit the macro rows"
-  set core_width [expr {ceil($least_width / 1.08) * 1.08}]
-}
-puts [format "core %.2f x %.2f um: cells %.0f um2 (%d flops at scan size), macros %.0f um2, utilization %.1f%%" \
-  $core_width $core_height $cell_area $flop_count $macro_area \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-
-# Make the die and rows
-set core_llx $core_margin
-set core_lly $core_margin
-set core_urx [expr {$core_margin + $core_width}]
-set core_ury [expr {$core_margin + $core_height}]
-set die_urx [expr {$core_urx + $core_margin}]
-set die_ury [expr {$core_ury + $core_margin}]
-initialize_floorplan -die_area "0 0 $die_urx $die_ury" \
-  -core_area "$core_llx $core_lly $core_urx $core_ury" -site $site
 
 # Make routing tracks
 foreach {layer x_offset x_pitch y_offset y_pitch} $tracks {
@@ -158,58 +123,25 @@ place_macro_row south 3 2
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Place the pins
-# Lane ports on the west edge, link 0 in the north quarter with its clock in
-# the middle of its pins. Core-side ports on the east edge, with core_clk in
-# the middle.
-set quarter [expr {$core_height / 4.0}]
-foreach n {0 1 2 3} {
-  set top [expr {$core_ury - $n * $quarter}]
-  set bottom [expr {$top - $quarter}]
-  set middle [expr {($top + $bottom) / 2.0}]
-  set_io_pin_constraint -pin_names lane_clk$n -region left:[expr {$middle - 0.5}]-[expr {$middle + 0.5}]
-  set_io_pin_constraint -pin_names [list lane${n}_data* lane${n}_valid lane${n}_status* lane_rst_n$n "scan_in\[$n\]" "scan_out\[$n\]"] \
-    -region left:[expr {$bottom + 1}]-[expr {$top - 1}]
+# Place the pins from the fixed abstract
+# DEF writes a FIRM pin as FIXED, so the abstract's FIXED pins go back in as
+# FIRM, the status they had in release 1.1.
+set tech [[ord::get_db] getTech]
+foreach {name layer llx lly urx ury status} $abstract_pins {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { error "abstract pin $name is no port of the netlist" }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] [expr {round($llx * $dbu)}] [expr {round($lly * $dbu)}] \
+    [expr {round($urx * $dbu)}] [expr {round($ury * $dbu)}]
+  $bpin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : $status}]
 }
-set middle [expr {($core_lly + $core_ury) / 2.0}]
-set_io_pin_constraint -pin_names core_clk -region right:[expr {$middle - 0.5}]-[expr {$middle + 0.5}]
-set east_ports {out_data* out_valid out_sop out_eop out_credit cfg_data* cfg_valid cfg_last cfg_ready time_base* core_rst_n scan_en}
-foreach n $core_chains {
-  lappend east_ports "scan_in\[$n\]" "scan_out\[$n\]"
-}
-set_io_pin_constraint -pin_names $east_ports -region right:*
-place_pins -hor_layers "$pin_hor_layers M6" -ver_layers $pin_ver_layers -min_distance 0.144
-
-# Spread the east pins evenly around core_clk
-# The pin placer crowded them into 17 um, and global routing overflowed on
-# M2 and M4 behind them. Each layer keeps the placer's order.
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
-set clock_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set clock_y [expr {([$clock_box yMin] + [$clock_box yMax]) / 2.0 / $dbu}]
-set east_pins {}
+set unplaced {}
 foreach bterm [$block getBTerms] {
-  if {[$bterm getName] eq "core_clk"} continue
-  foreach bpin [$bterm getBPins] {
-    set box [lindex [$bpin getBoxes] 0]
-    if {[$box xMax] < round($die_urx * $dbu) - 1} continue
-    set layer [[$box getTechLayer] getName]
-    dict lappend east_pins $layer [list [$bterm getName] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
-      [expr {([$box xMax] - [$box xMin]) / double($dbu)}] [expr {([$box yMax] - [$box yMin]) / double($dbu)}]]
-  }
+  if {[llength [$bterm getBPins]] == 0} { lappend unplaced [$bterm getName] }
 }
-dict for {layer pins} $east_pins {
-  set pins [lsort -real -index 1 $pins]
-  set pitch [expr {$east_pin_span / [llength $pins]}]
-  set y [expr {$clock_y - $east_pin_span / 2.0 + $pitch / 2.0}]
-  foreach pin $pins {
-    lassign $pin name old_y width height
-    if {abs($y - $clock_y) < 0.5} { set y [expr {$y + 0.5}] }
-    place_pin -pin_name $name -layer $layer -location [list [expr {$die_urx - $width / 2.0}] $y] -pin_size [list $width $height] -force_to_die_boundary
-    set y [expr {$y + $pitch}]
-  }
-  puts "east pins on $layer: [llength $pins] at a pitch of [format %.3f $pitch] um"
-}
+if {[llength $unplaced]} { error "ports without an abstract pin: $unplaced" }
+puts "pins: [expr {[llength $abstract_pins] / 7}] from the fixed abstract"
+set middle [expr {($core_lly + $core_ury) / 2.0}]
 
 # Gather instances into a placement region
 proc make_region {name box instances} {

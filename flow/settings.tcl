@@ -43,10 +43,6 @@ foreach vt {L R SL} {
 }
 
 # Floorplan
-set site asap7sc7p5t
-set row_height 0.27
-set core_utilization 0.63
-set core_aspect 1.3
 set core_margin 1.08
 set west_column_width 25.0
 set macro_halo 2.0
@@ -56,9 +52,6 @@ set macro_west_limit 70.0
 set east_register_depth 12.0
 set east_region_margin 2.0
 set gray_region_size {14.0 8.0}
-set pin_hor_layers M4
-set pin_ver_layers M5
-set east_pin_span 90.0
 
 # Power grid
 set rail_width 0.018

@@ -8,6 +8,7 @@ import sys
 from defread import Def, lef_sizes
 
 FAILURES = []
+ABSTRACT = "flow/abstract/woldgate_tap_abstract.tcl"
 
 # Pin side of each macro orientation, the pins being on the west side in N
 PIN_SIDE = {"N": "west", "FS": "west", "FN": "east", "S": "east"}
@@ -37,6 +38,16 @@ def check(condition, message):
 def footprint(size, orient):
     width, height = size[0], size[1]
     return (height, width) if orient in ROTATED else (width, height)
+
+
+def rows_box(rows, units):
+    """Return the box covered by the ROW lines, in DEF units."""
+    if not rows:
+        return None
+    levels = sorted({int(words[4]) for words in rows})
+    pitch = levels[1] - levels[0] if len(levels) > 1 else 0
+    right = max(int(words[3]) + int(words[7]) * int(words[11]) for words in rows)
+    return [min(int(words[3]) for words in rows), levels[0], right, levels[-1] + pitch]
 
 
 def planned_orientations(macros):
@@ -69,6 +80,25 @@ def read_settings(path):
     return settings
 
 
+def read_abstract(path):
+    if not os.path.exists(path):
+        raise SystemExit(f"FAIL: no block abstract at {path}")
+    with open(path) as handle:
+        text = handle.read()
+    outline = {}
+    for name in ("die", "core"):
+        match = re.search(r"^set abstract_%s \{([-\d. ]+)\}$" % name, text, re.M)
+        if not match:
+            raise SystemExit(f"FAIL: no abstract_{name} in {path}")
+        outline[name] = [float(value) for value in match.group(1).split()]
+    pins = {}
+    for name, layer, *box, status in re.findall(r"^  (\S+) (M\d+) ([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+) (PLACED|FIXED)$", text, re.M):
+        pins[name] = (layer, [float(value) for value in box], status)
+    if not pins:
+        raise SystemExit(f"FAIL: no pins in {path}")
+    return outline["die"], outline["core"], pins
+
+
 def kit_lefs():
     platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")
     lef_dir = os.path.join(platform, "lef")
@@ -87,15 +117,21 @@ def main():
     channel = float(settings["macro_channel"])
     west_limit = float(settings["macro_west_limit"])
 
+    print(f"reading {ABSTRACT}")
+    abstract_die, core, abstract_pins = read_abstract(ABSTRACT)
     print(f"reading {placed_def}")
     layout = Def(placed_def)
     die = layout.die
-    core = [die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin]
     core_width = core[2] - core[0]
     core_height = core[3] - core[1]
     macros = {name: entry for name, entry in layout.components.items() if sizes.get(entry[0], (0, 0, ""))[2] == "BLOCK"}
 
     print("outline and utilization")
+    check(die == abstract_die, f"die {die} as in the abstract")
+    inset = [core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3]]
+    check(all(abs(side - margin) < 0.001 for side in inset), f"core {core} inside the die by {margin} um on every side")
+    row_box = rows_box(layout.rows, layout.units)
+    check(row_box == [round(value * layout.units) for value in core], f"rows cover the core exactly ({row_box} in DEF units)")
     aspect = core_width / core_height
     check(1.25 <= aspect <= 1.35, f"core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f} (1.25 to 1.35, long west to east)")
     scan_def = os.path.join(build, "3_scan.def")
@@ -181,6 +217,17 @@ def main():
     check(intruders == 0, f"{intruders} cells within {halo} um of a macro")
 
     print("pins")
+    moved = []
+    for name, (layer, box, _) in sorted(abstract_pins.items()):
+        pin = layout.pins.get(name)
+        middle_x = (round(box[0] * layout.units) + round(box[2] * layout.units)) // 2 / layout.units
+        middle_y = (round(box[1] * layout.units) + round(box[3] * layout.units)) // 2 / layout.units
+        if pin is None or pin["layer"] != layer or pin["location"] is None or \
+           abs(pin["location"][0] - middle_x) > 0.0015 or abs(pin["location"][1] - middle_y) > 0.0015:
+            moved.append(name)
+    extra = sorted(set(layout.pins) - set(abstract_pins))
+    check(not moved and not extra, f"{len(abstract_pins) - len(moved)} of {len(abstract_pins)} pins on the abstract's layer and place, "
+          f"{len(extra)} pins not in the abstract" + (f" (first moved: {moved[0]})" if moved else ""))
     quarter = core_height / 4
     for name, pin in sorted(layout.pins.items()):
         if pin["location"] is None:
