@@ -3,6 +3,27 @@
 source flow/settings.tcl
 set_thread_count $thread_count
 
+# Mark the SRAM views as macros
+# The kit's SRAM Liberty files carry no is_macro_cell. Under the router the
+# constraints' mean-arrival helper tells a macro by that flag alone, so it took
+# the SRAM clock pins for sinks of the tree, which sign-off leaves out by their
+# LEF class. The stages read copies that carry the flag.
+set liberty_dir $build_dir/liberty
+file mkdir $liberty_dir
+set macro_libs [lmap lib $macro_libs {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  if {![regsub {\n\s*cell\s*\([^)]*\)\s*\{} $text "&\n    is_macro_cell : true;" text]} {
+    error "macro liberty: no cell group in $lib"
+  }
+  set copy [file join $liberty_dir [file tail $lib]]
+  set file [open $copy w]
+  puts -nonewline $file $text
+  close $file
+  set copy
+}]
+
 proc read_lefs {} {
   global tech_lef cell_lefs macro_lefs
   read_lef $tech_lef
@@ -51,6 +72,16 @@ proc time_extracted {name} {
   set ::env(EXTRACT_DEF) $def
   set ::env(EXTRACT_SPEF) $spef
   exec openroad -no_init -no_splash -exit flow/extract.tcl > $build_dir/logs/extract_$name.log 2>@1
+  read_spef $spef
+
+  # Read the constraints again on the extracted wires
+  # The core-side and tester port budgets count from the register nearest the
+  # mean clock arrival, which the constraints measure when they are read. On
+  # the unextracted tree that register lay 4.6 ps early at SS and 5.8 ps early
+  # at FF (release 1.1), so input paths read that much better than at sign-off.
+  # The SPEF is read once more afterwards, as sign-off does, because the
+  # measurement leaves each net's reduced model behind.
+  read_constraints
   read_spef $spef
   return $spef
 }
