@@ -43,7 +43,7 @@ MUTANTS = [
         "old": "          .clk        (clk),\n          .enable     (bank_write[b] || bank_read[b]),\n",
         "new": "          .clk        ((b == 0) ? !clk : clk),\n          .enable     (bank_write[b] || bank_read[b]),\n",
         "test": "follower_queues",
-        "expect": "missed",
+        "expect": "caught",
     },
     {
         "number": 23,

@@ -162,6 +162,46 @@ module follower_queues_tb;
     .control_pop        (control_pop)
   );
 
+  // read timing of every bank, against the queue clock
+  sram_read_check #(
+    .NAME         ("video bank 0"),
+    .ADDRESS_BITS (8)
+  ) u_video_bank0_check (
+    .clk        (clk),
+    .cycle      (cycle),
+    .enable     (u_queues.u_video.g_video.g_bank[0].u_bank.enable),
+    .write      (u_queues.u_video.g_video.g_bank[0].u_bank.write),
+    .address    (u_queues.u_video.g_video.g_bank[0].u_bank.address),
+    .write_data (u_queues.u_video.g_video.g_bank[0].u_bank.write_data),
+    .read_data  (u_queues.u_video.g_video.g_bank[0].u_bank.read_data)
+  );
+
+  sram_read_check #(
+    .NAME         ("video bank 1"),
+    .ADDRESS_BITS (8)
+  ) u_video_bank1_check (
+    .clk        (clk),
+    .cycle      (cycle),
+    .enable     (u_queues.u_video.g_video.g_bank[1].u_bank.enable),
+    .write      (u_queues.u_video.g_video.g_bank[1].u_bank.write),
+    .address    (u_queues.u_video.g_video.g_bank[1].u_bank.address),
+    .write_data (u_queues.u_video.g_video.g_bank[1].u_bank.write_data),
+    .read_data  (u_queues.u_video.g_video.g_bank[1].u_bank.read_data)
+  );
+
+  sram_read_check #(
+    .NAME         ("control bank"),
+    .ADDRESS_BITS (7)
+  ) u_control_bank_check (
+    .clk        (clk),
+    .cycle      (cycle),
+    .enable     (u_queues.u_control.g_control.u_bank.enable),
+    .write      (u_queues.u_control.g_control.u_bank.write),
+    .address    (u_queues.u_control.g_control.u_bank.address),
+    .write_data (u_queues.u_control.g_control.u_bank.write_data),
+    .read_data  (u_queues.u_control.g_control.u_bank.read_data)
+  );
+
   // clock
   initial begin
     clk = 1'b0;
@@ -716,6 +756,13 @@ module follower_queues_tb;
     end
     $display("latency checked on %0d opening and %0d continuing records, cut-through on %0d words", open_latency_checks, continue_latency_checks, bypass_checks);
     $display("%0d records popped, %0d dropped", popped_records, observed_drops);
+    $display("bank reads checked: video %0d and %0d, control %0d; read data changes: %0d, %0d and %0d",
+             u_video_bank0_check.held_checks, u_video_bank1_check.held_checks, u_control_bank_check.held_checks,
+             u_video_bank0_check.changes, u_video_bank1_check.changes, u_control_bank_check.changes);
+    if (u_video_bank0_check.held_checks == 0 || u_video_bank1_check.held_checks == 0 || u_control_bank_check.held_checks == 0) begin
+      fail("a bank was never read");
+    end
+    errors += u_video_bank0_check.errors + u_video_bank1_check.errors + u_control_bank_check.errors;
     if (errors != 0) begin
       $display("FAILED with %0d errors", errors);
       $fatal(1, "follower and queue test failed");

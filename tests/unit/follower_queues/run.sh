@@ -48,10 +48,10 @@ status=0
 for symbols in 4 3 2; do
   work="$build/s$symbols"
   echo "building at $symbols symbols a cycle"
-  if ! verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  if ! verilator --binary --timing --timescale 1ns/1ps -j "${BUILD_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style \
       -GSYMBOLS_PER_CYCLE=$symbols --top-module follower_queues_tb \
       -Mdir "$work" -o follower_queues_tb \
-      "${sources[@]}" "$here/follower_queues_tb.sv" > "$work.build.log" 2>&1; then
+      "${sources[@]}" "$here/sram_read_check.sv" "$here/follower_queues_tb.sv" > "$work.build.log" 2>&1; then
     echo "FAIL: build at $symbols symbols, see $work.build.log"
     status=1
     continue
