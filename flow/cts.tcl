@@ -35,6 +35,87 @@ foreach inst [$block getInsts] {
 }
 puts "cts: took [llength $macro_gates] macro clock gates off the tree"
 
+# Split each register clock gate by placement
+# The tree builder hung each inferred gate about 128 ps above its registers,
+# so a register under a gate shared little clock path with its neighbours and
+# hold paid the derates on the rest. Each cluster of a gate's registers gets
+# its own copy of the gate, with the same enables, and the builder balances
+# the copies as sinks that drive their registers directly.
+proc split_cluster {sinks} {
+  global clone_size clone_span
+  set count [llength $sinks]
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / 1000.0}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+  set parts [expr {int(ceil($count / double($clone_size)))}]
+  if {$parts < 2 && $count >= 8 && $width + $height > $clone_span} { set parts 2 }
+  if {$parts < 2} { return [list $sinks] }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set cut [expr {int(round($count * floor($parts / 2.0) / $parts))}]
+  concat [split_cluster [lrange $sorted 0 $cut-1]] [split_cluster [lrange $sorted $cut end]]
+}
+
+set clone_master [[ord::get_db] findMaster $clone_gate]
+set register_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] || [$master isBlock]} { set sinks {}; break }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {[llength $sinks]} { lappend register_gates [list $inst $sinks] }
+}
+
+# Copy each gate once for every cluster but the first, which keeps it
+# The map from copy to gate serves the register record and the power report.
+file mkdir $build_dir/reports
+set clone_map [open $build_dir/reports/clock_gate_clones.tsv w]
+puts $clone_map "# written by flow/cts.tcl: clone, inferred gate, registers"
+set clone_count 0
+foreach entry $register_gates {
+  lassign $entry gate sinks
+  set name [$gate getName]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set index 0
+  foreach cluster [split_cluster $sinks] {
+    set xs [lmap sink $cluster { lindex $sink 1 }]
+    set ys [lmap sink $cluster { lindex $sink 2 }]
+    if {$index == 0} {
+      set clone $gate
+      $gate swapMaster $clone_master
+    } else {
+      set clone [odb::dbInst_create $block $clone_master ${name}_clone$index]
+      foreach pin {CLK ENA SE} {
+        set net [[$gate findITerm $pin] getNet]
+        if {$net ne "NULL"} { [$clone findITerm $pin] connect $net }
+      }
+      set net [odb::dbNet_create $block [$gated_net getName]_clone$index]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      foreach sink $cluster {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $net
+      }
+    }
+    $clone setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    $clone setPlacementStatus PLACED
+    puts $clone_map "[$clone getName]\t$name\t[llength $cluster]"
+    incr clone_count
+    incr index
+  }
+}
+close $clone_map
+puts "cts: split [llength $register_gates] register clock gates into $clone_count copies"
+
 # Build the trees
 # Clock wires are estimated on M5, where the tree is routed.
 set_wire_rc -clock -layer $clock_wire_layer
@@ -102,6 +183,117 @@ foreach entry $macro_gates {
   [$gate findITerm CLK] connect $parent
   puts "cts: [$gate getName] at [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from [$parent getName]"
 }
+# Reorder each scan chain by clock leaf
+# Stitched by location alone, most shift hops joined registers on different
+# leaves of the tree, and hold repair buffered them. The chains keep their
+# registers and ends; within each, the registers of one leaf net now follow
+# each other, and the leaves keep the order of the old chain.
+proc scan_hop {net} {
+  set found {}
+  set passed {}
+  set nets [list [list $net 0]]
+  while {[llength $nets]} {
+    set nets [lassign $nets entry]
+    lassign $entry net inverted
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
+        if {$inverted} { error "scan input of [$inst getName] is inverted from the chain" }
+        lappend found $iterm
+      } elseif {[string match BUF* $master] || [string match INV* $master]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend passed $inst
+          lappend nets [list [$output getNet] [expr {$inverted ^ [string match INV* $master]}]]
+        }
+      }
+    }
+  }
+  list $found $passed
+}
+proc chain_registers {index} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set registers {}
+  set passed {}
+  while 1 {
+    lassign [scan_hop $net] found buffers
+    lappend passed {*}$buffers
+    if {[llength $found] == 0} break
+    if {[llength $found] > 1} { error "scan chain $index forks after [llength $registers] registers" }
+    set inst [[lindex $found 0] getInst]
+    if {[llength $registers] > 30000} { error "scan chain $index loops" }
+    lappend registers $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+  list $registers $passed
+}
+foreach index [concat $lane_chains $core_chains] {
+  lassign [chain_registers $index] registers passed
+  if {[llength $registers] == 0} { error "scan chain $index has no registers" }
+  set head [[[lindex $registers 0] findITerm SI] getNet]
+  set out_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  set out_buffer ""
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} { set out_buffer [$iterm getInst] }
+  }
+  if {$out_buffer eq ""} { error "scan_out\[$index\] has no port buffer" }
+
+  # Group by leaf net, in the old order
+  set position 0
+  set groups {}
+  foreach inst $registers {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    dict lappend groups $leaf [list $position $inst]
+    incr position
+  }
+  set keyed {}
+  dict for {leaf members} $groups {
+    set sum 0
+    foreach member $members { incr sum [lindex $member 0] }
+    lappend keyed [list [expr {$sum / double([llength $members])}] $members]
+  }
+  set order {}
+  foreach entry [lsort -real -index 0 $keyed] {
+    foreach member [lindex $entry 1] { lappend order [lindex $member 1] }
+  }
+  set old_hops 0
+  set previous ""
+  foreach inst $registers {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {$leaf ne $previous} { incr old_hops }
+    set previous $leaf
+  }
+
+  # Stitch again in the new order
+  foreach inst $registers { [$inst findITerm SI] disconnect }
+  set net $head
+  foreach inst $order {
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+  [$out_buffer findITerm A] disconnect
+  [$out_buffer findITerm A] connect $net
+
+  # Remove the buffers left driving nothing
+  set removed 0
+  foreach inst [lreverse $passed] {
+    if {$inst eq $out_buffer} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    set loads 0
+    foreach iterm [$output getITerms] { if {![$iterm isOutputSignal]} { incr loads } }
+    if {$loads == 0 && [llength [$output getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+  puts "cts: scan chain $index, [llength $order] registers on [dict size $groups] leaf nets, leaf changes [expr {$old_hops - 1}] -> [expr {[dict size $groups] - 1}], $removed buffers removed"
+}
+
 global_connect
 detailed_placement
 

@@ -88,6 +88,11 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_wire_layer M5
 set core_skew 60
+# Register clock gates are copied for clusters of at most 20 registers within
+# 30 um (half perimeter), so that each copy drives its cluster directly
+set clone_gate ICGx4_ASAP7_75t_L
+set clone_size 20
+set clone_span 30.0
 set lane_skew 60
 set hold_margin 10
 # Routing and the shift-mode hold buffers take about 15 ps of setup after the tree
