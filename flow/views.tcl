@@ -7,7 +7,13 @@ set code [dict get {slow SS fast FF} $corner]
 
 # Read the final layout with this corner's libraries alone
 read_db $build_dir/9_final.odb
-foreach lib [concat [corner_libs $code] $macro_libs] { read_liberty $lib }
+# Read the stages' SRAM views, which are marked as macros
+foreach lib $macro_libs {
+  set copy [file join $build_dir liberty [file tail $lib]]
+  if {![file exists $copy]} { error "views: no SRAM view at $copy" }
+  lappend libs $copy
+}
+foreach lib [concat [corner_libs $code] $libs] { read_liberty $lib }
 
 # Read the functional constraints without their drivers
 # The top drives the ports with its own cells, and a driver named from the
@@ -19,7 +25,9 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $undriven
+# Read the wires before the constraints, which measure the clock arrivals
 set ::clock_tree_built 1
+read_spef $build_dir/final/$design.spef
 read_sdc $build_dir/func_undriven.sdc
 set_propagated_clock [all_clocks]
 # Leave the derates to the top, which applies its own to the model's arcs
