@@ -119,6 +119,7 @@ puts "cts: split [llength $register_gates] register clock gates into $clone_coun
 # Build the trees
 # Clock wires are estimated on M5, where the tree is routed.
 set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $clone_dont_use
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $core_skew -sink_clustering_size 24 -sink_clustering_max_diameter 40
 

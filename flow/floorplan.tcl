@@ -172,6 +172,33 @@ set column_middle [expr {$core_llx + $west_column_width / 2.0}]
 make_region gray_launch [list [expr {$column_middle - $gray_width / 2}] [expr {$middle - $gray_height / 2}] \
   [expr {$column_middle + $gray_width / 2}] [expr {$middle + $gray_height / 2}]] $gray_flops
 
+# Hold the lane domains' registers near the west edge
+# Placed freely, the core logic that reads the elastic buffers drew their
+# entries up to 140 um east, and the lane trees grew past 150 ps (flow run
+# r20's placement). The region leaves out the Gray launch region.
+set lane_flops {}
+foreach n {0 1 2 3} {
+  foreach iterm [[[$block findBTerm lane_clk$n] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {$inst ne "NULL" && [[$inst getMaster] isSequential]} { lappend lane_flops $inst }
+  }
+}
+set lane_east [expr {$core_llx + $lane_region_depth}]
+set gray_box [list [expr {$column_middle - $gray_width / 2}] [expr {$middle - $gray_height / 2}] \
+  [expr {$column_middle + $gray_width / 2}] [expr {$middle + $gray_height / 2}]]
+set region [odb::dbRegion_create $block lane_domains]
+foreach box [list [list $core_llx $core_lly $lane_east [lindex $gray_box 1]] \
+  [list $core_llx [lindex $gray_box 3] $lane_east $core_ury] \
+  [list $core_llx [lindex $gray_box 1] [lindex $gray_box 0] [lindex $gray_box 3]] \
+  [list [lindex $gray_box 2] [lindex $gray_box 1] $lane_east [lindex $gray_box 3]]] {
+  lassign $box llx lly urx ury
+  odb::dbBox_create $region [expr {round($llx * $dbu)}] [expr {round($lly * $dbu)}] \
+    [expr {round($urx * $dbu)}] [expr {round($ury * $dbu)}]
+}
+set group [odb::dbGroup_create $region lane_domains]
+foreach inst $lane_flops { $group addInst $inst }
+puts "region lane_domains: [llength $lane_flops] lane registers west of x = $lane_east um"
+
 # Hold the east-edge port registers next to their pins
 # A port register is the first flop behind an input port, or the last one
 # ahead of an output port, whatever logic lies between.

@@ -52,6 +52,7 @@ set macro_west_limit 70.0
 set east_register_depth 12.0
 set east_region_margin 2.0
 set gray_region_size {14.0 8.0}
+set lane_region_depth 45.0
 
 # Power grid
 set rail_width 0.018
@@ -88,11 +89,14 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_wire_layer M5
 set core_skew 60
-# Register clock gates are copied for clusters of at most 20 registers within
-# 30 um (half perimeter), so that each copy drives its cluster directly
+# Register clock gates are copied for clusters of at most 24 registers within
+# 45 um (half perimeter), so that each copy drives its cluster directly. The
+# tree builder sizes the copies; left the largest gates, it took ICGx8DC for
+# most, which cost 1.5 mW more than ICGx1 to ICGx4 (flow run r19).
 set clone_gate ICGx4_ASAP7_75t_L
-set clone_size 20
-set clone_span 30.0
+set clone_size 24
+set clone_span 45.0
+set clone_dont_use {ICGx5* ICGx6* ICGx8* ICGx*DC_*}
 set lane_skew 60
 set hold_margin 10
 # Routing and the shift-mode hold buffers take about 15 ps of setup after the tree
