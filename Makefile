@@ -3,6 +3,7 @@
 DESIGN := woldgate_tap
 SYMBOLS_PER_CYCLE ?= 4
 FLOW_THREADS ?= 8
+HOLD_BUFFER_BOUND ?= 6000
 BUILD := build/flow
 FLOW_BUILD := $(abspath $(BUILD))
 export FLOW_BUILD FLOW_THREADS SYMBOLS_PER_CYCLE
@@ -71,6 +72,7 @@ checks: final
 	python3 scripts/slvt_share.py $(BUILD)/8_eco.v
 	python3 scripts/gray_report.py $(BUILD)
 	python3 scripts/clock_report.py $(BUILD)
+	python3 scripts/hold_buffers.py $(BUILD)/final/$(DESIGN).v --max $(HOLD_BUFFER_BOUND)
 
 check-placed: place
 	python3 scripts/check_floorplan.py $(BUILD)

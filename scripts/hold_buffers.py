@@ -601,6 +601,7 @@ def main():
     parser = argparse.ArgumentParser(description="Count the router's hold buffers by the paths they serve.")
     parser.add_argument("netlist", nargs="?", default=f"build/flow/final/{DESIGN}.v")
     parser.add_argument("--config", default=f"signoff/{DESIGN}.toml")
+    parser.add_argument("--max", type=int, help="fail when the netlist holds more hold buffers than this")
     parser.add_argument("--platform", default=os.environ.get(
         "PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")))
     arguments = parser.parse_args()
@@ -760,6 +761,10 @@ def main():
     if unresolved:
         fail(f"{len(unresolved)} hold buffers touch a register whose clock port was not found, "
              f"e.g. {', '.join(unresolved[:5])}")
+    if arguments.max is not None:
+        if total["buffers"] > arguments.max:
+            fail(f"{total['buffers']} hold buffers, over the bound of {arguments.max}")
+        print(f"PASS: {total['buffers']} hold buffers, within the bound of {arguments.max}")
 
 
 if __name__ == "__main__":
