@@ -141,6 +141,20 @@ foreach bterm [$block getBTerms] {
 }
 if {[llength $unplaced]} { error "ports without an abstract pin: $unplaced" }
 puts "pins: [expr {[llength $abstract_pins] / 7}] from the fixed abstract"
+
+# Tell the placer which quarter each link's pins belong to
+# The pins are fixed already. Without these constraints the scan stage's rough
+# placement drew lane 1's and lane 3's registers about 140 um east of their
+# pins (flow runs r19 and r20), and the lane trees grew to 176 ps.
+set quarter [expr {($core_ury - $core_lly) / 4.0}]
+foreach n {0 1 2 3} {
+  set top [expr {$core_ury - $n * $quarter}]
+  set bottom [expr {$top - $quarter}]
+  set link_middle [expr {($top + $bottom) / 2.0}]
+  set_io_pin_constraint -pin_names lane_clk$n -region left:[expr {$link_middle - 0.5}]-[expr {$link_middle + 0.5}]
+  set_io_pin_constraint -pin_names [list lane${n}_data* lane${n}_valid lane${n}_status* lane_rst_n$n "scan_in\[$n\]" "scan_out\[$n\]"] \
+    -region left:[expr {$bottom + 1}]-[expr {$top - 1}]
+}
 set middle [expr {($core_lly + $core_ury) / 2.0}]
 
 # Gather instances into a placement region
@@ -171,33 +185,6 @@ set gray_flops [flops_where {*stamp_counter*gray*}]
 set column_middle [expr {$core_llx + $west_column_width / 2.0}]
 make_region gray_launch [list [expr {$column_middle - $gray_width / 2}] [expr {$middle - $gray_height / 2}] \
   [expr {$column_middle + $gray_width / 2}] [expr {$middle + $gray_height / 2}]] $gray_flops
-
-# Hold the lane domains' registers near the west edge
-# Placed freely, the core logic that reads the elastic buffers drew their
-# entries up to 140 um east, and the lane trees grew past 150 ps (flow run
-# r20's placement). The region leaves out the Gray launch region.
-set lane_flops {}
-foreach n {0 1 2 3} {
-  foreach iterm [[[$block findBTerm lane_clk$n] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {$inst ne "NULL" && [[$inst getMaster] isSequential]} { lappend lane_flops $inst }
-  }
-}
-set lane_east [expr {$core_llx + $lane_region_depth}]
-set gray_box [list [expr {$column_middle - $gray_width / 2}] [expr {$middle - $gray_height / 2}] \
-  [expr {$column_middle + $gray_width / 2}] [expr {$middle + $gray_height / 2}]]
-set region [odb::dbRegion_create $block lane_domains]
-foreach box [list [list $core_llx $core_lly $lane_east [lindex $gray_box 1]] \
-  [list $core_llx [lindex $gray_box 3] $lane_east $core_ury] \
-  [list $core_llx [lindex $gray_box 1] [lindex $gray_box 0] [lindex $gray_box 3]] \
-  [list [lindex $gray_box 2] [lindex $gray_box 1] $lane_east [lindex $gray_box 3]]] {
-  lassign $box llx lly urx ury
-  odb::dbBox_create $region [expr {round($llx * $dbu)}] [expr {round($lly * $dbu)}] \
-    [expr {round($urx * $dbu)}] [expr {round($ury * $dbu)}]
-}
-set group [odb::dbGroup_create $region lane_domains]
-foreach inst $lane_flops { $group addInst $inst }
-puts "region lane_domains: [llength $lane_flops] lane registers west of x = $lane_east um"
 
 # Hold the east-edge port registers next to their pins
 # A port register is the first flop behind an input port, or the last one

@@ -67,10 +67,7 @@ puts "scan: swapped [llength $swapped] flops, left [llength $synchronizer_names]
 global_connect
 
 # Place roughly, to stitch by location
-# The pins are fixed from the floorplan on, so this placement sees them too.
-# Without them it drew lane 1's and lane 3's registers about 140 um east of
-# their pins, and the later placement kept them there (lane trees up to 176 ps).
-global_placement -density $place_density
+global_placement -density $place_density -skip_io
 
 # Sort each domain's flops into chains
 set domains {}

@@ -52,7 +52,6 @@ set macro_west_limit 70.0
 set east_register_depth 12.0
 set east_region_margin 2.0
 set gray_region_size {14.0 8.0}
-set lane_region_depth 45.0
 
 # Power grid
 set rail_width 0.018
