@@ -107,13 +107,13 @@ modes = ["shift"]
 input_ns = [1.0, 2.0]
 output_ns = [2.0, 2.0]
 
-# Power on the workload, release 1.1
+# Power on the workload, release 1.2
 [[goal]]
 figure = "power_mw"
-max = 140
+max = 92
 
 # Standard cells, the total less the SRAM views and their drop figures
 [[goal]]
 figure = "standard_cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 50
+max = 40
