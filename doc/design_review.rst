@@ -369,3 +369,167 @@ DR-15 were found first, and DR-16 to DR-21 are that review's findings.
        (see Codeword buffer reuse in the plan).
      - RS decoder unit test and every bench run (corrected data checked against
        the model)
+
+Release 1.2 review
+------------------
+
+Release 1.1 met every target, but its hold buffers doubled (10,956 against 5,173
+in release 1.0). A reading of its run records gave the cause: the tree builder
+hung each of the 251 inferred gates about 128 ps above its registers, so a path
+between registers under different gates, or between a gated and a free register,
+shared the clock tree only down to the branch above the gate, and the 5% early and
+late derates on the rest came on top of the 8 ps hold uncertainty. This report is
+the reason for every change of release 1.2 to the clock tree, the scan chains and
+the constraints. DR-22 to DR-27 are findings of a hand-off review of release 1.1
+and of its records. The plan of the new clock-tree structure was then reviewed
+against the requirements by a reviewer who had no part in it, and DR-28 to DR-34
+are that review's findings. DR-35 and DR-36 were found by the trials and flow runs of the new tree stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 28 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-22
+     - A gate copy hung a stage too low repeats flow run r15. With one buffer below
+       it on the leaf buffers' input net, a gated register would arrive about 30 ps
+       (SS) after a free register on the same net, core skew would reach about
+       70 ps, and the east group's free port registers would fall about 31 ps from
+       the mean.
+     - high
+     - The copies are made before the tree is built, and the tree builder balances
+       each as a sink that drives its registers directly, so a copy stands in
+       place of a leaf buffer. The clock report checks each gate's registers
+       against the free registers on its own input net.
+     - clock report of flow run r19 and of the release build, both corners and
+       modes
+   * - DR-23
+     - The abstract change from release 1.0 to 1.1 is more than the outline and the
+       east pins. The core height fell from 190.35 to 187.92 um, the lane clocks
+       moved by 0.3 to 2.2 um, and the pin placer re-placed every west pin.
+     - medium
+     - The integration notes give the change pin by pin from r14's and r18's LEFs,
+       and from release 1.2 the outline and pins are fixed inputs of the floorplan
+       stage.
+     - ``scripts/compare_abstract.py`` on the release LEF against release 1.1's
+   * - DR-24
+     - The equivalence hints name 251 gates, not their copies.
+     - low
+     - A cloned trial netlist was proved before the flow changed. The checker takes
+       every library clock gate for its flops' enable, so the copies need no map;
+       the tree stage still writes ``reports/clock_gate_clones.tsv`` (copy, gate,
+       registers). The activity report groups flops by synthesis's register record,
+       which the copies do not change.
+     - equivalence of the trial netlist (tree stage of a trial from r18's
+       placement) and of r19's routed netlist
+   * - DR-25
+     - The hold gain was sized at SS. Hold binds at FF, where the gates sat about
+       79 ps up, so the derate cost was about 8 ps, not 13, and copies leave about
+       3 ps.
+     - low
+     - The target was estimated from trials of the tree stage on r18's placement
+       before the flow changed (hold buffers by path class, see the run record r19).
+     - hold buffers by path class of each trial and of r19
+   * - DR-26
+     - Shift-mode timing of the gated flops was not shown at sign-off. The project's
+       OpenSTA reports pass no edge through a gate whose test enable is held at 1,
+       and the plan stated without a figure that sign-off times the gated flops.
+     - medium
+     - The register clock pins that sign-off's own shift sessions clock are counted
+       against function (``scripts/shift_clock_count.py``). Sign-off clocks all
+       21,843 scan flops, the 130 other flops and the 16 SRAM clock pins that it
+       counts as register clock pins in shift mode, as in function, so the shift
+       constraints keep ``scan_en`` on the port. The plan's sentence now gives these
+       figures.
+     - count on release 1.1's sign-off run s8 and on the release build of 1.2
+   * - DR-27
+     - The flow was optimistic on setup: +32.2 ps at SS where sign-off read +29.1,
+       and +137.0 against +130.8 at FF.
+     - medium
+     - The port budgets count from the register nearest the mean clock arrival,
+       which the constraints measure when they are read. The extracted stages read
+       the constraints again after the SPEF, and the stages read SRAM views marked
+       as macros, so that the measurement leaves their clock pins out, as sign-off
+       does.
+     - run record t1 (re-timing r18), flow and sign-off reports of the release
+   * - DR-28
+     - Copies hung on the built tree are balanced by nothing. Spread over the last
+       level nets they can add tens of fF to a net, and with them 15 to 30 ps of
+       delay on one branch of a tree built to the 60 ps limit.
+     - high
+     - As DR-22: the copies join the tree before it is built. A first trial that
+       hung 826 copies on the built tree put up to 86 on one net and was dropped.
+     - clock report of r19 (skew, gate check), trial record in r19's run record
+   * - DR-29
+     - A 10 ps window for a gate's registers against the free siblings is larger
+       than the derate saved on each path, so a late copy could cost more hold than
+       it saves.
+     - high
+     - The clock report prints the signed offset range at both corners, and the
+       hold-buffer count by class, not the window, judges the gain. The window stays
+       at 10 ps as the release's plan asks.
+     - clock report and ``scripts/hold_buffers.py`` of r19 and the release build
+   * - DR-30
+     - Splitting by position turns paths within one gate into paths between copies,
+       which meet higher in the tree, and may cost setup on the key-equation
+       solver's loop.
+     - medium
+     - The builder balances the copies with the free registers, so a path between
+       two copies shares as much of the tree as one between two free registers,
+       as in release 1.0. Setup is judged at sign-off.
+     - hold buffers on D pins (r18 3,699, r19 2,946), setup at sign-off
+   * - DR-31
+     - Power is committed without an estimate, and 655 more gates clocked on every
+       edge may use up the 3 mW of headroom.
+     - medium
+     - Sign-off's power check was run on r19 before the change landed, and the
+       release's two power bounds are goals in the sign-off configuration.
+     - power check of r19 and of the release run
+   * - DR-32
+     - Shift-mode timing of the gated registers is left to be counted.
+     - medium
+     - As DR-26.
+     - as DR-26
+   * - DR-33
+     - The limits line of the reviewed plan swapped the Gray-bus figures (spread
+       678 ps, launch 340 ps).
+     - medium
+     - The error was in the review copy of the plan only. The Gray-bus report and
+       the plan hold a spread of at most 340 ps and a launch to the first
+       synchronizer of at most 678 ps, as the requirements.
+     - Gray-bus report of each run
+   * - DR-34
+     - A fixed abstract is layout output committed as input, which a port change
+       leaves stale.
+     - low
+     - The abstract is written by a committed script from release 1.1's layout,
+       whose pins were placed by query, and the floorplan stage stops when a port
+       has no abstract pin or a pin no port. A chip that places two taps needs the
+       fixed abstract, so it stays.
+     - floorplan stage and ``scripts/check_floorplan.py`` on every run
+   * - DR-35
+     - In the first trial of the copies the hold buffers fell only from 6,193 to
+       5,766 at the tree stage: 7,140 of release 1.1's hold buffers served scan
+       inputs. The chains were stitched by location alone before the tree existed,
+       and a hop joined registers on different leaves 15,000 times in 21,843.
+     - high
+     - After the tree is built, each chain is stitched again with the registers of
+       each leaf net next to each other, in the old order of the leaves. The chains
+       keep their registers and ends, and the leaf changes fall to about 2,300.
+     - scan shift simulation of the routed netlist, hold buffers by class of r19
+   * - DR-36
+     - With the fixed abstract the pin placer no longer ran, and with it went the
+       quarter of the west edge that each link's pins had been given. The scan
+       stage's rough placement then drew lane 1's and lane 3's registers about
+       140 um east of their pins, the later placement kept them there, and the
+       lane trees grew to 176 ps (flow run r19) against the plan's 150 ps.
+     - medium
+     - The floorplan stage gives the placer the same quarter constraints on the
+       fixed pins. A region for the lane registers was tried and dropped, because
+       the router closes a region's rows to every other cell and global routing
+       then overflowed at the region's edge.
+     - clock report of each flow run (lane trees), global routing overflow

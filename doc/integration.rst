@@ -15,8 +15,11 @@ power, and its outline is slightly smaller than release 1.0's (flow run r14).
 Outline and pins
 ----------------
 
-The outline is a rectangle of about 1.3:1, long west to east. Its size is derived
-from the netlist (the Woldgate-TAP plan, section Floorplan).
+The outline is a rectangle of about 1.3:1, long west to east. From release 1.2 the
+outline, the rows and every pin's layer, position and size are fixed inputs of the
+layout, written once from release 1.1's layout (flow run r18), so a netlist change no
+longer moves them. Release 1.2's abstract equals release 1.1's in size and in every
+pin shape.
 
 .. list-table::
    :header-rows: 1
@@ -38,6 +41,113 @@ the edge, with ``lane_clk{n}`` in the middle of them, so that the PHY of link *n
 abuts that quarter. The core-side ports are on the east edge, with ``core_clk``
 at its middle. The west edge has 292 pins and the east edge 186. The exact pin
 positions are in the LEF view.
+
+Abstract change from release 1.0 to 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A chip floorplanned around release 1.0 must follow more than the outline when it
+takes release 1.1 or 1.2. The die shrank by 3.24 um in x and 2.43 um in y, every east
+pin moved with the east edge, the east pins were spread over 90 um around
+``core_clk``, and the west pins moved with the core height, so the PHYs' abutment
+must follow too. Each lane clock stays at the middle of its link's quarter, which
+moved with the core height. The tables below come from a comparison of flow run
+r14's LEF (release 1.0) with flow run r18's (release 1.1), written by
+``scripts/abstract_change.py``. A position is the middle of the pin's shape, in um
+from the die's lower left corner.
+
+============== ========================= ========================= =============
+Item           Release 1.0 (r14)         Release 1.1 (r18)         Change
+============== ========================= ========================= =============
+Die            249.48 x 192.51           246.24 x 190.08           -3.24 x -2.43
+Core           247.32 x 190.35           244.08 x 187.92           -3.24 x -2.43
+East pins span 0.732 to 116.560 (115.83) 50.028 to 139.692 (89.66)
+============== ========================= ========================= =============
+
+The core keeps its 1.08 um margin inside the die, so the core sizes follow from the die sizes. Every east pin's x moved with the east die edge, by the die width change.
+
+Pin groups
+^^^^^^^^^^
+
+A move is the change of a pin's y along its edge. The largest move of each group names its pin, and the last column counts the pins that changed layer.
+
+==== ========================== ==== ================== ================== ======================== =============
+Edge Group                      Pins y in 1.0           y in 1.1           Largest move             Layer changes
+==== ========================== ==== ================== ================== ======================== =============
+west lane clocks                4    25.360 to 167.196  25.068 to 165.036  -2.160 (lane_clk0)       3
+west lane scan ports            8    2.128 to 190.096   2.128 to 187.932   -46.612 (scan_in[1])     4
+west lane0 valid, status, reset 6    150.160 to 150.544 148.332 to 148.764 -1.872 (lane0_status[2]) 5
+west lane0_data                 64   144.876 to 150.060 143.056 to 148.240 -5.564 (lane0_data[0])   25
+west lane1 valid, status, reset 6    97.356 to 104.556  97.212 to 101.100  -3.456 (lane1_valid)     3
+west lane1_data                 64   102.972 to 114.924 104.080 to 114.348 +11.376 (lane1_data[0])  37
+west lane2 valid, status, reset 6    90.448 to 92.028   92.368 to 92.944   +2.300 (lane2_valid)     4
+west lane2_data                 64   85.260 to 95.248   84.880 to 93.904   -9.548 (lane2_data[17])  30
+west lane3 valid, status, reset 6    41.916 to 42.348   41.340 to 41.772   -0.576 (lane3_status[0]) 0
+west lane3_data                 64   42.448 to 47.632   41.872 to 47.056   +4.032 (lane3_data[1])   22
+east cfg                        35   87.276 to 92.316   91.728 to 114.444  +23.420 (cfg_data[6])    18
+east core scan ports            16   0.732 to 98.128    50.028 to 139.692  +138.384 (scan_in[8])    1
+east core_clk                   1    95.772 to 95.772   94.620 to 94.620   -1.152 (core_clk)        0
+east core_rst_n                 1    93.900 to 93.900   102.684 to 102.684 +8.784 (core_rst_n)      0
+east out control                4    92.892 to 94.908   67.692 to 84.540   -26.064 (out_credit)     0
+east out_data                   64   89.292 to 106.000  55.068 to 126.252  -49.324 (out_data[18])   29
+east scan_en                    1    101.388 to 101.388 138.876 to 138.876 +37.488 (scan_en)        0
+east time_base                  64   62.032 to 116.560  70.236 to 138.012  +75.456 (time_base[42])  32
+==== ========================== ==== ================== ================== ======================== =============
+
+Clocks and representative pins
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+=============== ==== ========================= ========================= ====== =======
+Pin             Edge Release 1.0: layer (x, y) Release 1.1: layer (x, y) dx     dy
+=============== ==== ========================= ========================= ====== =======
+lane_clk0       west M4 (0.0420, 167.196)      M4 (0.0420, 165.036)      +0.000 -2.160
+lane_clk1       west M6 (0.0345, 119.632)      M4 (0.0420, 118.092)      +0.007 -1.540
+lane_clk2       west M4 (0.0420, 72.876)       M6 (0.0345, 72.016)       -0.007 -0.860
+lane_clk3       west M6 (0.0345, 25.360)       M4 (0.0420, 25.068)       +0.007 -0.292
+core_clk        east M4 (249.4380, 95.772)     M4 (246.1980, 94.620)     -3.240 -1.152
+lane0_data[0]   west M4 (0.0420, 148.620)      M6 (0.0345, 143.056)      -0.007 -5.564
+lane1_valid     west M4 (0.0420, 104.556)      M4 (0.0420, 101.100)      +0.000 -3.456
+lane_rst_n2     west M4 (0.0420, 92.028)       M6 (0.0345, 92.560)       -0.007 +0.532
+lane3_status[3] west M6 (0.0345, 42.064)       M6 (0.0345, 41.488)       +0.000 -0.576
+scan_in[0]      west M6 (0.0345, 190.096)      M4 (0.0420, 187.932)      +0.007 -2.164
+scan_out[3]     west M6 (0.0345, 41.872)       M4 (0.0420, 39.756)       +0.007 -2.116
+out_data[0]     east M4 (249.4380, 105.996)    M4 (246.1980, 65.196)     -3.240 -40.800
+out_valid       east M6 (249.4455, 93.520)     M6 (246.2050, 74.448)     -3.240 -19.072
+cfg_data[0]     east M6 (249.4455, 90.832)     M6 (246.2050, 107.920)    -3.240 +17.088
+cfg_ready       east M4 (249.4380, 87.852)     M6 (246.2050, 91.728)     -3.233 +3.876
+time_base[0]    east M4 (249.4380, 99.084)     M6 (246.2050, 88.272)     -3.233 -10.812
+core_rst_n      east M4 (249.4380, 93.900)     M4 (246.1980, 102.684)    -3.240 +8.784
+scan_en         east M4 (249.4380, 101.388)    M4 (246.1980, 138.876)    -3.240 +37.488
+scan_in[4]      east M6 (249.4455, 0.976)      M6 (246.2050, 50.192)     -3.240 +49.216
+scan_out[11]    east M4 (249.4380, 97.356)     M6 (246.2050, 52.496)     -3.233 -44.860
+=============== ==== ========================= ========================= ====== =======
+
+Lane clocks
+^^^^^^^^^^^
+
+Each lane clock is placed in the middle of its link's quarter of the core height, so it moves by the core height change times the share of the core below that middle. The rest comes from snapping to a track.
+
+========= ================== ================== ============= ======
+Pin       Quarter middle 1.0 Quarter middle 1.1 Expected move Move
+========= ================== ================== ============= ======
+lane_clk0 167.636            165.510            -2.126        -2.160
+lane_clk1 120.049            118.530            -1.519        -1.540
+lane_clk2 72.461             71.550             -0.911        -0.860
+lane_clk3 24.874             24.570             -0.304        -0.292
+========= ================== ================== ============= ======
+
+Pin shapes
+^^^^^^^^^^
+
+Each cell gives the number of pins on that edge and layer, and their shape sizes in um (across the edge by along it).
+
+==== ===== ================== ==================
+Edge Layer Release 1.0        Release 1.1
+==== ===== ================== ==================
+west M4    167: 0.084 x 0.024 168: 0.084 x 0.024
+west M6    125: 0.069 x 0.032 124: 0.069 x 0.032
+east M4    106: 0.084 x 0.024 108: 0.084 x 0.024
+east M6    80: 0.069 x 0.032  78: 0.070 x 0.032
+==== ===== ================== ==================
 
 Resets
 ------

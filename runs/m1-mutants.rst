@@ -167,3 +167,21 @@ m2    mut2  mutant
 ``tests/mutants/run.py`` applied the eight mut2 survivors to the gated RTL and its unit tests caught the
 seven that they caught before. The video bank clocked on the other edge stays missed by the unit tests;
 sign-off's mutant at that place (18) was caught in m2.
+
+Release 1.2
+-----------
+
+The follower-queue unit test now checks each queue bank's read timing against the queue clock: a bank's
+read data may change only at the rising edge that ends a read of that bank, to the word last written to
+that address, and must hold until the next rising edge. With video bank 0 clocked on the falling edge
+(survivor 18), its read data change half a cycle early, and the test fails on every read of the bank:
+
+.. code-block:: text
+
+   FAIL cycle 6926: video bank 0 read data changed to 889f47fee1873f2e 1.0 ns after the rising edge, with the clock at 0
+
+It ended with 437, 477 and 312 errors at 4, 3 and 2 symbols a cycle, and the unchanged RTL passes at all
+three. ``tests/mutants/run.py`` now expects every one of the nine survivors caught, and all nine were. A
+write clocked on the wrong edge is still not seen, since the write data are steady for the whole cycle in
+zero-delay simulation. The RTL did not change in release 1.2, so the mutant check of sign-off was not run
+again before the layout work.
