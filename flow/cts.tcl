@@ -203,11 +203,11 @@ proc scan_hop {net} {
       if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
         if {$inverted} { error "scan input of [$inst getName] is inverted from the chain" }
         lappend found $iterm
-      } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
         set output [$inst findITerm Y]
         if {[$output getNet] ne "NULL"} {
           lappend passed $inst
-          lappend nets [list [$output getNet] [expr {$inverted ^ [string match INV* $master]}]]
+          lappend nets [list [$output getNet] [expr {$inverted ^ [regexp {INV} $master]}]]
         }
       }
     }
@@ -231,6 +231,7 @@ proc chain_registers {index} {
   }
   list $registers $passed
 }
+set chained 0
 foreach index [concat $lane_chains $core_chains] {
   lassign [chain_registers $index] registers passed
   if {[llength $registers] == 0} { error "scan chain $index has no registers" }
@@ -241,6 +242,8 @@ foreach index [concat $lane_chains $core_chains] {
     if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} { set out_buffer [$iterm getInst] }
   }
   if {$out_buffer eq ""} { error "scan_out\[$index\] has no port buffer" }
+  if {$out_buffer ni $passed} { error "scan chain $index ends after [llength $registers] registers, short of scan_out\[$index\]" }
+  incr chained [llength $registers]
 
   # Group by leaf net, in the old order
   set position 0
@@ -294,6 +297,11 @@ foreach index [concat $lane_chains $core_chains] {
   }
   puts "cts: scan chain $index, [llength $order] registers on [dict size $groups] leaf nets, leaf changes [expr {$old_hops - 1}] -> [expr {[dict size $groups] - 1}], $removed buffers removed"
 }
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+}
+if {$chained != $scan_flops} { error "scan chains hold $chained of $scan_flops scan flops" }
 
 global_connect
 detailed_placement

@@ -292,7 +292,7 @@ def main():
                     found.extend(inst for inst in loads.get(item, []) if inst not in seen)
                     for inst, pin in layout.nets.get(item, []):
                         master = layout.components.get(inst, ("",))[0]
-                        if pin == "A" and master.startswith(("BUF", "INV")):
+                        if pin == "A" and master.startswith(("BUF", "INV", "CKINV", "HB")):
                             following.append(pins.get((inst, "Y")))
                 frontier = [item for item in following if item]
                 if not frontier:
