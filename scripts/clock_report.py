@@ -52,7 +52,7 @@ proc free_below {net} {
 }
 foreach gate [get_cells -quiet -filter "ref_name =~ ICG*"] {
   set name [get_full_name $gate]
-  set gated [registers_on [get_nets -of_objects [get_pins $name/GCLK]]]
+  set gated [free_below [get_nets -of_objects [get_pins $name/GCLK]]]
   if {![llength $gated]} continue
   # Look for free registers under the gate's own input net, then a level up
   set net [get_nets -of_objects [get_pins $name/CLK]]
