@@ -504,9 +504,9 @@ The standard cells with scan were estimated at 10,000 um² before synthesis, whi
 gave a core of 193 × 148.5 um at 1.3:1 (62.8%). The first synthesis at 4 symbols a
 cycle replaced the estimate. Its cells take about 21,200 um² with every flop
 counted at the size of its scan flop, and at 63% starting utilization the core
-became 246.24 × 189.00 um at 1.30:1 (62.8%). The floorplan stage derives the
-outline in the same way from every netlist, so the delivered layout is slightly
-larger.
+became 246.24 × 189.00 um at 1.30:1 (62.8%). Up to release 1.1 the floorplan
+stage derived the outline in the same way from every netlist, so the delivered
+layout was slightly larger.
 
 .. list-table::
    :header-rows: 1
@@ -536,6 +536,16 @@ The die of release 1.0 was 249.48 × 192.51 um. Clock gating took the enable
 multiplexers out of the gated banks, and the die of release 1.1 is 246.24 × 190.08
 um (46,806 um², aspect 1.295).
 
+From release 1.2 the abstract is fixed, because a chip that places two taps
+routes to it. ``scripts/write_abstract.py`` wrote the die, the core, the rows and
+every pin's layer and shape once from release 1.1's floorplan (flow run r18) into
+``flow/abstract/woldgate_tap_abstract.tcl``, and the floorplan stage reads that
+file, derives nothing from the netlist and calls no pin placer. The stage stops
+if a port has no pin there or a pin names no port. The east-edge register
+region and the count launch region are still derived, from the fixed core and
+pins. A netlist that does not fit the fixed core must be reported with its
+figures rather than grow the die.
+
 .. list-table::
    :header-rows: 1
    :widths: 35 65
@@ -554,13 +564,20 @@ um (46,806 um², aspect 1.295).
    * - count launch register
      - region of 14 × 8 um at mid-height, 12.5 um from the west edge of the core
    * - east-edge port registers
-     - region 12 um deep beside the east pins, which are spread evenly over 90 um
-       around ``core_clk``; 93.7 um tall (1,124 um²), from the span of the pins
-       and 2 um beyond
+     - region 12 um deep beside the east pins, which release 1.1 spread evenly
+       over 90 um around ``core_clk``; 93.7 um tall (1,124 um²), from the span of
+       the pins and 2 um beyond
 
-Every other cell is placed by the timing-driven placer without a region. In flow
-run r10 it kept 95% of the cells of each lane front end and elastic buffer within
-75 um of the west edge, in link order from north to south but drawn towards
+Every other cell is placed by the timing-driven placer without a region. The
+floorplan stage tells the placer each link's quarter of the west edge for its
+pins, as the pin placer was told up to release 1.1, although the pins are fixed.
+Without these constraints the scan stage's rough placement drew lane 1's and lane
+3's registers about 140 um east of their pins (flow runs r19 and r20), and the
+lane trees grew to 176 ps. A region cannot hold them instead, because the router
+closes a region's rows to every other cell, and a region of the lane registers
+within 45 or 60 um of the west edge crowded global routing at its edge (6 to 7% of
+the die over capacity). In flow run r10 the placer kept 95% of the cells of each
+lane front end and elastic buffer within 75 um of the west edge, in link order from north to south but drawn towards
 mid-height (link 0 between y = 108 and 148 um, link 3 between 45 and 89 um). The
 decoders fill the west part north and south of them, as far east as x = 173 um.
 The followers and the queues' logic lie among their macros between x = 143 and
@@ -585,8 +602,9 @@ The inner link's second video bank faces the east margin. The scripts find the
 macros by master and link.
 
 The project's floorplan check reads the placed layout and confirms the outline's
-aspect and starting utilization, the macro rows and their orientation, the pins
-in their quarters, the two register regions and the scan chains.
+aspect and starting utilization, the die, core, rows and pins against the fixed
+abstract, the macro rows and their orientation, the pins in their quarters, the
+two register regions and the scan chains.
 
 Clock plan
 ----------
@@ -704,10 +722,29 @@ domains (4,860), banks of fewer than 16 flops that share an enable (3,356, such
 as the queues' one-bit end-of-packet flags), and registers that load every cycle
 by function, such as the Gray count, the time record and the synchronizers.
 
-The tree builder places the inferred gates and balances each gated branch against
-the free ones. It hangs the gates 128 ps ahead of the last register at SS, so an
-enable has that much less time than a register-to-register path. The gates'
-own setup and hold checks cover every enable.
+In release 1.1 the tree builder built a subtree under each inferred gate and hung
+the gate 128 ps ahead of its registers at SS (79 ps at FF). A path between a gated
+and a free register, or between registers of two gates, then shared the tree only
+down to the branch above the gate, and the 5% early and late derates on the rest
+cost about 8 ps of hold at FF. Its hold buffers doubled (10,956 against 5,173).
+
+From release 1.2 the tree stage splits each inferred gate by placement before the
+tree is built. The gate's registers are cut by recursive bisection along the
+wider side into clusters of at most 24 registers within 45 um (half perimeter),
+and every cluster but the first gets a copy of the gate with the gate's own enable
+and test enable, placed at the cluster's centre and driving its registers
+directly. The tree builder then balances each copy as a sink, so the copy stands
+where a leaf buffer would, and a gated register parts from its free neighbours in
+the last one or two stages. The builder sizes the copies from ``ICGx1`` to
+``ICGx4``. Left the larger gates, it took ``ICGx8DC`` for 799 of 846 copies in flow
+run r19, which raised the gates' power from 0.66 to 2.58 mW, so the tree stage
+bars them. The 251 gates become 688 copies (flow run r21), and the tree stage
+writes ``reports/clock_gate_clones.tsv`` with each copy's gate and register count.
+The copies of one gate share its enable, which timing repair buffers, and the
+gates' own setup and hold checks cover every enable. The clock report compares
+the mean arrival of each gate's registers with that of the free registers under
+the gate's own input net, or the next net up where that has none, at both
+corners and in both modes, within 10 ps.
 
 The 20 SRAM clock pins (the clock of each of the 12 banks, and the write and read
 clocks of the four codeword buffers) are each driven by a gate of their own in
@@ -744,27 +781,30 @@ functional mode alone (flow runs r6 to r8).
      - insertion, ps, slow / fast
      - skew, ps, slow / fast
    * - ``core_clk``
-     - 294.7 / 182.7
-     - 39.2 / 26.9
+     - 300.4 / 192.8
+     - 30.9 / 28.2
    * - ``lane_clk0`` to ``lane_clk3``
-     - 121.3 to 144.3 / 74.3 to 90.2
-     - 2.8 to 6.0 / 2.7 to 6.1
+     - 121.3 to 167.1 / 74.8 to 102.3
+     - 2.7 to 4.8 / 3.4 to 4.8
    * - east-edge port registers (227)
-     - −11.8 to +1.8 / −9.5 to −0.0 of the mean (256.6 / 156.8)
+     - −5.6 to +3.9 / −2.0 to +4.0 of the mean (259.9 / 160.5)
      -
 
-The figures are those of the project's clock report on flow run r18 (sign-off run
-s8), the same in both modes. The core tree keeps 85 ps of its insertion limit and
-20.8 ps of its skew limit, the lane trees keep at least 5.7 ps of their bound, and
-no port register is more than 11.8 ps from the mean. In release 1.0 (flow run r14) the
-core tree had 279.1 ps of insertion and 37.0 ps of skew at SS, the lane trees
-119.7 to 134.2 ps, and the port registers lay within −4.3 to +1.1 ps of the mean.
-Flow run r18 meets setup by 32.2 ps at the slow corner on extracted wires, and
-hold by 29.9 ps at the slow corner and 10.9 ps at the fast corner in both modes.
+The figures are those of the project's clock report on flow run r23 (release 1.2,
+sign-off run s9), the same in both modes. The core tree keeps 79.6 ps of its
+insertion limit and 29.1 ps of its skew limit, and no port register is more than
+5.6 ps from the mean. Lane 3's tree misses the plan's 150 ps by 17.1 ps at SS,
+because the core logic that reads link 3's elastic buffer draws its entries east;
+the other lanes keep at least 4.0 ps. In release 1.1 (flow run r18) the core tree
+had 294.7 ps of insertion and 39.2 ps of skew at SS and the lane trees 121.3 to
+144.3 ps, and in release 1.0 (flow run r14) 279.1 ps, 37.0 ps and 119.7 to
+134.2 ps. Flow run r23 meets setup by 30.2 ps at the slow corner on extracted
+wires, and hold by 28.7 ps at the slow corner and 11.9 ps at the fast corner in
+both modes.
 
 In shift mode one 100 MHz clock drives all five clock pins. The five trees are not
-balanced against each other, and their mean arrivals differ by 145.6 ps at the
-slow corner and 89.1 ps at the fast corner (flow run r18). Each chain stays within
+balanced against each other, and their mean arrivals differ by 149.1 ps at the
+slow corner and 92.9 ps at the fast corner (flow run r23). Each chain stays within
 one domain, so the flow inserts no lockup latch. The paths between the trees are
 crossings into D pins, which no scan flop captures while shifting, and the shift
 constraints drop their hold checks. Every clock gate is open while shifting (see
@@ -793,8 +833,21 @@ shift mode it would leave every gated flop without a clock (10,822 core sinks in
 flow run r15). The shift constraints therefore hold the scan flops' own enables at
 1 instead of the port when the project's OpenSTA reports set
 ``shift_enable_at_flops``, and the clock report fails if any functional sink gets
-no shift clock. The router's timer and sign-off time the gated flops in shift mode
-from the port's case analysis.
+no shift clock. Sign-off's own shift sessions clock every register clock pin that
+they clock in function: all 21,843 scan flops, the 130 synchronizer flops off the
+chains and the 16 SRAM clock pins that the timer counts as register clock pins,
+at SS and FF (``scripts/shift_clock_count.py`` on sign-off run s8 of release 1.1
+and on the release build of 1.2). The four write clocks of the codeword buffers
+are not register clock pins in either mode. The constraints therefore keep
+``scan_en`` held on the port for sign-off.
+
+The chains are stitched by location after a first placement, before the tree
+exists. From release 1.2 the tree stage stitches each chain again once the tree
+is built, with the registers of each leaf net next to each other and the leaves
+in the chain's old order, so that a shift hop rarely joins two leaves. Each chain
+keeps its registers, its ends and its length. In flow run r19 the hops between
+leaves fell from about 15,000 to 2,300, and the hold buffers on scan inputs from
+7,140 (release 1.1) to 659.
 
 Power plan
 ----------
@@ -838,8 +891,13 @@ analysis, 3.0, 2.0 and 2.5 mW a macro, 42 mW in all. The SRAM views charge their
 clock pins on every edge whatever the enables hold, so in release 1.0 the 16
 macros took 81.5 mW of the 181.8 mW. Release 1.1 gates every SRAM clock pin by
 its access and 10,806 flops by their enables (see Clock plan). The requirement
-allows 140 mW in all and 50 mW for the standard cells, and
-``signoff/woldgate_tap.toml`` holds both as goals.
+allows 140 mW in all and 50 mW for the standard cells. Release 1.2 bounds them at
+92 mW and 40 mW, since the gate copies are clocked on every edge, and
+``signoff/woldgate_tap.toml`` holds these bounds as goals. Release 1.2 (flow run
+r23, sign-off run s9) takes 90.00 mW, 38.67 mW of it in the standard cells: the
+688 copies take 0.91 mW and the tree 11.41 mW. With 799 of 826 copies sized as
+``ICGx8DC`` (flow run r19) the same parts took 2.58 and 13.28 mW, and the total was
+94.01 mW.
 
 .. list-table::
    :header-rows: 1

@@ -39,6 +39,13 @@ r14 again (release-1.0) be47532          final, GDS  +32.6    0        +10.3    
 r15 (g1-clock-gating)   uncommitted      final, GDS  +13.9    0        +8.4     17       0     31229
 r16 (g1-clock-gating)   f926537 (tree)   final, GDS  +31.3    0        +11.0    1        0     31080
 r17 (release-1.1)       5a8ca9b          final, GDS  +32.2    0        +10.9    0        0     31030
+r18 (release-1.1)       4977b36          final, GDS  +32.2    0        +10.9    0        0     31030
+r19 (r19-hold-recovery) 6612378 (tree)   final, GDS  +18.3    0        +11.3    0        0     n/a   
+r20 (r19-hold-recovery) uncommitted      tree        +5.6     0        +10.0    -        -     -
+r21 (r19-hold-recovery) 10c7c7e (tree)   groute      -        -        -        failed   -     -
+r22 (r19-hold-recovery) fcfaffe          final, GDS  +30.5    0        +11.7    0        0     n/a   
+r23 (r19-hold-recovery) 56f544c (tree)   final, GDS  +30.2    0        +11.9    0        0     30741 
+r23 again (release-1.2) 56f544c          final, GDS  +30.2    0        +11.9    0        0     30741 
 ======================= ================ =========== ======== ======== ======== ======== ===== ======
 
 Runs r1 to r10 were made from a working tree with uncommitted changes to the flow, so none has a commit of
@@ -49,6 +56,14 @@ routed repair of r12's database with the flow of commit 7687a80, to try the slew
 were built from nothing by ``make signoff`` in clean checkouts of the commits named. After the machine
 was replaced, ``make signoff`` built r14 again from nothing at commit be47532 for release 1.0 (sign-off run s5),
 with the same build inputs, the same figures at every stage and the same routed netlist.
+
+Runs r19 to r23 are release 1.2's hold recovery, built with 8 threads in ``build/flow`` from the fixed
+abstract (``r19-hold-recovery.rst``). Runs r19, r21 and r23 were made from the working tree while the
+commits named were written, with those commits' flow inputs, and r20 from a working tree whose scan
+stage change went into commit 10c7c7e; r20 was stopped after the tree stage, and r21 failed global
+routing. Runs r19 and r22 were overwritten in the build folder before their area was read. ``make
+signoff`` built r23 again from nothing in a clean checkout of commit 56f544c (sign-off run s9), with the
+same DEF at the end, and it is release 1.2.
 
 Runs r15 to r18 are the gated design of release 1.1, built with 8 threads. Run r15 was made from a
 working tree on top of commit 2f42ac7, and r16 from the working tree while commit f926537 was written, with
@@ -77,6 +92,9 @@ Records
 - p1: the floorplan and unit pictures of r10 (``p1-pictures.rst``)
 - c1: each project check failing once on a bad input (``c1-check-failures.rst``)
 - r15 and r16: the first layouts of the gated design (``g1-clock-gating.rst``)
+- r19 to r23: gate copies low in the tree, chains stitched again by clock leaf, the lane placement
+  (``r19-hold-recovery.rst``)
+- t1: the flow's setup against sign-off's on r18 (``t1-setup-agreement.rst``)
 
 Sign-off runs and the mutant runs have records of their own:
 
@@ -89,6 +107,8 @@ Sign-off runs and the mutant runs have records of their own:
 - m1: the mutant runs mut and mut2, and m2 on the gated RTL (``m1-mutants.rst``)
 - s7 and s8, and the release run of release 1.1: make signoff on commits 5a8ca9b (flow run r17) and 4977b36
   (flow run r18), and the release run on s8's build (``release-1.1.rst``)
+- s9, the release run of release 1.2 and its DRC draws: make signoff on commit 56f544c (flow run r23
+  built again), and the release run on s9's build (``release-1.2.rst``)
 
 Run r9 is r8's settings run again in ``build/flow`` by ``make FLOW_THREADS=4 final``,
 in 14 minutes on 4 threads. Its stage figures equal r8's to the last digit. Its routed netlist was proved
