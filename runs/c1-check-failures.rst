@@ -344,3 +344,26 @@ failed with ``10822 functional sinks get no shift clock`` at both corners. With 
 layout counted 17,129 sinks in both modes and that line was gone, while r15's own skew and lane-tree
 failures stayed. r16 passed with 17,129 sinks in both modes. ``gate_activity.py`` failed on the cut record with a gate that drives no register of
 the record, and on the cut activity with a gate of the record that has no activity.
+
+Release 1.2
+-----------
+
+The checks and reports added in release 1.2, each seen to fail on a bad input:
+
+========================== ============================================== ======================= =================
+check                      bad input                                      bad input               good input
+========================== ============================================== ======================= =================
+hold_buffers.py ``--max``  r19's final netlist against a bound of 3,000   exit 1, 3,350 buffers   exit 0 (6,000)
+clock_report.py, gates     r19 at FF (copies sized ``ICGx8DC``)           FAIL, −14.2 ps          none passed yet
+restitch in the tree stage r22's placement, old cell list (BUF, INV)      error, chain 10 short   r23, 12 chains
+check_floorplan.py, chains r22 (restitch ended chain 10 after 882 flops)  FAIL, 20,591 of 21,843  r23, 21,843
+shift_clock_count.py       s8's facts with 300 clock pins marked          exit 1                  exit 0 (s8, s9)
+                           unclocked in shift at FF
+compare_abstract.py        release 1.0's DEF and LEF against 1.1's, and   exit 1                  exit 0 (s9)
+                           copies with a pin moved
+drc_windows.py             a folder without window GDS                    exit 1                  exit 0
+========================== ============================================== ======================= =================
+
+The gate check of the clock report passed over gates whose copies had been buffered by repair: on r23 it
+judged 95 of 708 gates and said nothing of the rest. It now counts a gate's registers through the buffers
+below it (commit bf16001) and judges all 708. No layout has passed it yet (see ``release-1.2.rst``).

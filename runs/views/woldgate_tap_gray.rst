@@ -10,13 +10,13 @@ launch and 340 ps for the spread, and every time is in ps.
 ======================================================  ====  ===========  ===========  ===========  ===========  =======
 bus                                                     bits  launch slow  spread slow  launch fast  spread fast  verdict
 ======================================================  ====  ===========  ===========  ===========  ===========  =======
-count (48 bits)                                           48        479.3        174.9        273.5         89.0  ok
-link[0].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        362.2         55.0        213.8         31.0  ok
-link[0].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        223.7         37.4        126.2         20.2  ok
-link[1].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        373.3         64.0        222.3         35.7  ok
-link[1].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        224.5         37.3        125.5         19.1  ok
-link[2].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        366.8         54.9        216.7         31.6  ok
-link[2].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        210.4         34.3        117.7         18.0  ok
-link[3].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        378.3         55.8        224.8         32.1  ok
-link[3].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        231.4         36.5        131.0         19.5  ok
+count (48 bits)                                           48        437.7        114.7        254.5         60.3  ok
+link[0].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        380.2         55.9        226.4         33.7  ok
+link[0].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        290.4         93.2        158.6         44.4  ok
+link[1].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        392.3         83.2        229.3         45.1  ok
+link[1].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        221.4         38.3        123.5         19.8  ok
+link[2].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        383.5         61.5        228.9         34.8  ok
+link[2].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        207.7         33.3        115.8         17.4  ok
+link[3].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        388.2         62.7        231.3         35.7  ok
+link[3].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        253.4         37.3        145.9         20.7  ok
 ======================================================  ====  ===========  ===========  ===========  ===========  =======
