@@ -17,7 +17,7 @@ now fixed inputs, equal to release 1.1's. `make signoff` in a clean checkout of 
 run r23 and the sign-off command passed it: **SIGNOFF PASS** (sign-off run s9). Two limits of the
 project's own clock report are missed (lane 3's tree at 167.1 ps against the plan's own 150 ps, and 81 of
 708 clock gates more than 10 ps from their free neighbours); see Closed and open. The release run on s9's
-build is described in `runs/release-1.2.rst`. Releases 1.1 (flow run r18, commit 4977b36) and 1.0 (flow
+build (`signoff run ... --release`, nothing may be open) gave **SIGNOFF PASS** (`runs/release-1.2.rst`). Releases 1.1 (flow run r18, commit 4977b36) and 1.0 (flow
 run r14, commit be47532) are described below and stay as they were.
 
 ## Targets and results
@@ -54,7 +54,7 @@ typical-only timing and power views, so every figure that involves them is an es
 | global routing overflow before detailed routing | 0 | 0 gcell edges | 0 gcell edges | 18 | r23 and r18 flow logs |
 | signal routing layers | M1 to M7 | M2 to M7 in detail, 0 router violations | M2 to M7 in detail, 0 router violations | same | s9; s8 |
 | static IR drop per rail | at most 3% | 0.80% (VDD, 5.6 mV), 0.69% (VSS, 4.9 mV) | 1.00% (VDD, 7.0 mV), 1.02% (VSS, 7.1 mV) | 1.35% (VDD), 1.26% (VSS) | s9; s8; s4 |
-| DRC | no rule beyond a stock block's | @DRC@ | 0 markers in 100 of 500 windows | 0 in 383 of 500 over ten seeds | s9 and its DRC draws; s8; release 1.0 |
+| DRC | no rule beyond a stock block's | 0 markers in 385 of 500 windows over the default draw and ten seeds | 0 markers in 100 of 500 windows | 0 in 383 of 500 over ten seeds | s9 and its DRC draws; s8; release 1.0 |
 | LVS | clean | pass | pass | pass | s9; s8; s4 |
 | SLVT share of the logic cells | at most 32% | 6.2% | 3.2% | 3.5% | SLVT report |
 | size | about 80,000 instances; at most 160,000 cells synthesized | 137,366 synthesized cells, 150,335 placed logic cells | 137,366 synthesized cells, 156,946 placed logic cells | 143,729, 157,493 | s9; s8; s4 |
@@ -108,7 +108,11 @@ Open, with their figures:
   sink, and a small copy hung a level above the leaves with a buffer of its own lands up to 15 ps early.
   Only one arrangement of the copies was judged by the finished check; the clock report fails on it.
 - `make signoff` therefore ended with a failed own check (the clock report); every other project check
-  passed.
+  passed. `make datasheet` stops at the same report, and the lane-port data sheet, written by hand with
+  the same step, failed 4 of its 616 cross-checks: the fast view gives no clock-to-output of
+  `scan_out[0]` at a 20 ps clock transition (`runs/views/README.rst`).
+- The DRC deck checked 385 of the die's 500 windows on s9's build (default draw and ten seeds), with no
+  marker of a judged rule; 115 windows were not checked.
 - The SRAM figures are estimates on typical-only views.
 
 ## RTL freeze
@@ -142,7 +146,17 @@ the gates hung 128 ps above their registers and the hold buffers doubled) and on
 - Sign-off run s9: `make signoff` in a clean checkout of 56f544c built r23 again; SIGNOFF PASS, and every
   project check passed but the clock report (lane 3 and the gate check, listed as open). It wrote
   `runs/signoff.csv`.
-- Release run and DRC draws on s9's build, the views and the lane-port data sheet: `runs/release-1.2.rst`.
+- Release run: `signoff run signoff/woldgate_tap.toml --release` on s9's build: **SIGNOFF PASS**, 29 checks
+  passed, the record among them, with nothing open and `signoff/pending` empty.
+- DRC: the default draw and ten seeds checked 385 of the die's 500 windows on s9's build, with no marker
+  of a judged rule.
+- Hand-off: `make datasheet RUN=r23` in s9's checkout wrote the views, the Gray-bus report, the scan chain
+  list and the manifest, and stopped at the failing clock report; the data sheet step, run by hand, wrote
+  the lane-port data sheet and failed its own cross-check on 4 of 616 points (`runs/views/README.rst`).
+- CI: `.ci/run` on a clean clone of bf16001 with an empty HOME passed in 49 minutes.
+
+The release record (`runs/release-1.2.rst`) has the before-and-after table, the release run's notes and
+what covers each, and what stays open.
 
 The commits after 56f544c change only the clock report's gate check (which now counts a gate's registers
 through the buffers below it), tools/README.rst, documents and records.
