@@ -427,7 +427,7 @@ Clocks
      - period
      - insertion, slow / fast
      - skew, slow / fast
-      * - ``core_clk``
+   * - ``core_clk``
      - 677.9 ps
      - 300.4 / 192.8 ps, mean 259.9 / 160.5 ps
      - 30.9 / 28.2 ps
