@@ -66,13 +66,29 @@ $(eval $(call stage,eco,8_eco))
 $(eval $(call stage,final,9_final))
 
 # Project checks
+CHECKS := floorplan route slvt_share gray_report clock_report hold_buffers
+check.floorplan = python3 scripts/check_floorplan.py $(BUILD)
+check.route = python3 scripts/check_route.py $(BUILD)
+check.slvt_share = python3 scripts/slvt_share.py $(BUILD)/8_eco.v
+check.gray_report = python3 scripts/gray_report.py $(BUILD)
+check.clock_report = python3 scripts/clock_report.py $(BUILD)
+check.hold_buffers = python3 scripts/hold_buffers.py $(BUILD)/final/$(DESIGN).v --max $(HOLD_BUFFER_BOUND)
+
+# Run one step whatever the earlier ones gave, and keep its verdict
+# $(call step,NAME,COMMAND) inside a recipe that starts with failed= and summary=
+step = echo "run $(1): $(2)"; \
+  if $(2); then verdict=pass; else verdict=FAIL; failed="$$failed $(1)"; fi; \
+  echo "check $(1): $$verdict"; summary="$$summary  check $(1): $$verdict\n";
+
+# Print the verdicts and fail if any step failed
+verdicts = echo; echo "$(1) summary:"; printf "$$summary"; \
+  if [ -n "$$failed" ]; then echo "$(1): FAIL:$$failed"; exit 1; fi; \
+  echo "$(1): every check passed"
+
 checks: final
-	python3 scripts/check_floorplan.py $(BUILD)
-	python3 scripts/check_route.py $(BUILD)
-	python3 scripts/slvt_share.py $(BUILD)/8_eco.v
-	python3 scripts/gray_report.py $(BUILD)
-	python3 scripts/clock_report.py $(BUILD)
-	python3 scripts/hold_buffers.py $(BUILD)/final/$(DESIGN).v --max $(HOLD_BUFFER_BOUND)
+	@failed=; summary=; \
+	$(foreach check,$(CHECKS),$(call step,$(check),$(check.$(check)))) \
+	$(call verdicts,checks)
 
 check-placed: place
 	python3 scripts/check_floorplan.py $(BUILD)
@@ -103,30 +119,29 @@ views: final
 	@ls -l $(VIEWS)
 
 # Lane-port data sheet, from the views and the routed block
+# The clock report's output and exit status are kept for the data sheet, which
+# states its verdicts. A failing report does not stop the data sheet, because
+# make checks and make signoff judge it.
 RUN ?= $(notdir $(BUILD))
 datasheet: views
-	python3 scripts/clock_report.py $(BUILD) > $(VIEWS)/clock_report.txt
+	@echo "clock report into $(VIEWS)/clock_report.txt"
+	@{ python3 scripts/clock_report.py $(BUILD) 2>&1; echo "clock_report.py exit status $$?"; } | tee $(VIEWS)/clock_report.txt
 	python3 scripts/lane_datasheet.py $(BUILD) --clock-report $(VIEWS)/clock_report.txt --run $(RUN) --out $(VIEWS)/lane_datasheet.rst
 
 # Full rebuild and sign-off
-# The own checks run beside the sign-off command, each even after one fails,
-# and the target fails if any did.
+# The sign-off command runs first, then every project check, each even after
+# one fails, and the target fails if any did.
 SIGNOFF_ARGS ?= --record
+SIGNOFF_RUN = signoff run signoff/$(DESIGN).toml -j 4 $(SIGNOFF_ARGS)
 signoff:
 	$(MAKE) clean
 	$(MAKE) final
-	@status=0; \
-	( own=0; \
-	  $(MAKE) checks || own=1; \
-	  $(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v || own=1; \
-	  $(MAKE) xprop-netlist XPROP_NETLIST=$(BUILD)/final/$(DESIGN).v || own=1; \
-	  echo $$own > $(BUILD)/logs/own_checks.status ) > $(BUILD)/logs/own_checks.log 2>&1 & \
-	signoff run signoff/$(DESIGN).toml -j 4 $(SIGNOFF_ARGS) || status=1; \
-	wait; \
-	cat $(BUILD)/logs/own_checks.log; \
-	[ "$$(cat $(BUILD)/logs/own_checks.status 2>/dev/null)" = 0 ] || { echo "signoff: an own check failed"; status=1; }; \
-	if [ $$status -ne 0 ]; then echo "signoff: a check failed"; else echo "signoff: every step exited 0"; fi; \
-	exit $$status
+	@failed=; summary=; \
+	$(call step,signoff,$(SIGNOFF_RUN)) \
+	$(foreach check,$(CHECKS),$(call step,$(check),$(check.$(check)))) \
+	$(call step,scan_sim,$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v) \
+	$(call step,xprop_netlist,$(MAKE) xprop-netlist XPROP_NETLIST=$(BUILD)/final/$(DESIGN).v) \
+	$(call verdicts,signoff)
 
 # Continuous integration, stopping at the first failure
 ci:

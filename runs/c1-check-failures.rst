@@ -367,3 +367,165 @@ drc_windows.py             a folder without window GDS                    exit 1
 The gate check of the clock report passed over gates whose copies had been buffered by repair: on r23 it
 judged 95 of 708 gates and said nothing of the rest. It now counts a gate's registers through the buffers
 below it (commit bf16001) and judges all 708. No layout has passed it yet (see ``release-1.2.rst``).
+
+Checks that run to the end
+--------------------------
+
+In release 1.2, ``make checks`` ran its six scripts as plain recipe lines, so the failing clock report
+stopped it before the hold-buffer bound. ``make signoff`` called ``make checks`` and so inherited the
+stop, and ``make datasheet`` stopped at the same report before the data sheet was written. The data
+sheet step, run by hand on r23, then failed on the clock report's lane 3 and on 4 of its 616
+cross-checks.
+
+Each check of ``make checks`` now runs whatever the earlier ones gave. It prints a line
+``check NAME: pass`` or ``check NAME: FAIL`` after each, a summary at the end, and exits non-zero if any
+check failed. ``make signoff`` runs the sign-off command first, then the six checks, the scan shift
+simulation and the reset X simulation of the final netlist in the same way, and prints every verdict,
+the sign-off command's included, in its summary. ``make datasheet`` keeps the clock report's whole
+output and its exit status in ``views/clock_report.txt`` and goes on to the data sheet whatever the
+report gave. The data sheet gives each lane's insertion delay at both corners with the clock report's
+verdict, and the report's overall verdict, but its exit status comes only from its own cross-checks and
+from its inputs. A clock report without a line for every lane tree, without an overall verdict or
+without its exit status fails the data sheet, and so does an overall verdict that disagrees with the
+exit status. The failing clock report still fails ``make checks`` and ``make signoff``.
+
+The four failing cross-checks were those of ``scan_out[0]`` at the fast corner with a 20 ps clock
+transition (rise and fall, earliest and latest). The arc is in the fast view, with no ``when``
+condition, as two ``rising_edge`` groups (the early one marked with an ``sdf_cond``). The router's
+timing-model writer chooses the transition axis of each arc on its own, and for this arc it left out
+20 ps. The data sheet script looked values up on the grid alone and gave none off it, because it
+assumed that every point lay on every table's axis.
+
+.. code-block:: text
+
+   woldgate_tap_fast.lib  scan_out[0] (template_609)  index_1("0,10,40,80,160,291.296")
+   woldgate_tap_fast.lib  scan_out[1] (template_605)  index_1("0,10,20,40,80,160,305.426")
+   woldgate_tap_slow.lib  scan_out[0] (template_527)  index_1("0,20,40,80,160,292.67")
+
+The view is correct as written, since a timer reading it interpolates between 10 and 40 ps. The script
+now interpolates between the two entries around a point on each axis, in the same way, and a point
+outside a table's range still gives no value and fails. Every point is still checked, and a value on
+the grid is read as before. ``make datasheet`` wrote both views again, and they are identical to
+release 1.2's, byte for byte.
+
+========================================== ================================ ================================
+run on r23                                 before the fix                   after the fix
+========================================== ================================ ================================
+``make checks``                            stopped at the clock report,     every check ran, clock report
+                                           hold-buffer bound not run        FAIL, hold buffers pass (4,190
+                                                                            of 6,000), exit 2
+``make datasheet RUN=r23 FLOW_THREADS=4``  stopped at the clock report      data sheet written, exit 0
+data sheet cross-checks                    612 of 616 within 3 ps, 4 with   616 of 616 within 3 ps
+                                           no view value
+fast ``scan_out[0]``, 20 ps, max rise      none                             view 158.74 ps, block 158.91 ps
+========================================== ================================ ================================
+
+.. code-block:: text
+
+   $ make checks
+   ...
+   checks summary:
+     check floorplan: pass
+     check route: pass
+     check slvt_share: pass
+     check gray_report: pass
+     check clock_report: FAIL
+     check hold_buffers: pass
+   checks: FAIL: clock_report                                                (make exit 2, 924 s)
+
+   $ make datasheet RUN=r23 FLOW_THREADS=4
+   ...
+   FAIL: func slow lane_clk3, func slow register clock gates, func fast register clock gates, ...
+   clock_report.py exit status 1
+   clock report FAIL (exit status 1), lanes 0 ok, 1 ok, 2 ok, 3 FAIL at slow
+   ok   fast   max clock to output    scan_out[0]        rise 20 ps/2.88 fF      158.74   158.91       0.16
+   ...
+   PASS: lane data sheet and 616 cross-checks of block against views        (make exit 0, 1,311 s)
+
+The largest differences between block and views were 0.10 ps for setup and hold and 1.07 ps for clock
+to output (slow, ``scan_out[2]``, earliest arrival).
+
+Each changed check was also run once on a bad input. The bad clock reports are copies of the clock
+report that release 1.2 kept for r23, with an exit status line added to the good copy, and the doctored view is a copy of r23's fast view with one entry raised by
+10 ps: the setup ``rise_constraint`` of ``lane0_data[0]`` at 20 ps on both axes, from 16.91 to 26.91 ps.
+For the ``make`` targets, the checks were replaced on the command line by stand-ins, and for
+``make signoff`` the sign-off command by ``false`` (``SIGNOFF_RUN=false``) and make's ``clean`` and
+``final`` calls by a script that skips them, so that r23 was neither removed nor rebuilt. The scan shift
+and reset X simulations ran for real on r23's final netlist.
+
+=========================== =============================================== ===================== ===============
+check                       bad input                                       bad input             good input
+=========================== =============================================== ===================== ===============
+``make checks``             clock report stand-in that prints FAIL, exit 1  FAIL, hold buffers    exit 0, six
+                                                                            still run, exit 2     stand-ins pass
+``make signoff``            sign-off command ``false``, clock report        2 FAIL, the other 7   not run
+                            stand-in that fails                             run, exit 2
+``lane_datasheet.py``       fast view with one setup entry 10 ps higher     exit 1, 1 of 616      exit 0, 616
+                                                                            FAIL, −10.00 ps       within 3 ps
+``lane_datasheet.py``       clock report without ``fast lane_clk2``         exit 1                exit 0
+``lane_datasheet.py``       clock report without its exit status line       exit 1                exit 0
+``lane_datasheet.py``       clock report with exit status 0 and a FAIL line exit 1                exit 0
+``lane_datasheet.py``       no clock report                                 exit 1                exit 0
+=========================== =============================================== ===================== ===============
+
+.. code-block:: text
+
+   $ make checks check.floorplan=true check.route=true check.slvt_share=true check.gray_report=true \
+       check.clock_report=clock_fail.sh 'check.hold_buffers=echo hold_buffers.py ran'
+   ...
+   run clock_report: clock_fail.sh
+   FAIL func  slow lane_clk3 sinks   1215 insertion   167.1 ps (limit 150)
+   FAIL: func slow lane_clk3
+   check clock_report: FAIL
+   run hold_buffers: echo hold_buffers.py ran
+   hold_buffers.py ran
+   check hold_buffers: pass
+   ...
+   checks: FAIL: clock_report                                                (make exit 2)
+
+   $ make signoff MAKE=make_no_rebuild.sh SIGNOFF_RUN=false check.floorplan=true ... \
+       check.clock_report=clock_fail.sh check.hold_buffers=true
+   test: make clean skipped
+   test: make final skipped
+   run signoff: false
+   check signoff: FAIL
+   ...
+   PASS: 12 chains shift, 21843 flops, 4 s
+   check scan_sim: pass
+   ...
+   PASS: checked 3000 core cycles, 3 words out, 0 faults, 1 s
+   check xprop_netlist: pass
+
+   signoff summary:
+     check signoff: FAIL
+     check floorplan: pass
+     ...
+     check clock_report: FAIL
+     check hold_buffers: pass
+     check scan_sim: pass
+     check xprop_netlist: pass
+   signoff: FAIL: signoff clock_report                                       (make exit 2)
+
+   $ python3 scripts/lane_datasheet.py build/flow --views views_doctored --clock-report build/flow/views/clock_report.txt \
+       --run r23 --out ds_doctored.rst
+   FAIL fast   setup                  lane0_data[0]      rise 20/20 ps            26.91    16.91     -10.00
+   fast   setup                  0        36              10.00 ps      1
+   FAIL: fast setup lane0_data[0] rise 20/20 ps                              (exit 1, 361 s)
+
+   $ python3 scripts/lane_datasheet.py build/flow --clock-report clock_report_no_lane2.txt --run r23 --out ds.rst
+   FAIL: clock report clock_report_no_lane2.txt has no line for fast lane_clk2            (exit 1)
+   $ python3 scripts/lane_datasheet.py build/flow --clock-report clock_report_nostatus.txt --run r23 --out ds.rst
+   FAIL: clock report clock_report_nostatus.txt has no overall verdict or no exit status (exit 1)
+   $ python3 scripts/lane_datasheet.py build/flow --clock-report clock_report_status0.txt --run r23 --out ds.rst
+   FAIL: clock report clock_report_status0.txt ends with 'FAIL: func slow lane_clk3, ...' but exit status 0   (exit 1)
+   $ python3 scripts/lane_datasheet.py build/flow --clock-report missing.txt --run r23 --out ds.rst
+   FAIL: missing clock report missing.txt                                    (exit 1)
+
+The good inputs are r23's own views and clock report, as ``make datasheet`` wrote them. The doctored
+view and the missing line fail where they should, and the data sheet passes on r23 although its clock
+report fails.
+
+No layout has passed every check yet, so ``make checks`` has been seen to exit 0 only with six passing
+stand-ins. A whole ``make signoff`` was not run, and the sign-off command's verdict was seen only for a
+stand-in. No point outside a table's range was put to the data sheet on a run. Such a point gives no
+view value and fails, as the four points of release 1.2 did.

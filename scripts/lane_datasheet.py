@@ -15,8 +15,10 @@ CORNERS = ("slow", "fast")
 TOLERANCE = 3.0
 
 # Transitions of the clock and data pins at which block and view are compared
-# All lie on every table's grid, so no interpolation enters the comparison. The
-# last one is near the tables' worst entries, at a slow data edge.
+# The view writer picks each arc's transition axis on its own, and an axis can
+# leave out 10 or 20 ps, so a point between two entries is interpolated as a
+# timer reading the view would. A point outside a table's range fails. The last
+# point is near the tables' worst entries, at a slow data edge.
 POINTS = ((0.0, 0.0), (20.0, 20.0), (0.0, 160.0))
 
 
@@ -107,16 +109,34 @@ class Table:
         return [value for row in self.values for value in row]
 
     def at(self, **point):
-        # Look up a grid point exactly, or give None off the grid
-        indices = []
+        # Interpolate between the entries around the point, or give None outside the table
+        spans = []
         for variable, axis in self.axes.items():
-            found = [i for i, index in enumerate(axis) if abs(index - point[variable]) < 1e-6]
-            if not found:
+            span = bracket(axis, point[variable])
+            if span is None:
                 return None
-            indices.append(found[0])
-        if len(indices) == 1:
-            return self.values[0][indices[0]]
-        return self.values[indices[0]][indices[1]]
+            spans.append(span)
+        if len(spans) == 1:
+            (low, high, weight), = spans
+            row = self.values[0]
+            return row[low] + weight * (row[high] - row[low])
+        (row_low, row_high, row_weight), (column_low, column_high, column_weight) = spans
+        low = self.values[row_low][column_low] + column_weight * (
+            self.values[row_low][column_high] - self.values[row_low][column_low])
+        high = self.values[row_high][column_low] + column_weight * (
+            self.values[row_high][column_high] - self.values[row_high][column_low])
+        return low + row_weight * (high - low)
+
+
+def bracket(axis, value):
+    # Find the entries on either side of a value and its weight between them
+    for i, index in enumerate(axis):
+        if abs(index - value) < 1e-6:
+            return i, i, 0.0
+    for i in range(len(axis) - 1):
+        if axis[i] < value < axis[i + 1]:
+            return i, i + 1, (value - axis[i]) / (axis[i + 1] - axis[i])
+    return None
 
 
 class View:
@@ -202,20 +222,37 @@ TREE = re.compile(r"^(ok|FAIL)\s+func\s+(slow|fast)\s+lane_clk(\d)\s+sinks\s+(\d
                   r"\(limit ([\d.]+)\) skew\s+([\d.]+) ps \(limit ([\d.]+)\)")
 
 
+STATUS = re.compile(r"^clock_report\.py exit status (\d+)$")
+
+
 def read_clock_report(path):
-    trees = {}
+    if not os.path.exists(path):
+        raise SystemExit(f"FAIL: missing clock report {path}")
+    trees, overall, status = {}, None, None
     with open(path) as source:
         for line in source:
-            match = TREE.match(line.strip())
+            line = line.strip()
+            match = TREE.match(line)
             if match:
                 verdict, corner, lane = match.group(1), match.group(2), int(match.group(3))
                 trees[corner, lane] = {"verdict": verdict, "insertion": float(match.group(5)),
                                        "insertion_limit": float(match.group(6)), "skew": float(match.group(7)),
                                        "skew_limit": float(match.group(8))}
+            elif line == "PASS: clock trees" or line.startswith("FAIL: "):
+                overall = line
+            elif STATUS.match(line):
+                status = int(STATUS.match(line).group(1))
     missing = [f"{corner} lane_clk{lane}" for corner in CORNERS for lane in LANES if (corner, lane) not in trees]
     if missing:
         raise SystemExit(f"FAIL: clock report {path} has no line for {', '.join(missing)}")
-    return trees
+
+    # Take the overall verdict only where it agrees with the exit status
+    if overall is None or status is None:
+        raise SystemExit(f"FAIL: clock report {path} has no overall verdict or no exit status")
+    if (status == 0) != (overall == "PASS: clock trees"):
+        raise SystemExit(f"FAIL: clock report {path} ends with '{overall}' but exit status {status}")
+    failed = overall[len("FAIL: "):].split(", ") if status else []
+    return trees, {"verdict": "FAIL" if status else "PASS", "status": status, "failed": failed}
 
 
 # Data-sheet figures
@@ -267,12 +304,39 @@ def list_table(header, rows, widths):
     return lines
 
 
+def lane_verdict(trees, lane):
+    failed = [corner for corner in CORNERS if trees[corner, lane]["verdict"] != "ok"]
+    return "ok" if not failed else "FAIL at " + " and ".join(failed)
+
+
+def clock_text(trees, report, limit):
+    lanes = {verdict: [str(lane) for lane in LANES if lane_verdict(trees, lane).startswith(verdict)]
+             for verdict in ("ok", "FAIL")}
+    text = f"The clock report bounds the insertion delay of each lane tree at {budget(limit)} at both corners."
+    for verdict, members in lanes.items():
+        if not members:
+            continue
+        names = " and ".join([", ".join(members[:-1]), members[-1]] if len(members) > 1 else members)
+        text += f" Its verdict is {verdict} for lane{'s' if len(members) > 1 else ''} {names}"
+        over = [f"{ps(trees[corner, int(lane)]['insertion'])} at {corner}" for lane in members
+                for corner in CORNERS if trees[corner, int(lane)]["verdict"] != "ok"]
+        text += f" ({', '.join(over)})." if over else "."
+    if report["failed"]:
+        items = report["failed"]
+        listed = " and ".join([", ".join(items[:-1]), items[-1]] if len(items) > 1 else items)
+        text += (f" The clock report as a whole fails, with exit status {report['status']}, on {listed}. "
+                 "The data sheet states these figures as timed and does not judge them.")
+    else:
+        text += " The clock report as a whole passes."
+    return text
+
+
 def worst_over_lanes(figures, corner, kind):
     value, pin = max(figures["lanes"][corner, lane][kind] for lane in LANES)
     return value, pin
 
 
-def datasheet(views, constraints, trees, figures, run, sdc, comparison, tolerance):
+def datasheet(views, constraints, trees, report, figures, run, sdc, comparison, tolerance):
     names = " and ".join(f"``{os.path.basename(view.path)}``" for view in views.values())
     lines = wrap(f"The tables below are generated by ``scripts/lane_datasheet.py`` from the Liberty views {names}, "
                  f"the clock report (``scripts/clock_report.py``) and the budgets of ``{sdc}``, for flow run {run}.")
@@ -339,9 +403,13 @@ def datasheet(views, constraints, trees, figures, run, sdc, comparison, toleranc
         for kind in ("setup", "hold"):
             row += [ps(figures["lanes"][corner, lane][kind][0]) for corner in CORNERS]
         row += [ps(trees[corner, lane]["insertion"]) for corner in CORNERS]
+        row.append(lane_verdict(trees, lane))
         rows.append(row)
     lines += list_table(["lane", "setup, slow", "setup, fast", "hold, slow", "hold, fast",
-                         "insertion, slow", "insertion, fast"], rows, (10, 15, 15, 15, 15, 15, 15))
+                         "insertion, slow", "insertion, fast", "clock report"], rows,
+                        (8, 13, 13, 13, 13, 13, 13, 14))
+    lines.append("")
+    lines += wrap(clock_text(trees, report, figures["insertion_limit"]))
     lines.append("")
     lines += wrap(comparison_text(comparison, tolerance))
     return "\n".join(lines) + "\n"
@@ -564,6 +632,7 @@ def comparison_text(rows, tolerance):
     text = (f"The setup and hold columns were checked against the routed block itself, timed at both corners "
             f"on the final netlist and parasitics with the functional constraints as the views were written, "
             f"without the constraints' drivers and without derates, and with clock/data transitions of {points}. "
+            f"A transition between two entries of a table's axis takes the value interpolated between them. "
             f"The input delay and the clock uncertainty were set to zero, so that the "
             f"slack of each pin gives its own setup or hold time. Five or six pins of each lane were timed, "
             f"{len(pins)} in all: ``lane{{n}}_data[0]``, ``lane{{n}}_data[63]``, ``lane{{n}}_valid``, "
@@ -601,8 +670,10 @@ def main():
         print(f"reading {path}", flush=True)
         views[corner] = View(path)
     constraints = read_constraints(args.sdc)
-    trees = read_clock_report(args.clock_report)
+    trees, report = read_clock_report(args.clock_report)
     figures = collect(views, constraints, trees)
+    print(f"clock report {report['verdict']} (exit status {report['status']}), "
+          f"lanes {', '.join(f'{lane} {lane_verdict(trees, lane)}' for lane in LANES)}", flush=True)
 
     rows = None
     if not args.table_only:
@@ -611,19 +682,21 @@ def main():
 
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     with open(args.out, "w") as out:
-        out.write(datasheet(views, constraints, trees, figures, args.run, args.sdc, rows, args.tolerance))
+        out.write(datasheet(views, constraints, trees, report, figures, args.run, args.sdc, rows, args.tolerance))
     print(f"wrote {args.out}")
 
-    failures = [f"clock report {corner} lane_clk{lane}" for (corner, lane), tree in sorted(trees.items())
-                if tree["verdict"] != "ok"]
+    # Fail on the cross-checks alone
+    # The clock report's verdict is stated in the data sheet and judged by the project's checks.
+    failures = []
     if rows is not None:
-        failures += [f"{row['corner']} {row['kind']} {row['port']} {row['rise_fall']} {row['point']}"
+        failures = [f"{row['corner']} {row['kind']} {row['port']} {row['rise_fall']} {row['point']}"
                      for row in rows if row["state"] != "ok"]
     if failures:
         shown = ", ".join(failures[:8]) + (f" and {len(failures) - 8} more" if len(failures) > 8 else "")
         print(f"FAIL: {shown}")
         sys.exit(1)
-    print("PASS: lane data sheet" + (" and block against views" if rows is not None else ""))
+    checked = f" and {len(rows)} cross-checks of block against views" if rows is not None else ""
+    print(f"PASS: lane data sheet{checked}")
 
 
 if __name__ == "__main__":
