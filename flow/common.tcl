@@ -161,3 +161,166 @@ proc report_stage {name} {
   report_design_area >> $file
   puts "stage $name: [join $summary {, }], tns [format %.1f [total_negative_slack -max]] ps"
 }
+
+# Size the clock gate copies against their free siblings
+# Each copy's free siblings are found as the clock report finds them: the
+# free registers under the copy's clock net, or a level up. Where the copy's
+# registers lie more than clone_trim from them at SS or FF, the one buffer
+# below the copy and then the copy itself take the size that brings them
+# closest. With delay set, a copy still early gets a small buffer ahead of
+# its clock pin. Sizing keeps every net, so the step also serves on routed
+# wires read from a SPEF.
+proc clock_loads {net} {
+  get_pins -quiet -of_objects $net -filter "direction == input"
+}
+
+proc registers_below {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach pin [clock_loads $net] {
+      set inst [get_cells -of_objects $pin]
+      if {[info exists ::clock_register([get_full_name $inst])]} { lappend found $pin }
+      if {![string match BUF* [get_property $inst ref_name]]} continue
+      foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+        lappend nets [get_nets -of_objects $output]
+      }
+    }
+  }
+  return $found
+}
+
+proc mean_arrival {pins scene} {
+  set times {}
+  foreach pin $pins {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $master] || [lsearch -exact $::macro_masters $master] >= 0} continue
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    if {[regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+      lappend times [expr {($early + $late) / 2.0}]
+    }
+  }
+  if {![llength $times]} { return "" }
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+proc copy_offset {gated free} {
+  set worst 0.0
+  foreach scene {slow fast} {
+    set offset [expr {[mean_arrival $gated $scene] - [dict get $free $scene]}]
+    if {abs($offset) > abs($worst)} { set worst $offset }
+  }
+  return $worst
+}
+
+proc balance_gate_copies {stage delay} {
+  global clone_trim clone_sizes clone_below_buffers clone_delay_buffers
+  set block [ord::get_db_block]
+  array unset ::clock_register
+  foreach cell [all_registers -edge_triggered -cells] { set ::clock_register([get_full_name $cell]) 1 }
+  set trimmed 0
+  set delayed 0
+  set before {}
+  set after {}
+  foreach gate [get_cells -quiet -filter "ref_name =~ ICG*"] {
+    set name [get_full_name $gate]
+    set clock_net [get_nets -quiet -of_objects [get_pins $name/CLK]]
+    if {![llength $clock_net]} continue
+    set gated_net [get_nets -of_objects [get_pins $name/GCLK]]
+    set gated [registers_below $gated_net]
+    if {![llength $gated]} continue
+
+    # Find the free siblings, a level up where the gate's own net has none
+    set net $clock_net
+    set level 0
+    set siblings [registers_below $net]
+    while {![llength $siblings] && $level < 3} {
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {![llength $driver] || ![string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} break
+      set net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+      incr level
+      set siblings [registers_below $net]
+    }
+    set free {}
+    foreach scene {slow fast} { dict set free $scene [mean_arrival $siblings $scene] }
+    if {[dict get $free slow] eq "" || [dict get $free fast] eq "" || [mean_arrival $gated slow] eq ""} continue
+    set offset [copy_offset $gated $free]
+    lappend before $offset
+    if {abs($offset) <= $clone_trim} {
+      lappend after $offset
+      continue
+    }
+
+    # Try the buffer below first, then the copy
+    set candidates {}
+    set buffers [lmap pin [clock_loads $gated_net] {
+      set inst [get_cells -of_objects $pin]
+      if {![string match BUF* [get_property $inst ref_name]]} continue
+      set inst
+    }]
+    if {[llength $buffers] == 1} {
+      lappend candidates [list [lindex $buffers 0] $clone_below_buffers]
+    }
+    lappend candidates [list $gate $clone_sizes]
+    foreach candidate $candidates {
+      lassign $candidate inst masters
+      foreach master $masters {
+        set kept [get_property $inst ref_name]
+        if {$master eq $kept} continue
+        replace_cell $inst $master
+        set trial [copy_offset $gated $free]
+        if {abs($trial) < abs($offset)} {
+          set offset $trial
+        } else {
+          replace_cell $inst $kept
+        }
+      }
+    }
+
+    # Delay a copy still early by a buffer ahead of its clock pin
+    if {$delay && $offset < -$clone_trim} {
+      set copy [$block findInst $name]
+      set clock_iterm [$copy findITerm CLK]
+      set tree_net [$clock_iterm getNet]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clone_delay_buffers 0]] ${name}_delay]
+      set delayed_net [odb::dbNet_create $block ${name}_delay]
+      $delayed_net setSigType CLOCK
+      lassign [$copy getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $tree_net
+      [$buffer findITerm Y] connect $delayed_net
+      $clock_iterm disconnect
+      $clock_iterm connect $delayed_net
+      set delay_cell [get_cells ${name}_delay]
+      set best ""
+      foreach master $clone_delay_buffers {
+        if {$master ne [get_property $delay_cell ref_name]} { replace_cell $delay_cell $master }
+        set trial [copy_offset $gated $free]
+        if {abs($trial) < abs($offset)} {
+          set offset $trial
+          set best $master
+        }
+      }
+      if {$best eq ""} {
+        $clock_iterm disconnect
+        $clock_iterm connect $tree_net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $delayed_net
+      } else {
+        replace_cell $delay_cell $best
+        incr delayed
+      }
+    }
+    lappend after $offset
+    incr trimmed
+  }
+  if {![llength $before]} { error "$stage: no clock gate copy with free siblings" }
+  set limit 10.0
+  set beyond_before [llength [lmap value $before { if {abs($value) <= $limit} continue; set value }]]
+  set beyond_after [llength [lmap value $after { if {abs($value) <= $limit} continue; set value }]]
+  puts [format "%s: sized %d of %d gate copies, %d behind a buffer; beyond %.0f ps: %d before, %d after; registers from %+.1f..%+.1f to %+.1f..%+.1f ps of their free siblings" \
+    $stage $trimmed [llength $before] $delayed $limit $beyond_before $beyond_after \
+    [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
+}

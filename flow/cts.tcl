@@ -123,6 +123,150 @@ set_dont_use $clone_dont_use
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $core_skew -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
+# Take the branching level out of the lane trees
+# On lane 3 the tree builder can put two buffers of fanout two between the
+# root and the branch buffers, which cost about 16 ps at SS against the lane
+# trees' 150 ps bound (flow run r23). The root then drives the branch buffers
+# itself, as it did in release 1.1, where it took five of them.
+foreach lane {0 1 2 3} {
+  set top_net ""
+  foreach iterm [[[$block findBTerm lane_clk$lane] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { set top_net [[[$iterm getInst] findITerm Y] getNet] }
+  }
+  set middles {}
+  set branches {}
+  foreach iterm [$top_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set loads {}
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$load isOutputSignal]} continue
+        if {![string match BUF* [[[$load getInst] getMaster] getName]]} { set loads {}; break }
+        lappend loads $load
+      }
+    }
+    if {[llength $loads] == 0 || [llength $loads] > 2} { set middles {}; break }
+    lappend middles $inst
+    lappend branches {*}$loads
+  }
+  if {[llength $middles] == 0 || [llength $branches] > 6} continue
+  foreach inst $middles {
+    set net [[$inst findITerm Y] getNet]
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      $load disconnect
+      $load connect $top_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  puts "cts: lane_clk$lane root drives [llength $branches] branch buffers, [llength $middles] removed"
+}
+
+# Place and size the top of each lane tree
+# The tree builder puts a lane root at the middle of its sinks, so the port's
+# driver alone drives up to 90 um of clock wire, and it sizes the root and
+# branch buffers by load alone. The root is moved halfway to the buffers it
+# drives, each branch buffer to the corner of its loads nearest the root, and
+# the root and branch buffers try the two largest clock buffers. A change is
+# kept only where the lane's latest register is no later (derated figures).
+proc lane_latest {clock} {
+  estimate_parasitics -placement
+  set latest 0
+  foreach pin [all_registers -edge_triggered -clock $clock -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF" && $arrival > $latest} { set latest $arrival }
+  }
+  return $latest
+}
+
+proc buffer_loads {inst} {
+  set loads {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { lappend loads [$iterm getInst] }
+  }
+  return $loads
+}
+
+set top_sizes [list [lindex $clock_buffers end] $clock_root_buffer]
+foreach lane {0 1 2 3} {
+  set clock lane_clk$lane
+  set port [$block findBTerm $clock]
+  set root ""
+  foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm isInputSignal]} { set root [$iterm getInst] }
+  }
+  set branches [buffer_loads $root]
+  if {$root eq "" || [llength $branches] == 0} continue
+  set before [lane_latest $clock]
+
+  # Move the root halfway to its loads
+  lassign [$port getFirstPinLocation] found pin_x pin_y
+  set sum_x 0
+  set sum_y 0
+  foreach inst $branches {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $branches]
+  lassign [$root getLocation] old_x old_y
+  $root setLocation [expr {($pin_x + $sum_x / $count) / 2}] [expr {($pin_y + $sum_y / $count) / 2}]
+  set latest [lane_latest $clock]
+  if {$latest >= $before} {
+    $root setLocation $old_x $old_y
+    set latest $before
+  }
+
+  # Move each branch buffer toward the root
+  lassign [$root getLocation] root_x root_y
+  foreach inst $branches {
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    lassign [$inst getLocation] old_x old_y
+    $inst setLocation [expr {max([tcl::mathfunc::min {*}$xs], min([tcl::mathfunc::max {*}$xs], $root_x))}] \
+      [expr {max([tcl::mathfunc::min {*}$ys], min([tcl::mathfunc::max {*}$ys], $root_y))}]
+    set trial [lane_latest $clock]
+    if {$trial > $latest} {
+      $inst setLocation $old_x $old_y
+    } else {
+      set latest $trial
+    }
+  }
+
+  # Size the root and branch buffers
+  foreach inst [concat [list $root] $branches] {
+    set best [[$inst getMaster] getName]
+    foreach master $top_sizes {
+      if {$master eq $best} continue
+      replace_cell [get_cells [$inst getName]] $master
+      set trial [lane_latest $clock]
+      if {$trial < $latest} {
+        set latest $trial
+        set best $master
+      }
+    }
+    replace_cell [get_cells [$inst getName]] $best
+  }
+  puts [format "cts: %s top of tree, latest register %.1f -> %.1f ps derated" $clock $before $latest]
+}
+
+# Even out the gate copies against their free siblings
+# On estimated wires the builder left the registers of the copies 6.5 ps
+# ahead of the free registers beside them on average at SS, and 95 copies
+# beyond 10 ps (flow run r23). The routed repair sizes them again on the
+# extracted wires.
+estimate_parasitics -placement
+balance_gate_copies cts 1
+
 # Hang each SRAM clock gate on the register tree
 # The gate stands next to its macro pin and takes the net one level above the
 # nearest ungated register leaf buffer. A gate driving a macro pin is slower

@@ -17,6 +17,13 @@ puts "eco: routed setup $setup_slack ps, hold $hold_slack ps, both modes"
 # Setup repair before routing can leave a small driver on a long net, which
 # only the extracted wires show.
 global_route -start_incremental
+
+# Size the gate copies again on the extracted wires
+# On the tree stage's estimated wires the router's timer placed some copies
+# up to 8 ps later than the open timer does on the routed block (trial t3).
+# Sizing keeps every net and its extracted wire.
+balance_gate_copies eco 0
+
 repair_design -slew_margin $routed_slew_margin -cap_margin $routed_slew_margin
 puts "eco: upsized [upsize_slew_drivers 7_route] drivers over the slew limit"
 

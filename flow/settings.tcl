@@ -96,6 +96,16 @@ set clone_gate ICGx4_ASAP7_75t_L
 set clone_size 24
 set clone_span 45.0
 set clone_dont_use {ICGx5* ICGx6* ICGx8* ICGx*DC_*}
+# Copies beyond this many ps of their free siblings are sized again after the
+# tree and after routing; the clock report allows 10. Each cell is tried at
+# low and regular threshold, since the sizes alone step by about 6 ps.
+set clone_trim 4.0
+proc both_thresholds {names} {
+  concat {*}[lmap name $names { list ${name}_ASAP7_75t_L ${name}_ASAP7_75t_R }]
+}
+set clone_sizes [both_thresholds {ICGx1 ICGx2 ICGx3 ICGx4}]
+set clone_below_buffers [both_thresholds {BUFx4 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}]
+set clone_delay_buffers [both_thresholds {BUFx2 BUFx3 BUFx4}]
 set lane_skew 60
 set hold_margin 10
 # Routing and the shift-mode hold buffers take about 15 ps of setup after the tree
