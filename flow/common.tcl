@@ -164,12 +164,13 @@ proc report_stage {name} {
 
 # Size the clock gate copies against their free siblings
 # Each copy's free siblings are found as the clock report finds them: the
-# free registers under the copy's clock net, or a level up. Where the copy's
-# registers lie more than clone_trim from them at SS or FF, the one buffer
-# below the copy and then the copy itself take the size that brings them
-# closest. With delay set, a copy still early gets a small buffer ahead of
-# its clock pin. Sizing keeps every net, so the step also serves on routed
-# wires read from a SPEF.
+# free registers under the copy's clock net, or a level up. The SRAM clock
+# gates are sized too, since the report counts an SRAM clock pin as a
+# register. Where the copy's registers lie more than clone_trim from them at
+# SS or FF, the one buffer below the copy and then the copy itself take the
+# size that brings them closest. With delay set, a copy still early gets a
+# small buffer ahead of its clock pin, and its clock net then loses its
+# extracted wire until the stage routes it.
 proc clock_loads {net} {
   get_pins -quiet -of_objects $net -filter "direction == input"
 }
@@ -181,7 +182,10 @@ proc registers_below {net} {
     set nets [lassign $nets net]
     foreach pin [clock_loads $net] {
       set inst [get_cells -of_objects $pin]
-      if {[info exists ::clock_register([get_full_name $inst])]} { lappend found $pin }
+      set master [get_property $inst ref_name]
+      if {[info exists ::clock_register([get_full_name $inst])] || [lsearch -exact $::macro_masters $master] >= 0} {
+        lappend found $pin
+      }
       if {![string match BUF* [get_property $inst ref_name]]} continue
       foreach output [get_pins -of_objects $inst -filter "direction == output"] {
         lappend nets [get_nets -of_objects $output]
@@ -194,8 +198,7 @@ proc registers_below {net} {
 proc mean_arrival {pins scene} {
   set times {}
   foreach pin $pins {
-    set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match ICG* $master] || [lsearch -exact $::macro_masters $master] >= 0} continue
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
     with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
     if {[regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
       lappend times [expr {($early + $late) / 2.0}]
