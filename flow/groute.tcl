@@ -12,7 +12,7 @@ foreach {layer adjustment} $groute_adjustment {
 
 # Route globally
 # Every round is run, without the router's early end.
-global_route -congestion_report_file $build_dir/reports/congestion.rpt -congestion_iterations 50 -verbose
+global_route -congestion_report_file $build_dir/reports/congestion.rpt -congestion_iterations 100 -verbose
 
 # Repair on routed estimates
 estimate_parasitics -global_routing
