@@ -533,3 +533,165 @@ are that review's findings. DR-35 and DR-36 were found by the trials and flow ru
        the router closes a region's rows to every other cell and global routing
        then overflowed at the region's edge.
      - clock report of each flow run (lane trees), global routing overflow
+
+Release 1.3 review
+------------------
+
+Release 1.2 was signed off, but its own clock report failed on lane 3's tree
+(167.1 ps at SS against the plan's 150 ps) and on 81 of the 708 clock gates, and
+with it ``make signoff`` and ``make datasheet``. A reviewer given the requirements,
+the plan with its release 1.3 section and release 1.2's records reported DR-37 to
+DR-41. The plan of the change that followed was reviewed against the requirements
+by a reviewer who had no part in it, and DR-42 to DR-48 are that review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 28 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-37
+     - Moving the elastic buffer's storage and read select west to shorten lane
+       3's tree needs a register that the RTL does not have. The read word is
+       ``storage[read_pointer]``, combinational into the gearbox's ``word_bytes``,
+       ``remaining`` and ``pending`` registers in one core cycle. A wire from west
+       to east would land on the read pointer to gearbox path, the worst at SS in
+       flow runs r2, r4 and r8 (+3.6, +19.3 and +18.0 ps), and a registered read
+       stage changes the latency from 38 to 40 cycles against the frozen
+       testbench.
+     - high
+     - The read select stays where it is, and the move is dropped from the plan.
+     - the comparison of lane 3's sinks in r18 and r23 (DR-38)
+   * - DR-38
+     - The records contradict the stated cause. The same reader serves all four
+       links and predates release 1.0, lane 3 met the bound in release 1.0 (at most
+       134.2 ps) and 1.1 (at most 144.3 ps), and a release 1.2 trial with release
+       1.1's placement reached 175 ps at the tree stage against 155 ps. The cause
+       lies in release 1.2's flow.
+     - high
+     - The two runs part at the tree stage. Lane 3's registers lie in the same
+       place in both (x 1.2 to 125 um, y 42 to 97 um), but the builder put a
+       level of two fanout-two buffers under the root in release 1.2 (four
+       levels, 166.2 ps at the tree stage against 147.7 ps), on either release's
+       placement. The tree stage now lets the root drive the branch buffers
+       itself where the builder made that level, then moves and sizes the root
+       and branch buffers of each lane tree, keeping a change only where the
+       lane's latest register comes no later.
+     - run record t2 (lane trees in r18, r23 and the trial), clock report at
+       sign-off
+   * - DR-39
+     - ``scripts/lane_datasheet.py`` fails whenever the clock report fails a lane,
+       so its 616 cross-checks of the views and the hand-off view itself depend on
+       lane 3's tree, and a listed miss of a plan limit stops ``make datasheet``.
+     - medium
+     - The data sheet states each lane's insertion and the clock report's verdict,
+       and its exit status comes from its own cross-checks. ``make checks`` and
+       ``make signoff`` run every check to the end and fail if any failed. A list
+       that excuses an own check was rejected, since a failing check stays failing
+       and listed.
+     - ``make datasheet`` on the release build, each changed check seen failing on
+       a bad input (check failure record c1)
+   * - DR-40
+     - DRC draws run beside the flow runs judge a GDS that the release replaces.
+       The window count merged folders without checking that they cut the same
+       GDS, a seed repeats its windows (the default draw picked 98 of the same 100
+       windows on r9 and r10), so seeds 1 to 10 add nothing new on the next build,
+       and release 1.2's draws filled the disk.
+     - medium
+     - Draws run only on the release build, with seeds from 11 upward, each in a
+       folder of its own that is deleted once its windows and markers are recorded.
+       ``scripts/drc_windows.py`` refuses folders of different GDS files and
+       locates every unchecked window.
+     - DRC table of the release 1.3 record
+   * - DR-41
+     - All 81 gate misses are early (down to -15.4 ps at SS, the latest +10.0 ps).
+       A builder that ignored the delay below a copy would make its registers late,
+       so the tree stage over-allows that delay. The SRAM gates, taken off before
+       the tree, give no precedent for the copies.
+     - medium
+     - The copies beyond the limit hang 5 to 7 ps early in the tree with a large
+       buffer below a small copy, and the cell sizes step by about 6 ps, which
+       the builder does not trim. After the tree and again on the routed repair's
+       extracted wires, each copy more than 4 ps from its free siblings at SS or
+       FF takes the size and threshold of the copy and of the buffer below it
+       that bring it closest, and a copy still early a small buffer ahead of its
+       clock pin. The clock report's check is unchanged.
+     - run record t3 (gate copies), the clock report's gate check at SS and FF
+   * - DR-42
+     - With the added level removed, lane 3 reached 150.4 ps at the tree stage,
+       over the bound before routing (release 1.2 added 0.9 ps in routing).
+     - high
+     - The tree stage also moves the root of each lane tree halfway toward its
+       branch buffers and each branch buffer toward the root, and tries the two
+       largest clock buffers for both, keeping a change only where the lane's
+       latest register comes no later: 137.0 ps at the tree stage on release
+       1.2's placement. A region for the far elastic buffer entries was not
+       tried again (see DR-36).
+     - clock report of the release's sign-off run
+   * - DR-43
+     - The rule that removes a level matches one shape of tree, so another shape
+       after a placement change would pass it by, and the lane and gate steps
+       were measured apart.
+     - medium
+     - Release 1.1's tree stage on its own placement was rerun and gave its three
+       levels again (run record t2), so the level comes from the builder's
+       response to small changes of its input. The top-of-tree step acts on the
+       measured latest register of every lane whatever the shape, and the clock
+       report judges each lane at sign-off. The lane steps run before the gate
+       copies are balanced, and the release's sign-off run gives the combined
+       figures. The removal rule itself stays narrow, which is a known weakness.
+     - clock report of the release's sign-off run
+   * - DR-44
+     - The balancing ran once, on estimated wires, before repair and routing. Two
+       copies stayed beyond 10 ps there, and routing moved copies early.
+     - high
+     - The routed repair balances the copies again on the extracted wires, where
+       the router's timer agrees with sign-off's, and each cell is also tried at
+       regular threshold for steps finer than the sizes give. On release 1.2's
+       routed trial the router's timer counted 11 copies beyond 10 ps before it
+       and none after (-7.1 to +7.5 ps). No loop runs on the clock report itself.
+     - the clock report's gate check at SS and FF on the release's sign-off run
+   * - DR-45
+     - The balancing judges 688 copies where the clock report judges 708 gates,
+       and a buffer ahead of a copy moves the report's reference up a level.
+     - medium
+     - The 20 other gates drive the SRAM clock pins. The flow's timing marks the
+       SRAMs as macros and leaves them out, and the clock report, which reads the
+       kit's views, times their clock pins as registers. They are hung after the
+       tree by their own rule and judged by the report. A buffer ahead of a copy
+       is kept only where the copy's registers come closer to the siblings that
+       the step found, and the report then judges the new arrangement. The size
+       kept is the one with the smaller worse error of SS and FF, and the report
+       gives each corner's range.
+     - the clock report's gate check at SS and FF on the release's sign-off run
+   * - DR-46
+     - The DRC coverage can't be shown to pass release 1.2's count on a new
+       layout, and a loop over the sign-off DRC with a count of its windows is a
+       wrapper of a sign-off check.
+     - medium
+     - Rejected in part. The draws are the sign-off command run as it stands with
+       a seed, and the count reads only which windows each draw cut, never its
+       verdict. The draws run on the release build only, with seeds from 11, and
+       each draw's windows and markers go into the release record before its
+       folder is deleted. The count is stated against release 1.2's 395 whether
+       or not it passes it.
+     - DRC table of the release 1.3 record
+   * - DR-47
+     - The data sheet's fix holds only if 20 ps lies inside the table's clock
+       transition axis.
+     - low
+     - The fast view's axis for that arc runs from 0 to 291.3 ps, so 20 ps is
+       interpolated, never extrapolated. A point outside a table's range still
+       fails the check.
+     - ``make datasheet`` on the release build (check failure record c1)
+   * - DR-48
+     - The 40 mW bound on the standard cells has no baseline, since the SRAMs may
+       draw 42 mW on the workload by the requirements' figures.
+     - low
+     - Rejected. Sign-off's power check splits the total, and release 1.2 drew
+       38.7 mW in the standard cells of 90.0 mW (sign-off run s9). The bound is a
+       goal of the sign-off configuration.
+     - power check of the release's sign-off run

@@ -46,6 +46,8 @@ r21 (r19-hold-recovery) 10c7c7e (tree)   groute      -        -        -        
 r22 (r19-hold-recovery) fcfaffe          final, GDS  +30.5    0        +11.7    0        0     n/a   
 r23 (r19-hold-recovery) 56f544c (tree)   final, GDS  +30.2    0        +11.9    0        0     30741 
 r23 again (release-1.2) 56f544c          final, GDS  +30.2    0        +11.9    0        0     30741 
+r24 (t2-lane-trees)     70d1c63 (tree)   final, GDS  +46.5    0        +11.6    1        0     30626 
+r25 (release-1.3)       856954b          final, GDS  +46.7    0        +10.3    0        0     30631 
 ======================= ================ =========== ======== ======== ======== ======== ===== ======
 
 Runs r1 to r10 were made from a working tree with uncommitted changes to the flow, so none has a commit of
@@ -64,6 +66,15 @@ stage change went into commit 10c7c7e; r20 was stopped after the tree stage, and
 routing. Runs r19 and r22 were overwritten in the build folder before their area was read. ``make
 signoff`` built r23 again from nothing in a clean checkout of commit 56f544c (sign-off run s9), with the
 same DEF at the end, and it is release 1.2.
+
+Runs r24 and r25 are release 1.3. Run r24 reran the tree stage and everything after it on r23's
+placement in ``build/flow``, from the working tree while commit 70d1c63 was written, with that commit's
+flow inputs; its global routing left one gcell edge a track over its adjusted capacity, with free tracks
+(``t2-lane-trees.rst``, ``t3-gate-copies.rst``). ``make signoff`` built r25 from nothing in a clean
+checkout of commit 856954b (sign-off run s12), and it is release 1.3. Trials t3 to t6 of the gate
+copies ran the stages from the tree, or only the routed repair and the final stage, on r23's placement
+in folders of their own and are recorded in ``t3-gate-copies.rst``; the lane trials of t2 ran the tree
+stage alone.
 
 Runs r15 to r18 are the gated design of release 1.1, built with 8 threads. Run r15 was made from a
 working tree on top of commit 2f42ac7, and r16 from the working tree while commit f926537 was written, with
@@ -95,6 +106,8 @@ Records
 - r19 to r23: gate copies low in the tree, chains stitched again by clock leaf, the lane placement
   (``r19-hold-recovery.rst``)
 - t1: the flow's setup against sign-off's on r18 (``t1-setup-agreement.rst``)
+- t2 and r24: lane 3's tree in r18 and r23, and the top of the lane trees (``t2-lane-trees.rst``)
+- t3 to t6 and r24: the gate copies against their free siblings (``t3-gate-copies.rst``)
 
 Sign-off runs and the mutant runs have records of their own:
 
@@ -109,6 +122,8 @@ Sign-off runs and the mutant runs have records of their own:
   (flow run r18), and the release run on s8's build (``release-1.1.rst``)
 - s9, the release run of release 1.2 and its DRC draws: make signoff on commit 56f544c (flow run r23
   built again), and the release run on s9's build (``release-1.2.rst``)
+- s12, the release run of release 1.3 and its DRC draws: make signoff on commit 856954b (flow run r25),
+  and the release run on s12's build (``release-1.3.rst``)
 
 Run r9 is r8's settings run again in ``build/flow`` by ``make FLOW_THREADS=4 final``,
 in 14 minutes on 4 threads. Its stage figures equal r8's to the last digit. Its routed netlist was proved

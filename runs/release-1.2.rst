@@ -291,6 +291,11 @@ release run (default draw)   none  385         104828
 The default draw and ten seeds checked 385 of the die's 500 windows (77%), against 383 for release 1.0
 and 100 for release 1.1. The other 115 windows were not checked.
 
+Release 1.3's count, which places each cut on the sign-off grid of 25 by 20 windows, finds 395 windows in
+the same eleven draws: the count above took two windows as one where their small shapes' centres lay
+within 3 um, which happens beside the SRAMs. The table's two right columns also hold the running count
+and the marker lines, not the new windows and the running count that their headings name.
+
 What the notes of sign-off leave to the project
 -----------------------------------------------
 

@@ -2,25 +2,28 @@ Woldgate-TAP hand-off views
 ===========================
 
 The views were written from the layout in build folder ``flow`` at commit
-``56f544cdeac79f71801adeb27fb30376d7de43da``. The working tree was not clean, 1 paths differ from the commit.
+``856954b2ce201914e94d46c71e581073e90182e0``. The working tree was not clean, 4 paths differ from the commit.
 
 .. code-block:: text
 
+    M runs/layout.png
+    M runs/layout_small.png
     M runs/signoff.csv
+    M runs/units.png
 
 All 45 stage inputs that the build folder records match the working tree.
 
 ============================  ===========  ================================================================
 file                          bytes        sha256
 ============================  ===========  ================================================================
-woldgate_tap.gds              180,473,170  098bd80df6f299b76484b05d350755d6dafd46cba04cb65e2bd0038a00da29cc
-woldgate_tap.lef                6,366,812  aa5c8d06b5c01b90bfb5bd7d614c492c3cc344204f7a0334a2b0b960be5330e2
-woldgate_tap.spef             233,486,668  7677ab74d5f809a8734fc2b34db81cccc19ef1f4154f252a016b5770387adabc
-woldgate_tap.v                 24,692,540  31837d8cfd5b87635bc47364d7c720d5877faa5bef477928aeb5ce13b6d9ea57
-woldgate_tap_fast.lib           1,264,639  0a4638949da7e3d20a9cca6900315ff3696155ec1e1e2fb234b98ade0c65d890
-woldgate_tap_func.sdc             213,545  1729ef36415bc126c45728b16a834690ce6a36502a8f3a11cc326de68a9a8cd8
-woldgate_tap_gray.rst               2,098  67fec478adfb478729522826f3dc0dfc9597f82ce2d85c70cdde6cc0eea548be
-woldgate_tap_scan_chains.rst        1,750  0489cc010126746d5e1891081723ad09b09984dff1bd8bb2ad3ed912205175fe
-woldgate_tap_shift.sdc          2,273,421  65433c3e25c24fbe9dc1c405b82d7bc76ac893a3978ae37e5aee898adad1ffbd
-woldgate_tap_slow.lib           1,275,242  1edacec51cb4652a9429fee926aadb106c62fc1ec817b8696195f228c436a96b
+woldgate_tap.gds              182,748,790  bcff70d0bb307c9fc10839bcd9ec02ec8e9e1dae6d54327a4c66e6c240e3bde4
+woldgate_tap.lef                6,537,695  567f951c1c9611741eacbb923d3f2822b774873921c15d6630057eb7c8a4c57d
+woldgate_tap.spef             234,303,690  e4d97669bc26c5714715d0c7167e69dd8a822134cc9282d9aed7129bcde57503
+woldgate_tap.v                 25,231,277  2a400ea8af34dbfafe179eb5285e5a3eae7e7a6e16991737953e5832d0f9a7ad
+woldgate_tap_fast.lib           1,264,672  8a65d418ec85364eb650f0f82496be3fc27139cc448997075b3a90a14ad7eb14
+woldgate_tap_func.sdc             216,449  8cf0538cf02976317cdb8026df924e0bbe36885ad969e5237f7912283052abf6
+woldgate_tap_gray.rst               2,098  11e78e6d1917fa2f23e209a01e8676dc774889b3e365527debfc0040a5d76ea1
+woldgate_tap_scan_chains.rst        1,750  be1ae18a31cca160032bc7c680504eda2df0303bb8e6cd8a06bed3b57417dd2d
+woldgate_tap_shift.sdc          2,272,557  c4dc7aa02b13c942df5fa69beb2a81223b65e6a525dfb135720af6edf0e841af
+woldgate_tap_slow.lib           1,252,719  e5c5504616264bc811fdc73d7165c3e0747dcb035799ffa0e471341667e52c5e
 ============================  ===========  ================================================================

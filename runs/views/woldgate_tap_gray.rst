@@ -10,13 +10,13 @@ launch and 340 ps for the spread, and every time is in ps.
 ======================================================  ====  ===========  ===========  ===========  ===========  =======
 bus                                                     bits  launch slow  spread slow  launch fast  spread fast  verdict
 ======================================================  ====  ===========  ===========  ===========  ===========  =======
-count (48 bits)                                           48        437.7        114.7        254.5         60.3  ok
-link[0].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        380.2         55.9        226.4         33.7  ok
-link[0].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        290.4         93.2        158.6         44.4  ok
-link[1].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        392.3         83.2        229.3         45.1  ok
-link[1].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        221.4         38.3        123.5         19.8  ok
-link[2].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        383.5         61.5        228.9         34.8  ok
-link[2].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        207.7         33.3        115.8         17.4  ok
-link[3].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        388.2         62.7        231.3         35.7  ok
-link[3].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        253.4         37.3        145.9         20.7  ok
+count (48 bits)                                           48        413.5         88.0        241.4         46.2  ok
+link[0].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        378.3         60.8        225.5         34.2  ok
+link[0].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        288.7         96.2        156.0         46.2  ok
+link[1].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        375.9         64.7        220.1         34.4  ok
+link[1].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        210.3         38.0        118.3         19.7  ok
+link[2].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        376.9         55.9        225.6         33.1  ok
+link[2].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        198.2         32.7        110.8         17.3  ok
+link[3].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        384.9         57.0        228.0         32.4  ok
+link[3].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        216.4         33.4        121.7         18.0  ok
 ======================================================  ====  ===========  ===========  ===========  ===========  =======

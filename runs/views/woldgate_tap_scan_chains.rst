@@ -21,6 +21,6 @@ chain domain    flops lockup latches scan_in     scan_out     scan_out against s
 11    core_clk  2133  0              scan_in[11] scan_out[11] inverted
 ===== ========= ===== ============== =========== ============ ========================
 
-The chains hold 21843 of the netlist's 21843 scan flops and 0 lockup latches, with 1564 buffers and inverters
+The chains hold 21843 of the netlist's 21843 scan flops and 0 lockup latches, with 1515 buffers and inverters
 between them. A chain whose output is inverted passes an odd number of inversions, so the tester expects the
 complement of the bits it shifts in.
