@@ -7,62 +7,62 @@ frames of each lane, stamps every codeword with a Gray-coded core-cycle count, c
 layer's headers, and queues video and control records in 16 SRAMs. A merge sends the oldest record of
 eight queues, with configuration replies and time records, on one 64-bit credit-based output stream.
 
-[![Floorplan of woldgate_tap, flow run r23](runs/layout_small.png)](runs/layout.png)
+[![Floorplan of woldgate_tap, flow run r25](runs/layout_small.png)](runs/layout.png)
 
-Release 1.2 recovers the hold buffers that the gated clock tree of release 1.1 had doubled, and fixes the
-block's abstract. The tree stage copies each inferred clock gate for every cluster of its registers, the
-tree builder balances the copies where leaf buffers would stand, and the scan chains are stitched again
-by clock leaf once the tree exists: 10,956 hold buffers became 4,190. The die, the rows and every pin are
-now fixed inputs, equal to release 1.1's. `make signoff` in a clean checkout of commit 56f544c built flow
-run r23 and the sign-off command passed it: **SIGNOFF PASS** (sign-off run s9). Two limits of the
-project's own clock report are missed (lane 3's tree at 167.1 ps against the plan's own 150 ps, and 81 of
-708 clock gates more than 10 ps from their free neighbours); see Closed and open. The release run on s9's
-build (`signoff run ... --release`, nothing may be open) gave **SIGNOFF PASS** (`runs/release-1.2.rst`). Releases 1.1 (flow run r18, commit 4977b36) and 1.0 (flow
-run r14, commit be47532) are described below and stay as they were.
+Release 1.3 is a hand-off whose own checks pass. It closes at their causes the misses that release 1.2
+listed: lane 3's clock tree (167.1 ps against the plan's 150 ps, now 135.8 ps), the clock gates whose
+registers stood up to 15 ps early against their free neighbours (81 of 708, now none beyond 10 ps), the
+project checks that stopped at the first failure, and the lane-port data sheet that needed a step by hand.
+`make signoff` in a clean checkout of commit 856954b built flow run r25 and the sign-off command passed it:
+**SIGNOFF PASS** (sign-off run s12), and every project check passed. The release run on s12's build
+(`signoff run ... --release`, nothing may be open) gave **SIGNOFF PASS** (`runs/release-1.3.rst`). Releases
+1.2 (flow run r23, commit 56f544c), 1.1 (flow run r18, commit 4977b36) and 1.0 (flow run r14, commit
+be47532) are described below and stay as they were.
 
 ## Targets and results
 
-Figures of release 1.2 come from sign-off run s9 on flow run r23, commit 56f544c, those of release 1.1
+Figures of release 1.3 come from sign-off run s12 on flow run r25, commit 856954b, those of release 1.2
+from sign-off run s9 on flow run r23, commit 56f544c, those of release 1.1
 from sign-off run s8 on flow run r18, commit 4977b36, and those of release 1.0 from sign-off run s4 on
 flow run r14, commit e5caed4, unless the row names another source. "Clock
 report" and "Gray-bus report" are the project's own checks (`scripts/clock_report.py`,
-`scripts/gray_report.py`), which `make signoff` ran beside the sign-off command. The SRAMs have
+`scripts/gray_report.py`), which `make signoff` runs after the sign-off command. The SRAMs have
 typical-only timing and power views, so every figure that involves them is an estimate.
 
-| target | limit | release 1.2 (r23) | release 1.1 (r18) | release 1.0 (r14) | source |
-|---|---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 677.9 ps | setup slack +30.7 ps (SS) | setup slack +29.1 ps (SS) | +34.8 ps | s9; s8; s4 |
-| lane clocks | 3998.8 ps | met in both modes | met in both modes | met | s9; s8; s4 |
-| hold, functional mode | at least +5 ps (block margin for the top) | +11.7 ps (FF), +28.7 ps (SS) | +10.9 ps (FF), +29.9 ps (SS) | +10.3, +31.5 ps | s9; s8; s4 |
-| hold, shift mode | at least +5 ps | +11.9 ps (FF), +28.7 ps (SS) | +10.9 ps (FF), +29.9 ps (SS) | +10.3, +31.5 ps | s9; s8; s4 |
-| clock gates | setup and hold of every gate at SS and FF, both modes | met (within the slack rows above), 688 copies of the 251 gates | met (within the slack rows above) | no gates | s9; s8 |
-| core clock insertion and skew | 380 ps, 60 ps | 300.4 ps, 30.9 ps (SS); 192.8 ps, 28.2 ps (FF) | 294.7 ps, 39.2 ps (SS); 182.7 ps, 26.9 ps (FF) | 279.1, 37.0 ps (SS); 168.8, 24.6 ps (FF) | clock report |
-| lane clock insertion and skew | 380 ps (the plan's own bound: 150 ps), 60 ps | 121.3 to 167.1 ps, 2.7 to 4.8 ps (SS), lane 3 over the plan's 150 ps; 74.8 to 102.3 ps, 3.4 to 4.8 ps (FF) | 121.3 to 144.3 ps, 2.8 to 6.0 ps (SS); 74.3 to 90.2 ps, 2.7 to 6.1 ps (FF) | 119.7 to 134.2 ps (SS); 74.0 to 82.9 ps (FF) | clock report |
-| east-edge port registers against the mean arrival | 25 ps | -5.6 to +3.9 ps of the mean 259.9 ps (SS); -2.0 to +4.0 ps of 160.5 ps (FF) | -11.8 to +1.8 ps of the mean 256.6 ps (SS); -9.5 to -0.0 ps of 156.8 ps (FF) | -4.3 to +1.1 ps (SS), -3.5 to +0.0 ps (FF) | clock report |
-| stamp count bus, launch to first stage and spread | 678 ps, 340 ps | 437.7 ps, 114.7 ps (SS) | 479.3 ps, 174.9 ps (SS) | 397.6 ps, 117.8 ps | Gray-bus report |
-| elastic buffer read pointers | 678 ps, 340 ps | worst 392.3 ps, 83.2 ps (SS) | worst 378.3 ps, 64.0 ps (SS) | 360.4, 61.6 ps | Gray-bus report |
-| elastic buffer write pointers | 678 ps, 340 ps | worst 290.4 ps, 93.2 ps (SS) | worst 231.4 ps, 37.4 ps (SS) | 223.2, 38.3 ps | Gray-bus report |
-| tapped throughput, four lanes at the top rate | at least 64 Gb/s | 64.01 Gb/s | 64.01 Gb/s | 64.01 Gb/s | bench workload |
-| latency, last symbol out of the elastic buffer to the first payload word | at most 40 cycles, constant | 38 cycles for every codeword | 38 cycles for every codeword | 38 cycles | bench latency |
-| deskew of one event on four links | at most 2 cycles | 1.439 cycles | 1.439 cycles | 1.439 cycles | bench deskew |
-| power on the workload, as sign-off counts it | at most 140 mW | 90.0 mW (release 1.2's bound: 92 mW) | 89.0 mW | 181.8 mW | s9; s8; s4 |
-| standard cells' power (total less the SRAMs' part) | at most 50 mW | 38.7 mW (release 1.2's bound: 40 mW) | 37.7 mW | 58.2 mW | s9; s8; s4 |
-| die area | at most 48,100 um2 | 46,805 um2 (246.24 x 190.08 um), fixed | 46,805 um2 (246.24 x 190.08 um) | 48,027 um2 | s9; s8; s4 |
-| die aspect | 1.25 to 1.35 | 1.295 | 1.295 | 1.296 | s9; s8; s4 |
-| utilization | about 63% at the start | 63.3% at the floorplan, 67% after routing | 63.1% at the floorplan, 67.7% placed | 63.1%, 66.1% | r23; r18, s8 |
-| east-edge register region | the port registers' own region | 12 x 93.7 um (1,124 um2) beside the east pins | 12 x 93.7 um (1,124 um2) beside the east pins | 12 um x full height (2,284 um2) | floorplan |
-| global routing overflow before detailed routing | 0 | 0 gcell edges | 0 gcell edges | 18 | r23 and r18 flow logs |
-| signal routing layers | M1 to M7 | M2 to M7 in detail, 0 router violations | M2 to M7 in detail, 0 router violations | same | s9; s8 |
-| static IR drop per rail | at most 3% | 0.80% (VDD, 5.6 mV), 0.69% (VSS, 4.9 mV) | 1.00% (VDD, 7.0 mV), 1.02% (VSS, 7.1 mV) | 1.35% (VDD), 1.26% (VSS) | s9; s8; s4 |
-| DRC | no rule beyond a stock block's | 0 markers in 385 of 500 windows over the default draw and ten seeds | 0 markers in 100 of 500 windows | 0 in 383 of 500 over ten seeds | s9 and its DRC draws; s8; release 1.0 |
-| LVS | clean | pass | pass | pass | s9; s8; s4 |
-| SLVT share of the logic cells | at most 32% | 6.2% | 3.2% | 3.5% | SLVT report |
-| size | about 80,000 instances; at most 160,000 cells synthesized | 137,366 synthesized cells, 150,335 placed logic cells | 137,366 synthesized cells, 156,946 placed logic cells | 143,729, 157,493 | s9; s8; s4 |
-| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.6%, 98.7%; 27 of 30 and 16 of 20 | 99.6%, 98.7%; 27 of 30 and 16 of 20 | 99.6%, 98.7%; 26 of 30, 16 of 20 | s9; s8; s4 |
-| hold buffers |  | 4,190 (347.3 um2), none on shift-mode crossings; release 1.2's bound: 6,000 | 10,956 (870.5 um2), none on shift-mode crossings | 5,173 (407.8 um2) | `scripts/hold_buffers.py` |
-| flow's final setup against sign-off's | within 2 ps, or below it (release 1.2) | flow 30.2 against 30.7 ps (SS), 137.9 against 137.6 ps (FF); shift 6968.6 against 6974.4 ps (SS), 7680.9 against 7686.4 ps (FF) | 32.2 against 29.1 ps (SS), 137.0 against 130.8 ps (FF) | 2.2 ps apart (func), 31.6 ps (shift) | r23 final report; s9; s8 |
-| die, core, rows and pins | unchanged from release 1.1 (release 1.2) | equal: SIZE 246.24 BY 190.08, 480 pins and 558 shapes, 1,926 rows | outline and pins moved from 1.0 | 249.48 x 192.51 um | `scripts/compare_abstract.py` |
-| registers of each clock gate against their free neighbours | about 10 ps (plan) | -15.4 to +10.0 ps (SS), 81 of 708 gates beyond 10 ps: missed | not checked | no gates | clock report |
+| target | limit | release 1.3 (r25) | release 1.2 (r23) | release 1.1 (r18) | release 1.0 (r14) | source |
+|---|---|---|---|---|---| --- |
+| core clock at SS, 0.63 V, 100 C | 677.9 ps | setup slack +48.9 ps (SS) | setup slack +30.7 ps (SS) | setup slack +29.1 ps (SS) | +34.8 ps | s12; s9; s8; s4 |
+| lane clocks | 3998.8 ps | met in both modes | met in both modes | met in both modes | met | s12; s9; s8; s4 |
+| hold, functional mode | at least +5 ps (block margin for the top) | +11.7 ps (FF), +29.4 ps (SS) | +11.7 ps (FF), +28.7 ps (SS) | +10.9 ps (FF), +29.9 ps (SS) | +10.3, +31.5 ps | s12; s9; s8; s4 |
+| hold, shift mode | at least +5 ps | +12.1 ps (FF), +29.4 ps (SS) | +11.9 ps (FF), +28.7 ps (SS) | +10.9 ps (FF), +29.9 ps (SS) | +10.3, +31.5 ps | s12; s9; s8; s4 |
+| clock gates | setup and hold of every gate at SS and FF, both modes | met (within the slack rows above), 688 copies of the 251 gates | met (within the slack rows above), 688 copies of the 251 gates | met (within the slack rows above) | no gates | s12; s9; s8 |
+| core clock insertion and skew | 380 ps, 60 ps | 301.1 ps, 31.1 ps (SS); 193.0 ps, 26.5 ps (FF) | 300.4 ps, 30.9 ps (SS); 192.8 ps, 28.2 ps (FF) | 294.7 ps, 39.2 ps (SS); 182.7 ps, 26.9 ps (FF) | 279.1, 37.0 ps (SS); 168.8, 24.6 ps (FF) | clock report |
+| lane clock insertion and skew | 380 ps (the plan's own bound: 150 ps), 60 ps | 112.7 to 141.0 ps, 6.6 to 14.2 ps (SS); 70.1 to 87.9 ps, 7.4 to 14.2 ps (FF) | 121.3 to 167.1 ps, 2.7 to 4.8 ps (SS), lane 3 over the plan's 150 ps; 74.8 to 102.3 ps, 3.4 to 4.8 ps (FF) | 121.3 to 144.3 ps, 2.8 to 6.0 ps (SS); 74.3 to 90.2 ps, 2.7 to 6.1 ps (FF) | 119.7 to 134.2 ps (SS); 74.0 to 82.9 ps (FF) | clock report |
+| east-edge port registers against the mean arrival | 25 ps | -8.9 to +0.1 ps of the mean 263.7 ps (SS); -3.0 to +2.7 ps of 161.7 ps (FF) | -5.6 to +3.9 ps of the mean 259.9 ps (SS); -2.0 to +4.0 ps of 160.5 ps (FF) | -11.8 to +1.8 ps of the mean 256.6 ps (SS); -9.5 to -0.0 ps of 156.8 ps (FF) | -4.3 to +1.1 ps (SS), -3.5 to +0.0 ps (FF) | clock report |
+| stamp count bus, launch to first stage and spread | 678 ps, 340 ps | 413.5 ps, 88.0 ps (SS) | 437.7 ps, 114.7 ps (SS) | 479.3 ps, 174.9 ps (SS) | 397.6 ps, 117.8 ps | Gray-bus report |
+| elastic buffer read pointers | 678 ps, 340 ps | worst 384.9 ps, 64.7 ps (SS) | worst 392.3 ps, 83.2 ps (SS) | worst 378.3 ps, 64.0 ps (SS) | 360.4, 61.6 ps | Gray-bus report |
+| elastic buffer write pointers | 678 ps, 340 ps | worst 288.7 ps, 96.2 ps (SS) | worst 290.4 ps, 93.2 ps (SS) | worst 231.4 ps, 37.4 ps (SS) | 223.2, 38.3 ps | Gray-bus report |
+| tapped throughput, four lanes at the top rate | at least 64 Gb/s | 64.01 Gb/s | 64.01 Gb/s | 64.01 Gb/s | 64.01 Gb/s | bench workload |
+| latency, last symbol out of the elastic buffer to the first payload word | at most 40 cycles, constant | 38 cycles for every codeword | 38 cycles for every codeword | 38 cycles for every codeword | 38 cycles | bench latency |
+| deskew of one event on four links | at most 2 cycles | 1.439 cycles | 1.439 cycles | 1.439 cycles | 1.439 cycles | bench deskew |
+| power on the workload, as sign-off counts it | at most 140 mW | 89.6 mW (release bound: 92 mW) | 90.0 mW (release 1.2's bound: 92 mW) | 89.0 mW | 181.8 mW | s12; s9; s8; s4 |
+| standard cells' power (total less the SRAMs' part) | at most 50 mW | 38.2 mW (release bound: 40 mW) | 38.7 mW (release 1.2's bound: 40 mW) | 37.7 mW | 58.2 mW | s12; s9; s8; s4 |
+| die area | at most 48,100 um2 | 46,805 um2 (246.24 x 190.08 um), fixed | 46,805 um2 (246.24 x 190.08 um), fixed | 46,805 um2 (246.24 x 190.08 um) | 48,027 um2 | s12; s9; s8; s4 |
+| die aspect | 1.25 to 1.35 | 1.295 | 1.295 | 1.295 | 1.296 | s12; s9; s8; s4 |
+| utilization | about 63% at the start | 63.3% at the floorplan, 67% after routing | 63.3% at the floorplan, 67% after routing | 63.1% at the floorplan, 67.7% placed | 63.1%, 66.1% | r25; r23; r18, s8 |
+| east-edge register region | the port registers' own region | 12 x 93.7 um (1,124 um2) beside the east pins | 12 x 93.7 um (1,124 um2) beside the east pins | 12 x 93.7 um (1,124 um2) beside the east pins | 12 um x full height (2,284 um2) | floorplan |
+| global routing overflow before detailed routing | 0 | 0 gcell edges | 0 gcell edges | 0 gcell edges | 18 | r25, r23 and r18 flow logs |
+| signal routing layers | M1 to M7 | M2 to M7 in detail, 0 router violations | M2 to M7 in detail, 0 router violations | M2 to M7 in detail, 0 router violations | same | s12; s9; s8 |
+| static IR drop per rail | at most 3% | 0.73% (VDD, 5.1 mV), 0.69% (VSS, 4.9 mV) | 0.80% (VDD, 5.6 mV), 0.69% (VSS, 4.9 mV) | 1.00% (VDD, 7.0 mV), 1.02% (VSS, 7.1 mV) | 1.35% (VDD), 1.26% (VSS) | s12; s9; s8; s4 |
+| DRC | no rule beyond a stock block's | 0 markers in 390 of 500 windows over the default draw and seeds 11 to 20, the 110 others located | 0 markers in 395 of 500 windows over the default draw and ten seeds (the record's 385 was miscounted) | 0 markers in 100 of 500 windows | 0 in 383 of 500 over ten seeds | s12 and its DRC draws; s9 and its DRC draws; s8; release 1.0 |
+| LVS | clean | pass | pass | pass | pass | s12; s9; s8; s4 |
+| SLVT share of the logic cells | at most 32% | 8.0% | 6.2% | 3.2% | 3.5% | SLVT report |
+| size | about 80,000 instances; at most 160,000 cells synthesized | 137,366 synthesized cells, 149,837 placed logic cells | 137,366 synthesized cells, 150,335 placed logic cells | 137,366 synthesized cells, 156,946 placed logic cells | 143,729, 157,493 | s12; s9; s8; s4 |
+| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.6%, 98.7%; 27 of 30 and 16 of 20 | 99.6%, 98.7%; 27 of 30 and 16 of 20 | 99.6%, 98.7%; 27 of 30 and 16 of 20 | 99.6%, 98.7%; 26 of 30, 16 of 20 | s12; s9; s8; s4 |
+| hold buffers |  | 3,832 (311.3 um2), none on shift-mode crossings; release bound: 6,000 | 4,190 (347.3 um2), none on shift-mode crossings; release 1.2's bound: 6,000 | 10,956 (870.5 um2), none on shift-mode crossings | 5,173 (407.8 um2) | `scripts/hold_buffers.py` |
+| flow's final setup against sign-off's | within 2 ps, or below it (release 1.2) | flow 46.7 against 48.9 ps (SS), 147.2 against 148.1 ps (FF); shift 6980.2 against 6987.4 ps (SS), 7700.0 against 7704.0 ps (FF) | flow 30.2 against 30.7 ps (SS), 137.9 against 137.6 ps (FF); shift 6968.6 against 6974.4 ps (SS), 7680.9 against 7686.4 ps (FF) | 32.2 against 29.1 ps (SS), 137.0 against 130.8 ps (FF) | 2.2 ps apart (func), 31.6 ps (shift) | r25 final report; s12; r23 final report; s9; s8 |
+| die, core, rows and pins | unchanged from release 1.1 (release 1.2) | equal to release 1.2's: SIZE 246.24 BY 190.08, 480 pins and 558 shapes, 1,926 rows | equal: SIZE 246.24 BY 190.08, 480 pins and 558 shapes, 1,926 rows | outline and pins moved from 1.0 | 249.48 x 192.51 um | `scripts/compare_abstract.py` |
+| registers of each clock gate against their free neighbours | about 10 ps (plan) | -4.0 to +7.5 ps (SS), -7.0 to +3.0 ps (FF), all 708 gates within 10 ps | -15.4 to +10.0 ps (SS), 81 of 708 gates beyond 10 ps: missed | not checked | no gates | clock report |
 
 The lane trees' limit of the requirement is 380 ps, as for every clock. The plan bounds the lane trees at
 150 ps of its own, and the clock report holds them to that bound. How the power figure is made up, by part
@@ -83,36 +83,35 @@ and 2.5 mW a macro).
 
 ## Closed and open
 
-Closed for release 1.2: the clock-tree structure reviewed against the requirements before the flow changed
-(doc/design_review.rst, DR-22 to DR-36); the hold buffers brought from 10,956 to 4,190, with the cause
-measured on the worst 200 core hold paths (unshared clock path 55.5 to 16.9 ps at FF,
-`runs/r19-hold-recovery.rst`); a cloned trial netlist and the routed netlists proved equal to the RTL
-with synthesis's hints; the fixed abstract, whose LEF equals release 1.1's in size and every pin shape,
-and the abstract change from release 1.0 to 1.1 for the chip, pin by pin (doc/integration.rst); the
-register clock pins of sign-off's own shift sessions counted against function (every scan flop, the 130
-synchronizer flops and 16 SRAM clock pins in both); the flow's final setup within 2 ps of sign-off's or
-below it in both modes and at both corners (`runs/t1-setup-agreement.rst`); release 1.0's mutant of a
-video bank clocked on the other edge, now caught by the follower-queue unit test; and the power and
-hold-buffer bounds, as goals of the sign-off configuration and a project check.
+Closed for release 1.3, each at its cause (doc/design_review.rst, DR-37 to DR-48, with a review of the
+change by a reviewer who had no part in it):
+
+- Lane 3's tree: the sinks lay where they lay in release 1.1, and the runs parted at the tree stage, where
+  the builder put a level of fanout-two buffers under the root. The tree stage now lets the root drive
+  the branch buffers itself and places and sizes the top of each lane tree by its latest register:
+  lanes 112.7 to 141.0 ps at SS, lane 3 135.8 ps (`runs/t2-lane-trees.rst`).
+- The clock gates: the builder hung small copies over large buffers up to 15 ps early, and the sizes step
+  by about 6 ps. Each gate is sized again after the tree and, on the extracted wires, in the routed
+  repair, at low and regular threshold, the SRAM clock gates too: every one of the 708 gates within 10 ps
+  of its free neighbours at SS and FF in both modes (`runs/t3-gate-copies.rst`).
+- `make checks` and `make signoff` run every project check to the end and fail if any failed; `make
+  datasheet` runs through with no step by hand, states each lane's insertion and the clock report's
+  verdict, and its 616 cross-checks read a view's table by interpolation inside its range, which cures the
+  four points of `scan_out[0]` at a 20 ps clock transition (`runs/c1-check-failures.rst`).
+- The DRC windows are counted on the sign-off grid of 25 by 20 windows, draws of different GDS files are
+  refused, and each unchecked window is listed with its place (`runs/release-1.3.rst`). Release 1.2's
+  eleven draws checked 395 windows, not the 385 that its record gives.
 
 Open, with their figures:
 
-- Lane 3's clock tree reaches 167.1 ps at SS against the plan's own bound of 150 ps (lanes 0 to 2: 121.3
-  to 146.0 ps; the requirement allows 380 ps). The core logic that reads link 3's elastic buffer draws its
-  entries east. Giving the placer the lane pins' quarters again brought lanes 0 to 2 within the bound;
-  the scan stage's placement with the pins (r20), a region for the lane registers (r21 and trials: the
-  router closes a region's rows to every other cell, and global routing overflowed at its edge) and
-  larger leaf clusters did not bring lane 3 under 167 ps. The project's clock report fails on it.
-- 81 of 708 clock gates place their registers more than 10 ps from the free registers beside them, from
-  -15.4 to +10.0 ps at SS and -14.4 to +7.7 ps at FF (the plan's check is about 10 ps). The tree builder balances a copy as one
-  sink, and a small copy hung a level above the leaves with a buffer of its own lands up to 15 ps early.
-  Only one arrangement of the copies was judged by the finished check; the clock report fails on it.
-- `make signoff` therefore ended with a failed own check (the clock report); every other project check
-  passed. `make datasheet` stops at the same report, and the lane-port data sheet, written by hand with
-  the same step, failed 4 of its 616 cross-checks: the fast view gives no clock-to-output of
-  `scan_out[0]` at a 20 ps clock transition (`runs/views/README.rst`).
-- The DRC deck checked 385 of the die's 500 windows on s9's build (default draw and ten seeds), with no
-  marker of a judged rule; 115 windows were not checked.
+- The DRC draws checked 390 of the die's 500 windows on the release build (more than release 1.2's 385,
+  fewer than its recount of 395). The 110 others are located in the release record: 73 over the SRAMs, 17
+  at the die edge and 20 in the cell rows. The draws stopped after seed 20 for time, when the last two
+  added 10 and 7 windows.
+- The unshared clock path of the worst 200 core hold paths rose from 16.9 to 18.5 ps, and the core
+  registers took 105 more hold buffers (1,595), while the total fell to 3,832.
+- The rule that removes a level of the lane trees matches one shape of tree. Another shape after a
+  placement change would pass it by, and the top-of-tree step and the clock report would then stand alone.
 - The SRAM figures are estimates on typical-only views.
 
 ## RTL freeze
@@ -128,6 +127,35 @@ netlist gave a die of 246.24 x 190.08 um at the same 63.1%.
 
 Release 1.2 changes no RTL. From it on, the outline and pins are fixed inputs of the floorplan stage,
 equal to release 1.1's.
+
+## Release 1.3
+
+Release 1.3 is flow run r25 at commit 856954b. The RTL, the testbench and its cases are those of release
+1.2, so the power figure is measured on the same workload, and the die, the rows and every pin are
+unchanged. Its changes rest on the review of release 1.3 (doc/design_review.rst, DR-37 to DR-48).
+
+- Run record t2: lane 3's tree in r18 and r23 after placement, the tree stage and routing, the cause (a
+  level of fanout-two buffers under the root) and the steps that place and size the top of each lane tree
+  (`runs/t2-lane-trees.rst`).
+- Run record t3: the gate copies' delay as the tree stage assumed it and as routed, split by the level of
+  their free siblings and by a buffer below, and the sizing after the tree and in the routed repair
+  (`runs/t3-gate-copies.rst`).
+- Flow run r24 ran both on r23's placement: every lane within 141 ps and every copy within 10 ps, but one
+  SRAM clock gate at -10.9 ps and one gcell edge a track over its adjusted capacity, both mended before
+  r25.
+- Sign-off run s12: `make signoff` in a clean checkout of 856954b built r25; SIGNOFF PASS, and every
+  project check passed, exit 0. It wrote `runs/signoff.csv`.
+- Release run: `signoff run signoff/woldgate_tap.toml --release` on s12's build: **SIGNOFF PASS**, 29 checks
+  passed, the record among them, with nothing open and `signoff/pending` empty.
+- DRC: the default draw and seeds 11 to 20 checked 390 of the die's 500 windows on s12's build, with no
+  marker of a judged rule; the unchecked windows are listed with their places.
+- Hand-off: `make datasheet RUN=r25` in s12's checkout wrote the views, the Gray-bus report, the scan chain
+  list, the manifest and the lane-port data sheet with no step by hand and exited 0; all 616 cross-checks
+  agreed within 3 ps (`runs/views/README.rst`).
+- CI: `.ci/run` on a clean clone of 856954b with an empty HOME passed in 46 minutes 51 seconds.
+
+The release record (`runs/release-1.3.rst`) has the before-and-after table, the release run's notes and
+what covers each, and what stays open.
 
 ## Release 1.2
 
@@ -148,8 +176,8 @@ the gates hung 128 ps above their registers and the hold buffers doubled) and on
   `runs/signoff.csv`.
 - Release run: `signoff run signoff/woldgate_tap.toml --release` on s9's build: **SIGNOFF PASS**, 29 checks
   passed, the record among them, with nothing open and `signoff/pending` empty.
-- DRC: the default draw and ten seeds checked 385 of the die's 500 windows on s9's build, with no marker
-  of a judged rule.
+- DRC: the default draw and ten seeds checked 385 of the die's 500 windows on s9's build by the count of
+  the time (395 by release 1.3's count on the sign-off grid), with no marker of a judged rule.
 - Hand-off: `make datasheet RUN=r23` in s9's checkout wrote the views, the Gray-bus report, the scan chain
   list and the manifest, and stopped at the failing clock report; the data sheet step, run by hand, wrote
   the lane-port data sheet and failed its own cross-check on 4 of 616 points (`runs/views/README.rst`).
@@ -214,11 +242,13 @@ coverage, mutants), the bench at 2, 3 and 4 symbols a cycle with the elastic buf
 check, the flow at full size through detailed routing and routed repair, the router and slack check, the
 equivalence check of the routed netlist, the early sign-off and the floorplan check.
 
-`make final` builds the layout from synthesis to the GDS. `make signoff` rebuilds everything from a clean
-tree, runs the sign-off command with `--record` and, beside it, every project check on the final layout
-and netlist, and fails if any of them fails. `make views` writes the hand-off views with the Gray-bus report,
-the scan chain list and a manifest, `make datasheet` the lane-port data sheet, and `make picture` the
-two pictures in runs/.
+`make final` builds the layout from synthesis to the GDS. `make checks` runs every project check on the
+final layout, each whatever an earlier one gave, prints each verdict and fails if any failed. `make
+signoff` rebuilds everything from a clean tree, runs the sign-off command with `--record` and after it
+every project check on the final layout and netlist in the same way. `make views` writes the hand-off
+views with the Gray-bus report, the scan chain list and a manifest, `make datasheet` the views and the
+lane-port data sheet, whose exit status comes from its own cross-checks, and `make picture` the two
+pictures in runs/.
 
 ## What the project needs
 
