@@ -224,6 +224,7 @@ proc balance_gate_copies {stage delay} {
   foreach cell [all_registers -edge_triggered -cells] { set ::clock_register([get_full_name $cell]) 1 }
   set trimmed 0
   set delayed 0
+  set ::gate_copies_raised 0
   set before {}
   set after {}
   foreach gate [get_cells -quiet -filter "ref_name =~ ICG*"] {
@@ -281,6 +282,32 @@ proc balance_gate_copies {stage delay} {
       }
     }
 
+    # Hang a copy still late on the net one level up
+    # In flow run r26 one copy stayed 13.5 ps late with every size tried.
+    if {$offset > $clone_trim} {
+      set copy [$block findInst $name]
+      set clock_iterm [$copy findITerm CLK]
+      set tree_net [$clock_iterm getNet]
+      set upper ""
+      foreach iterm [$tree_net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[string match BUF* [[$driver getMaster] getName]]} { set upper [[$driver findITerm A] getNet] }
+      }
+      if {$upper ne "" && $upper ne "NULL"} {
+        $clock_iterm disconnect
+        $clock_iterm connect $upper
+        set trial [copy_offset $gated $free]
+        if {abs($trial) < abs($offset)} {
+          set offset $trial
+          incr ::gate_copies_raised
+        } else {
+          $clock_iterm disconnect
+          $clock_iterm connect $tree_net
+        }
+      }
+    }
+
     # Delay a copy still early by a buffer ahead of its clock pin
     if {$delay && $offset < -$clone_trim} {
       set copy [$block findInst $name]
@@ -323,7 +350,7 @@ proc balance_gate_copies {stage delay} {
   set limit 10.0
   set beyond_before [llength [lmap value $before { if {abs($value) <= $limit} continue; set value }]]
   set beyond_after [llength [lmap value $after { if {abs($value) <= $limit} continue; set value }]]
-  puts [format "%s: sized %d of %d gate copies, %d behind a buffer; beyond %.0f ps: %d before, %d after; registers from %+.1f..%+.1f to %+.1f..%+.1f ps of their free siblings" \
-    $stage $trimmed [llength $before] $delayed $limit $beyond_before $beyond_after \
+  puts [format "%s: sized %d of %d gate copies, %d behind a buffer, %d a level up; beyond %.0f ps: %d before, %d after; registers from %+.1f..%+.1f to %+.1f..%+.1f ps of their free siblings" \
+    $stage $trimmed [llength $before] $delayed $::gate_copies_raised $limit $beyond_before $beyond_after \
     [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
 }

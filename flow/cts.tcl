@@ -126,8 +126,10 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # Take the branching level out of the lane trees
 # On lane 3 the tree builder can put two buffers of fanout two between the
 # root and the branch buffers, which cost about 16 ps at SS against the lane
-# trees' 150 ps bound (flow run r23). The root then drives the branch buffers
-# itself, as it did in release 1.1, where it took five of them.
+# trees' 150 ps bound (flow run r23), and on lane 0 a single buffer of fanout
+# five 60 um from the root (trial t4). Where the buffers under the root drive
+# no more than six branch buffers in all, the root drives them itself, as it
+# did in release 1.1, where it took five of them.
 foreach lane {0 1 2 3} {
   set top_net ""
   foreach iterm [[[$block findBTerm lane_clk$lane] getNet] getITerms] {
@@ -146,7 +148,7 @@ foreach lane {0 1 2 3} {
         lappend loads $load
       }
     }
-    if {[llength $loads] == 0 || [llength $loads] > 2} { set middles {}; break }
+    if {[llength $loads] == 0} { set middles {}; break }
     lappend middles $inst
     lappend branches {*}$loads
   }

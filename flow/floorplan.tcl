@@ -227,5 +227,155 @@ set east_low [expr {max($core_lly, $east_low - $east_region_margin)}]
 set east_high [expr {min($core_ury, $east_high + $east_region_margin)}]
 make_region east_ports [list [expr {$core_urx - $east_register_depth}] $east_low $core_urx $east_high] $east_flops
 
+# Choose the spare cells from the netlist's own counts
+# Each function takes its most used drive, summed over the thresholds; the
+# buffer takes the most used of x4 and up, to drive a long wire.
+set db [ord::get_db]
+set drive_counts {}
+foreach inst [$block getInsts] {
+  if {[regexp {^([A-Z0-9]+?)x([0-9]+f?)_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> family drive]} {
+    dict incr drive_counts $family,$drive
+  }
+}
+proc most_used {family {least 0}} {
+  global drive_counts
+  set best ""
+  set best_count 0
+  dict for {key count} $drive_counts {
+    lassign [split $key ,] name drive
+    if {$name ne $family || [scan $drive %d] < $least} continue
+    if {$count > $best_count} {
+      set best $drive
+      set best_count $count
+    }
+  }
+  if {$best eq ""} { error "spares: the netlist has no $family cell" }
+  return $best
+}
+proc family_count {family} {
+  global drive_counts
+  dict get $drive_counts $family,[most_used $family]
+}
+set complex_pair {AOI22 OAI22}
+if {[family_count AO22] + [family_count OA22] > [family_count AOI22] + [family_count OAI22]} {
+  set complex_pair {AO22 OA22}
+}
+set spare_families [dict create nand2_0 NAND2 nand2_1 NAND2 nor2_0 NOR2 nor2_1 NOR2 inv_0 INV inv_1 INV \
+  aoi22 [lindex $complex_pair 0] oai22 [lindex $complex_pair 1] xor2 XOR2 and2 AND2 or2 OR2 buf BUF]
+set spare_drives {}
+dict for {role family} $spare_families {
+  dict set spare_drives $role [expr {$family eq "BUF" ? [most_used BUF 4] : [most_used $family]}]
+}
+dict set spare_families flop SDFH
+dict set spare_drives flop [most_used DFFHQN]
+dict set spare_families tielo TIELO
+dict set spare_drives tielo 1
+dict set spare_families tiehi TIEHI
+dict set spare_drives tiehi 1
+proc spare_master {role threshold} {
+  global spare_families spare_drives
+  # Flops stay at low threshold, as every flop of the design
+  if {$role eq "flop"} { set threshold L }
+  set name [dict get $spare_families $role]x[dict get $spare_drives $role]_ASAP7_75t_$threshold
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} { error "spares: no master $name" }
+  return $master
+}
+puts "spares: [join [lmap role [dict keys $spare_families] { format %s=%s $role [[spare_master $role R] getName] }] {, }]"
+
+# Write the rows, macros, regions and placed cells for the group plan
+proc box_list {box} {
+  format {[%d, %d, %d, %d]} [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [format {{"x": %d, "y": %d, "count": %d, "orient": "%s"}} [$box xMin] [$box yMin] [$row getSiteCount] [$row getOrient]]
+}
+set macro_boxes {}
+set placed_boxes {}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} continue
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [box_list [$inst getBBox]]
+  } else {
+    lappend placed_boxes [box_list [$inst getBBox]]
+  }
+}
+# The Gray launch region stays clear of spares. The east port region may
+# hold them, because its registers need groups within reach.
+set region_boxes {}
+foreach region [$block getRegions] {
+  if {[$region getName] eq "east_ports"} continue
+  foreach box [$region getBoundaries] { lappend region_boxes [box_list $box] }
+}
+set site [[lindex [$block getRows] 0] getSite]
+set layout {}
+foreach row $spare_rows {
+  lappend layout "\[[join [lmap role $row { format {["%s", %.3f]} $role [expr {max([[spare_master $role L] getWidth], [[spare_master $role R] getWidth]) / double($dbu)}] }] {, }]\]"
+}
+set core_box [$block getCoreArea]
+file mkdir $build_dir/spares
+set file [open $build_dir/spares/floorplan.json w]
+set settings [list halo $macro_halo pitch $spare_pitch dense_pitch $spare_dense_pitch \
+  dense_area "\[[join $spare_dense_area {, }]\]" edge_offset $spare_edge_offset min_spacing $spare_min_spacing \
+  site_reach $spare_site_reach reach $spare_reach search $spare_search west_input_depth $spare_west_input_depth \
+  west_column_width $west_column_width layout "\[[join $layout {, }]\]"]
+puts $file "\{\"dbu\": $dbu, \"site\": \[[$site getWidth], [$site getHeight]\], \"core\": [box_list $core_box],"
+puts $file "\"rows\": \[[join $rows {, }]\],"
+puts $file "\"macros\": \[[join $macro_boxes {, }]\],"
+puts $file "\"placed\": \[[join $placed_boxes {, }]\],"
+puts $file "\"keep_out_regions\": \[[join $region_boxes {, }]\],"
+puts $file "\"settings\": \{[join [lmap {key value} $settings { format {"%s": %s} $key $value }] {, }]\}\}"
+close $file
+
+# Plan the groups and check their reach over every free site
+puts [exec python3 scripts/spare_plan.py $build_dir/spares/floorplan.json $build_dir/spares/plan.tcl 2>@1]
+source $build_dir/spares/plan.tcl
+
+# Make the groups, fixed where the plan puts them
+# Each group has its own tie cells. Ties, tie nets and logic are dont_touch,
+# so that the placement stage's tie repair leaves the group's ties shared;
+# the flop is left free, because the tree builder can't connect a dont_touch
+# flop to its clock.
+set spare_count 0
+foreach group $spare_plan {
+  lassign $group index threshold clock_port cells
+  set untouchable {}
+  set index [format %03d $index]
+  set low [odb::dbNet_create $block spare_${index}_low]
+  set high [odb::dbNet_create $block spare_${index}_high]
+  set clock [[$block findBTerm $clock_port] getNet]
+  foreach cell $cells {
+    lassign $cell role x y orient
+    set master [spare_master $role $threshold]
+    set inst [odb::dbInst_create $block $master spare_${index}_$role]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus LOCKED
+    incr spare_count
+    switch $role {
+      tielo { [$inst findITerm L] connect $low }
+      tiehi { [$inst findITerm H] connect $high }
+      flop {
+        [$inst findITerm D] connect $low
+        [$inst findITerm CLK] connect $clock
+        continue
+      }
+      default {
+        set tie [expr {$role in $spare_high_roles ? $high : $low}]
+        foreach mterm [$master getMTerms] {
+          if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+            [$inst findITerm [$mterm getName]] connect $tie
+          }
+        }
+      }
+    }
+    lappend untouchable $inst
+  }
+  foreach item [concat $untouchable [list $low $high]] { $item setDoNotTouch 1 }
+}
+puts "spares: [llength $spare_plan] groups, $spare_count cells, fixed"
+
 report_design_area
 save_stage 1_floorplan

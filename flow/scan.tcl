@@ -64,6 +64,16 @@ foreach inst [$block getInsts] {
   lappend swapped $scan_inst
 }
 puts "scan: swapped [llength $swapped] flops, left [llength $synchronizer_names] synchronizer flops"
+
+# Chain the spare flops with their clock domain's flops
+# A spare flop's D alone is tied, so that a chain through it shifts as
+# through any other flop.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop [$inst getName]]} { lappend spare_flops $inst }
+}
+lappend swapped {*}$spare_flops
+puts "scan: [llength $spare_flops] spare flops join the chains"
 global_connect
 
 # Place roughly, to stitch by location
@@ -114,7 +124,7 @@ proc stitch {index insts} {
     [$inst findITerm SI] connect $net
     set net [[$inst findITerm QN] getNet]
     if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block "scan_chain${index}_[$block getInstCount]_[llength [$block getNets]]"]
+      set net [odb::dbNet_create $block "scan_chain${index}_[$inst getName]"]
       [$inst findITerm QN] connect $net
     }
   }

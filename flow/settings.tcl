@@ -53,6 +53,28 @@ set east_register_depth 12.0
 set east_region_margin 2.0
 set gray_region_size {14.0 8.0}
 
+# Spare cell groups
+# Groups stand on a staggered grid, down each SRAM pin channel and along each
+# macro row's open edge, at twice the density where the merge, configuration
+# and time records are placed (every run since r15). More are added until every
+# free site lies within spare_site_reach of a group, which leaves 1 um of the
+# 15 um reach for cell widths.
+set spare_pitch 13.0
+set spare_dense_pitch 9.2
+set spare_dense_area {150.0 62.0 232.0 128.0}
+set spare_edge_offset 1.5
+set spare_min_spacing 6.0
+set spare_site_reach 14.0
+set spare_reach 15.0
+set spare_search 4.0
+set spare_west_input_depth 8.0
+set spare_high_roles {nor2_0 nor2_1 or2 oai22}
+set spare_rows {
+  {flop buf}
+  {aoi22 oai22 xor2 tielo tiehi}
+  {nand2_0 nand2_1 nor2_0 nor2_1 inv_0 inv_1 and2 or2}
+}
+
 # Power grid
 set rail_width 0.018
 set strap_m5 {0.12 5.4 0.300}
