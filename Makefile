@@ -16,7 +16,7 @@ SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 COMMON := flow/settings.tcl flow/common.tcl flow/extract.tcl flow/slew_check.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 STAGES := floorplan pdn scan place cts groute route eco final
-.PHONY: all synth $(STAGES) signoff checks check-placed check-routed equiv views datasheet ci clean FORCE
+.PHONY: all synth $(STAGES) signoff checks check-placed check-routed equiv views datasheet ci clean digest digest-check FORCE
 all: final checks
 
 # Content of each stage's inputs
@@ -28,7 +28,7 @@ $(BUILD)/hash/%.sha: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
 
 $(BUILD)/hash/synth.sha: $(RTL_FILES) tools/synth.tcl $(FUNC_SDC)
-$(BUILD)/hash/floorplan.sha: flow/floorplan.tcl flow/abstract/woldgate_tap_abstract.tcl $(COMMON) $(BUILD)/synth/$(DESIGN).v
+$(BUILD)/hash/floorplan.sha: flow/floorplan.tcl scripts/spare_plan.py flow/abstract/woldgate_tap_abstract.tcl $(COMMON) $(BUILD)/synth/$(DESIGN).v
 $(BUILD)/hash/pdn.sha: flow/pdn.tcl $(COMMON) $(BUILD)/1_floorplan.odb
 $(BUILD)/hash/scan.sha: flow/scan.tcl $(COMMON) $(BUILD)/2_pdn.odb
 $(BUILD)/hash/place.sha: flow/place.tcl $(COMMON) $(BUILD)/3_scan.odb
@@ -66,13 +66,14 @@ $(eval $(call stage,eco,8_eco))
 $(eval $(call stage,final,9_final))
 
 # Project checks
-CHECKS := floorplan route slvt_share gray_report clock_report hold_buffers
+CHECKS := floorplan route slvt_share gray_report clock_report hold_buffers spare_reach
 check.floorplan = python3 scripts/check_floorplan.py $(BUILD)
 check.route = python3 scripts/check_route.py $(BUILD)
 check.slvt_share = python3 scripts/slvt_share.py $(BUILD)/8_eco.v
 check.gray_report = python3 scripts/gray_report.py $(BUILD)
 check.clock_report = python3 scripts/clock_report.py $(BUILD)
 check.hold_buffers = python3 scripts/hold_buffers.py $(BUILD)/final/$(DESIGN).v --max $(HOLD_BUFFER_BOUND)
+check.spare_reach = python3 scripts/spare_reach.py $(BUILD)/final/$(DESIGN).def --fixed-as $(BUILD)/1_floorplan.def --out $(BUILD)/reports/spare_reach.rst
 
 # Run one step whatever the earlier ones gave, and keep its verdict
 # $(call step,NAME,COMMAND) inside a recipe that starts with failed= and summary=
@@ -187,6 +188,42 @@ final: $(BUILD)/final/$(DESIGN).gds
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/9_final.odb flow/gds.py
 	klayout -zz -r flow/gds.py -rd def=$(BUILD)/final/$(DESIGN).def -rd out=$@ -rd platform=$(PLATFORM_DIR) -rd lefs="$(KIT_LEFS)" > $(BUILD)/logs/gds.log 2>&1 || { tail -n 20 $(BUILD)/logs/gds.log; exit 1; }
 	@grep "^gds:" $(BUILD)/logs/gds.log
+
+# Digest of the base layers
+# A metal-only change may start only from a base whose digest equals the
+# released one, given by BASE_DIGEST.
+BASE_DIGEST ?= runs/release-1.4-digest.txt
+digest: $(BUILD)/final/$(DESIGN).gds
+	python3 scripts/base_digest.py $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds --out $(BUILD)/final/base_digest.txt
+
+digest-check: digest
+	python3 scripts/base_digest.py $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds --out $(BUILD)/final/base_digest.txt --compare $(BASE_DIGEST)
+
+# Metal-only change on the base layers
+# The patched copy and its synthesis come from eco/eco.mk. The change runs
+# on the base's final database and writes only under $(ECO_BUILD).
+include eco/eco.mk
+ECO_FLOW := $(ECO_BUILD)/flow
+ECO_CHANGE := eco/release-1.5.change
+.PHONY: metal-eco eco-checks
+$(BUILD)/hash/metal_eco.sha: flow/metal_eco.tcl $(ECO_CHANGE) $(COMMON) $(BUILD)/9_final.odb
+$(ECO_FLOW)/10_metal_eco.odb: $(BUILD)/hash/metal_eco.sha
+	@mkdir -p $(ECO_FLOW)/logs
+	@echo "stage metal_eco"
+	@ECO_FLOW=$(abspath $(ECO_FLOW)) ECO_CHANGE=$(ECO_CHANGE) $(call pnr_run,flow/metal_eco.tcl,$(ECO_FLOW)/logs/metal_eco.log) \
+	  || { tail -n 20 $(ECO_FLOW)/logs/metal_eco.log; exit 1; }
+	@grep -h "^metal eco: \|^stage \|^saved " $(ECO_FLOW)/logs/metal_eco.log
+
+$(ECO_FLOW)/final/$(DESIGN).gds: $(ECO_FLOW)/10_metal_eco.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd def=$(ECO_FLOW)/final/$(DESIGN).def -rd out=$@ -rd platform=$(PLATFORM_DIR) -rd lefs="$(KIT_LEFS)" > $(ECO_FLOW)/logs/gds.log 2>&1 || { tail -n 20 $(ECO_FLOW)/logs/gds.log; exit 1; }
+	@grep "^gds:" $(ECO_FLOW)/logs/gds.log
+
+# Keep the base's final DEF as the start of the frozen check
+$(ECO_BUILD)/base/$(DESIGN).def: $(BUILD)/final/$(DESIGN).def
+	@mkdir -p $(@D)
+	cp $< $@
+
+metal-eco: $(ECO_FLOW)/final/$(DESIGN).gds $(ECO_BUILD)/base/$(DESIGN).def eco-synth
 
 # Scan shift and reset simulations
 # These read the flow's results as they stand and never remake them, so a

@@ -27,6 +27,35 @@ def lef_sizes(paths):
     return {name: (size[0], size[1], kinds.get(name, "")) for name, size in dimensions.items()}
 
 
+def lef_pins(paths):
+    """Return {master: {pin: direction}} from LEF files, power and ground pins left out."""
+    pins = {}
+    for path in paths:
+        master = None
+        pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    master = words[1]
+                    pins[master] = {}
+                elif master and words[0] == "PIN":
+                    pin = words[1]
+                    pins[master][pin] = None
+                elif pin and words[0] == "DIRECTION":
+                    pins[master][pin] = words[1]
+                elif pin and words[0] == "USE" and words[1].rstrip(";") in ("POWER", "GROUND"):
+                    del pins[master][pin]
+                    pin = None
+                elif pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+                elif master and words[0] == "END" and len(words) > 1 and words[1] == master:
+                    master = None
+    return pins
+
+
 class Def:
     """Components, pins, nets and rows of one DEF file."""
 
@@ -37,12 +66,15 @@ class Def:
         self.units = 1000
         self.die = None
         self.components = {}
+        self.status = {}
         self.pins = {}
         self.nets = {}
         self.net_layers = {}
         self.rows = []
         self.regions = {}
         self.groups = {}
+        self.declared = {}
+        self.problems = []
         self._read()
 
     def _read(self):
@@ -64,6 +96,8 @@ class Def:
                         self.rows.append(words)
                     elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "REGIONS", "GROUPS"):
                         section = words[0]
+                        if len(words) > 1 and words[1].isdigit():
+                            self.declared[section] = int(words[1])
                     continue
                 if words[0] == "END" and len(words) > 1 and words[1] == section:
                     section = None
@@ -72,18 +106,29 @@ class Def:
                 if text.endswith(";"):
                     self._statement(section, " ".join(statement))
                     statement = []
+        if section is not None:
+            self.problems.append(f"file ends inside {section}")
+        for section, table in (("COMPONENTS", self.components), ("NETS", self.nets)):
+            if section in self.declared and self.declared[section] != len(table):
+                self.problems.append(f"{section} declares {self.declared[section]} but {len(table)} were read")
 
     def _statement(self, section, text):
         words = text.split()
+        if section in ("COMPONENTS", "NETS") and (words[0] != "-" or len(words) < 3):
+            self.problems.append(f"{section} statement not read: {text[:80]}")
+            return
         if section == "COMPONENTS" and words[0] == "-":
             name = words[1].replace("\\", "")
             master = words[2]
             place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", text)
             location = None
             orient = None
+            if not place and re.search(r"\+ (PLACED|FIXED|FIRM|COVER)\b", text):
+                self.problems.append(f"place of {name} not read: {text[:80]}")
             if place:
                 location = (int(place.group(2)) / self.units, int(place.group(3)) / self.units)
                 orient = place.group(4)
+                self.status[name] = place.group(1)
             self.components[name] = (master, location, orient)
         elif section == "PINS" and words[0] == "-":
             if re.search(r"\+ USE (POWER|GROUND)", text):
