@@ -141,8 +141,10 @@ set route_adjustment {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
 # Global routing holds back less of M2 and M3 than placement assumes. At 0.5
 # one M2 gcell edge stayed over its adjusted capacity (flow run r16), and at
 # 0.45 one other edge did. With M3 at 0.4 one M4 edge near x 148, y 156 um
-# stayed a track over (flow run r24), which M4 at 0.25 did not cure.
-set groute_adjustment {M2 0.4 M3 0.35 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
+# stayed a track over (flow run r24), which M4 at 0.25 did not cure. With
+# the spare groups in, one M4 edge west of the north macro row stood a track
+# over (flow run r28), which M4 at 0.25 cures (trial t6).
+set groute_adjustment {M2 0.4 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
 
 # Routed repair
 # Sign-off must keep 5 ps of hold, for the top's flat timing, and 10 ps of
