@@ -695,3 +695,140 @@ by a reviewer who had no part in it, and DR-42 to DR-48 are that review's findin
        38.7 mW in the standard cells of 90.0 mW (sign-off run s9). The bound is a
        goal of the sign-off configuration.
      - power check of the release's sign-off run
+
+Releases 1.4 and 1.5 review
+---------------------------
+
+Release 1.4 puts spare cell groups into the base layers, and release 1.5 makes
+the first functional change on them in metal only (see the Woldgate-TAP plan,
+section Spare cells and metal-only changes). A review of the first plan found
+DR-49 to DR-54. The plan that followed was reviewed against the requirements by
+a reviewer who had no part in it, and DR-55 to DR-61 are that review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 28 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-49
+     - A spare flop with D, SI and SE tied low and put on a chain breaks every
+       chain. The scan stage stitches only the flops that it swapped, so a spare
+       placed at the floorplan is never stitched and the chain counts fail.
+       Stitched with SE held low, it loads 0 on every shift edge, and every flop
+       after it shifts a constant.
+     - high
+     - Only D is tied. The scan stage adds the spare flops to its list, so SI
+       comes from the chain and SE from the scan enable's tree.
+     - the scan shift simulation through every chain and the floorplan check's
+       chain count on the release build
+   * - DR-50
+     - A 15 um grid can't keep every cell within 15 um of a group. The centre of a
+       grid square lies one pitch away (Manhattan), and no phase of a grid
+       between 14.31 and 15.60 um puts a column in all three north pin channels,
+       where the SRAM hold buffers stand. A cell at (109.1, 188.6) um lies 39 um
+       from the nearest group.
+     - high
+     - Groups are placed by reach: a staggered grid at 13 um, a column down each
+       pin channel and a row along each macro row's open edge, with the reach
+       checked over every free site before the groups are fixed.
+     - the reach report on the release build
+   * - DR-51
+     - A trial that leaves the function as it is (an inverter pair) exercises
+       none of the steps of a real fix: the patch, the copy's synthesis, the RTL
+       check and the bench on the copy, a spare taken off its tie.
+     - high
+     - The first real fix (release 1.5) is tried on the base before release 1.4
+       is cut, through the patch, the copy's synthesis and the sign-off
+       configuration of the change.
+     - the change's sign-off run and the release 1.5 record
+   * - DR-52
+     - The trial's checks left out routing, electrical and clocks, and DRC draws
+       judge 100 of 500 windows, so a touched window had about one chance in five
+       of being drawn. Incremental routing can move neighbouring wires and clock
+       trunks, while the gate-copy check has 2.5 ps of margin at SS.
+     - medium
+     - The change runs every check of the base's configuration, the clock report
+       and the Gray-bus report, and DRC draws go on until every window that a
+       touched net crosses is checked.
+     - the change's sign-off run and DRC table
+   * - DR-53
+     - The placement stage's tie repair gives every tied pin its own tie cell
+       unless the cell is dont_touch, so 214 groups of 26 tied inputs would gain
+       about 5,500 tie cells.
+     - low
+     - Each group's tie cells, logic cells and tie nets are dont_touch from the
+       floorplan on. The flop is not, because the tree builder can't connect a
+       dont_touch flop's clock.
+     - the spare count in the release record
+   * - DR-54
+     - The frozen check can't start from the flow's own database, which the
+       timer that sign-off uses can't read.
+     - low
+     - The frozen check starts from a copy of the base's final DEF, kept where
+       the change writes nothing.
+     - the frozen check of the change's sign-off run
+   * - DR-55
+     - The plan connected the spares and destroyed the wires before starting
+       incremental global routing, which notes only the nets changed after it
+       starts, so the touched nets would get no guides.
+     - medium
+     - The change's stage starts incremental global routing first, then
+       connects, destroys the touched nets' wires, and ends it before detailed
+       routing.
+     - the change's stage log (23 nets routed again, no router violation) and
+       the routing check of its sign-off run
+   * - DR-56
+     - The reach report fails on the changed layout by its own rule: a used group
+       is no longer complete, and the cells around it lie 14 to 22 um from the
+       next one.
+     - medium
+     - The 15 um and two-group limits are the base's. On a changed layout the
+       report is printed with the used groups listed as incomplete, and is not
+       judged.
+     - the base's reach report in the release 1.4 record
+   * - DR-57
+     - Every group in the west column took a lane clock, so the core_clk
+       registers there (the Gray launch, the core side of the elastic buffers)
+       had no core_clk spare flop within 18 um.
+     - medium
+     - Groups in the west column take the lane clock of their quarter and
+       core_clk in turn (26 on lane clocks, 188 on core_clk).
+     - the reach report's count of spare flops by clock
+   * - DR-58
+     - Half the groups at each threshold can't keep every cell within 15 um of a
+       group of one threshold: on the 13 um grid such groups are one per 676 um²,
+       18.4 um apart.
+     - low
+     - The 15 um limit applies to a group of either threshold, and the figures
+       for one threshold are printed for information.
+     - the reach report
+   * - DR-59
+     - The rebuilt base can differ from the released one by the thread count
+       alone, and then the change can't start.
+     - low
+     - The flow's thread count is pinned at 8 in the Makefile, and the digest
+       is compared between two builds of one commit at that count. The release
+       record states it.
+     - the digests of the release build and a second build of its commit
+   * - DR-60
+     - A comparison of the two syntheses' cones by structure lists registers
+       that did not change, because the new synthesis maps much of the design
+       anew.
+     - low
+     - The comparison proves equal cones with ABC on both netlists and lists
+       only those left open (179, of which the 8 configuration registers carry
+       the change and 171 are decoder registers whose RTL is unchanged). The
+       change file follows from the 8, and equivalence against the patched RTL
+       proves the result.
+     - ``scripts/cone_diff.py`` output in the release 1.5 record
+   * - DR-61
+     - DRC draws until the touched windows are checked would be a check of the
+       project's own around sign-off's DRC.
+     - low
+     - Rejected. As in DR-46, each draw is the sign-off command's own DRC check
+       with a seed, and the project lists only which windows it cut.
+     - DRC table of the release 1.5 record

@@ -763,3 +763,24 @@ Where requests meet
    * - a core reset while a record leaves or a packet arrives
      - both are cut at both ends, and the receiver and source are reset with the
        block
+
+Register values by release
+--------------------------
+
+Release 1.5 changes two registers in metal only, on the base layers of release
+1.4. Every other address and behaviour is the same in both. The register table
+above gives release 1.4. The patch that makes release 1.5 (``eco/``) changes the
+table as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - releases 1.0 to 1.4
+     - release 1.5
+   * - ``filter`` reset value, every link
+     - ``3'b111``, every kind of record enabled
+     - ``3'b011``, uplink records off until you set bit 2
+   * - ``8'h42``, ``revision``
+     - unknown: a read is refused with data 0, and so is a write
+     - read-only, reads ``32'h0000_0001``; a write is refused

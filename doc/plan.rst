@@ -849,6 +849,136 @@ keeps its registers, its ends and its length. In flow run r19 the hops between
 leaves fell from about 15,000 to 2,300, and the hold buffers on scan inputs from
 7,140 (release 1.1) to 659.
 
+Spare cells
+-----------
+
+From release 1.4 the base layers hold spare cell groups, so that a later fix can
+be made in metal alone: every cell, its place and orientation, the front-end
+layers and the fill stay, and only wires and vias change.
+
+Each group holds the cells below, one flop and its own tie cells. Each function
+takes the drive that the synthesized netlist uses most, summed over the
+thresholds, and the buffer the most used drive of x4 and up, for a long wire.
+The floorplan stage counts them on every build and prints its choice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count in a group
+     - uses in the netlist (r25)
+   * - ``NAND2x1``, ``NOR2x1``, ``INVx1``
+     - 2 each
+     - 650, 4,440 and 20,373
+   * - ``AOI22x1`` and ``OAI22x1``
+     - 1 each
+     - 2,928 together, against 1,807 for ``AO22`` and ``OA22``
+   * - ``XOR2x2``, ``AND2x2``, ``OR2x2``
+     - 1 each
+     - 15,313, 5,938 and 12,868
+   * - ``BUFx8``
+     - 1
+     - 68
+   * - ``SDFHx1`` (always LVT)
+     - 1
+     - 21,575 of ``DFFHQNx1``
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     -
+
+A group takes 6.26 um of row (1.69 um²) in three rows: the flop and the buffer,
+the two complex gates, XOR2 and the ties, and the eight small gates. The NAND2,
+INV, AOI22, XOR2, AND2 and BUF inputs and the flop's D are tied low, the NOR2, OR2
+and OAI22 inputs high. Groups take LVT and RVT in turn, in the order of their
+places, so half of them are fast enough for a fix on a tight path.
+
+Places
+~~~~~~
+
+The groups are placed by reach, so that every cell has one near it. The floorplan
+stage writes the free sites, macros and placement regions for
+``scripts/spare_plan.py``, which places the groups in this order:
+
+#. A column down each of the six SRAM pin channels, an anchor about every 13 um of
+   the channel's depth, and a row along each macro column's open edge, 1.5 um
+   beyond the halo.
+#. A staggered grid at twice the density, pitch 9.2 um, where the merge, the
+   configuration unit and the time records lie (x 150 to 232 um, y 62 to 128 um).
+#. A staggered grid of pitch 13 um over the rest of the core. Its lines lie 13 um
+   apart, its points 26 um apart along a line, and every other line is shifted
+   by 13 um, so that no point of the core lies more than 13 um (Manhattan) from
+   an anchor. On a square grid of the same density the figure would be 18.4 um.
+
+An anchor closer than 6 um to an earlier one is dropped. Each group goes on free
+sites within 4 um of its anchor, never over an SRAM or its 2 um halo, in the Gray
+launch region or within 8 um of the west edge, where the lane input registers
+stand. The east port region may hold groups, because its registers need one
+within reach.
+
+The reach is then checked over every free site of the rows: the Manhattan
+distance from the site's centre to the nearest group's centre must be at most 14
+um, which leaves 1 um of the 15 um limit for half a cell's width. Where a site is
+farther, a group is added at the spot near it that brings the most sites within
+14 um, and the floorplan stage stops if none fits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - groups (channel, edge, dense grid, grid, added for reach)
+     - 214 (16, 14, 32, 82, 70), 107 LVT and 107 RVT
+   * - spare cells
+     - 3,210, about 3.4% of the placed cells
+   * - area
+     - 362 um², 0.79% of the core
+   * - free sites checked, farthest from a group
+     - 2,425,674, 13.99 um
+   * - starting utilization
+     - 64.1% (63.3% in release 1.3, at most 64.5%)
+
+The groups are made at the floorplan stage, before any placement, and fixed, so
+that every placement works around them and every rebuild puts each spare in the
+same place. The tie cells, the logic cells and the two tie nets of each group are
+dont_touch, because the placement stage's tie repair would otherwise give every
+tied pin a tie cell of its own. The flop is not dont_touch, because the tree
+builder can't connect a dont_touch flop's clock, but it is fixed like the rest.
+
+Spare flops
+~~~~~~~~~~~
+
+A spare flop's clock pin is joined at the floorplan stage to the clock port of its
+area, so that the tree builder makes it a leaf of the free part of that tree and
+never puts it under a clock gate. Groups in the west column take the lane clock
+of their quarter and ``core_clk`` in turn, because the lane front ends meet the
+core side of the elastic buffers and the Gray launch there. Every other group
+takes ``core_clk``. Only D is tied. The scan stage adds the spare flops to its
+list of scan flops, so each is chained by location with the flops of its domain,
+takes SI from the chain and SE from the scan enable's tree, and drives the next
+SI from QN.
+
+Checks of the spares
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/spare_reach.py`` reads the final DEF and reports, for every placed logic
+cell, the distance to the nearest complete group, for each threshold and for
+either. A group is complete when all 15 cells are present and every logic input
+and the flop's D are still on its own tie nets. The limits are 15 um to a complete
+group of either threshold, and at least two complete groups in the area of each of
+the 19 units (the four units of each link, the merge, the configuration unit and
+the time records). A unit's area is the box of its named cells' centres, trimmed
+to the 2nd and 98th percentile. The figures for one threshold are given for
+information, because half the groups can't keep every cell within 15 um. The
+script also checks that every spare stands where the floorplan fixed it, and
+that every spare flop reaches a clock port through buffers alone.
+
+``scripts/base_digest.py`` writes a digest of the base layers: every instance's
+master, place, orientation and status from the final DEF, the fill cells, and a
+hash of each GDS layer below M1 (well, fin, gate, active, select, LIG, LISD, V0
+and the threshold layers). A metal-only change must start from a base whose
+digest equals the released one, rebuilt from the same commit at the same thread
+count (``FLOW_THREADS``, 8).
+
 Power plan
 ----------
 

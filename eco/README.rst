@@ -80,3 +80,16 @@ touches, so give it the cell libraries with ``--liberty`` as well. It then merge
 netlists in a miter with ABC, and lists only the registers that are not proven equal. ``--cones FILE``
 writes their gates to a depth of four in both netlists, with a hash of each gate's cone, so that you can see
 where the two cones part.
+
+Layout and sign-off of the change
+---------------------------------
+
+``eco/release-1.5.change`` lists the connections of the change, one ``connect INSTANCE PIN NET`` a line, and
+``flow/metal_eco.tcl`` makes them on the base's final database (``make metal-eco``). Sign-off of the change
+runs on ``signoff/woldgate_tap_eco.toml``. Its equivalence check compares the changed layout with
+``woldgate_tap_merged.v``: the base's synthesized netlist with the input cones of every register of the
+configuration unit taken from the copy's synthesis (``scripts/merge_cones.py``, ``make eco-merged``). Against
+the copy's own synthesis the check left 73 decoder registers undecided, because that synthesis maps the
+decoder's XOR logic anew. ``make eco-equiv`` proves the changed layout's netlist equal to the patched RTL,
+and ``make eco-checks`` runs the project's checks on the changed layout. ``make signoff-eco`` rebuilds the
+base, stops unless its digest equals the released one, makes the change and signs it off.

@@ -229,6 +229,8 @@ def main():
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     parser.add_argument("--max-distance", type=float, default=15.0, help="um, cell center to group center")
     parser.add_argument("--min-groups", type=int, default=2, help="complete groups in every unit area")
+    parser.add_argument("--report-only", action="store_true",
+                        help="print the reach and unit figures without judging them (a layout that uses spares)")
     parser.add_argument("--fixed-as", metavar="DEF", help="the floorplan's DEF, where every spare must stand as it does here")
     parser.add_argument("--out", help="also write the report as rst")
     options = parser.parse_args()
@@ -368,7 +370,9 @@ def main():
                      [[names[cell], masters[cell], f"{cell_x[cell]:.2f}", f"{cell_y[cell]:.2f}",
                        f"spare_{complete[level][index[cell]]}", f"{distance[cell]:.2f}"] for cell in worst])
     over = int((reach["either"][0] > options.max_distance).sum())
-    if not complete["either"]:
+    if options.report_only:
+        report.text(f"Not judged: {over} logic cells lie farther than {options.max_distance:g} um from a complete group.")
+    elif not complete["either"]:
         fail(f"no complete group, so none of the {len(logic)} logic cells is within {options.max_distance:g} um of one")
     elif over:
         fail(f"{over} logic cells are farther than {options.max_distance:g} um from a complete group, "
@@ -395,13 +399,15 @@ def main():
                                 and low_y <= groups[index]["center"][1] <= high_y)
         rows.append([unit, len(members), f"{low_x:.1f}", f"{low_y:.1f}", f"{high_x:.1f}", f"{high_y:.1f}",
                      inside["LVT"], inside["RVT"], inside["either"]])
-        if inside["either"] < options.min_groups:
+        if inside["either"] < options.min_groups and not options.report_only:
             fail(f"unit {unit} has {inside['either']} complete groups in its area, fewer than {options.min_groups}")
     report.table(["unit", "cells", "x0", "y0", "x1", "y1", "LVT", "RVT", "groups"], rows)
 
     report.section("Result")
     limits = (f"Limits: every logic cell within {options.max_distance:g} um of a complete group, "
               f"and at least {options.min_groups} complete groups in every unit area.")
+    if options.report_only:
+        limits += " They are not judged here, because the layout uses spares."
     report.text(limits)
     report.text("FAIL" if failures else "PASS")
     for message in failures:

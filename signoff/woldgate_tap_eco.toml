@@ -6,7 +6,7 @@ design = "build/eco/src/design.json"
 patience = 3
 
 [files]
-synth = "build/eco/synth/woldgate_tap.v"
+synth = "build/eco/synth/woldgate_tap_merged.v"
 def = "build/eco/flow/final/woldgate_tap.def"
 gds = "build/eco/flow/final/woldgate_tap.gds"
 
