@@ -36,7 +36,9 @@ connect spare_120_and2 B @_180279_/Y
 connect spare_120_and2 Y eco_revision_read
 
 # Such a read was refused (status 2'b01) with data 0. Status bit 0 of both
-# reply entries now clears and data bit 0 sets for it.
+# reply entries now clears and data bit 0 sets for it. The data bit's OR2 is
+# at LVT, because its path from the request address is among the longest of
+# the block (10.7 ps of setup at SS with an RVT OR2 in trial e6).
 connect spare_101_inv_0 A eco_revision_read
 connect spare_101_inv_0 Y eco_revision_read_n
 connect spare_101_and2 A @_248745_/Y
@@ -44,8 +46,8 @@ connect spare_101_and2 B eco_revision_read_n
 connect spare_101_and2 Y eco_reply_status_0
 connect \u_config.entry_status[0][0]$_DFFE_PP_ D eco_reply_status_0
 connect \u_config.entry_status[1][0]$_DFFE_PP_ D eco_reply_status_0
-connect spare_099_or2 A @_255956_/Y
-connect spare_099_or2 B eco_revision_read
-connect spare_099_or2 Y eco_reply_data_0
+connect spare_118_or2 A @_255956_/Y
+connect spare_118_or2 B eco_revision_read
+connect spare_118_or2 Y eco_reply_data_0
 connect \u_config.entry_data[0][0]$_DFFE_PP_ D eco_reply_data_0
 connect \u_config.entry_data[1][0]$_DFFE_PP_ D eco_reply_data_0
