@@ -497,13 +497,24 @@ def fanin(netlist, kinds, start):
 
 # Match the crossing sources
 
-def crossing_patterns(config_path):
+def read_config(config_path, seen=()):
+    """Return the [[crossing]] tables of a configuration and of the files that it includes."""
     if not os.path.isfile(config_path):
         fail(f"missing sign-off configuration {config_path}")
+    if config_path in seen:
+        fail(f"{config_path} includes itself")
     with open(config_path, "rb") as handle:
         config = tomllib.load(handle)
+    crossings = list(config.get("crossing", []))
+    included = config.get("include", [])
+    for path in [included] if isinstance(included, str) else included:
+        crossings += read_config(path, seen + (config_path,))
+    return crossings
+
+
+def crossing_patterns(config_path):
     patterns = {}
-    for crossing in config.get("crossing", []):
+    for crossing in read_config(config_path):
         for source in crossing.get("from", []):
             text = re.escape(source).replace(r"\[\*\]", r"\[(\d+)\]").replace(r"\*", r"(\d+)")
             patterns.setdefault(source, re.compile(rf"^{text}(?:\[\d+\])*(?:\$.*)?$"))
