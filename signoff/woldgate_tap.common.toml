@@ -27,9 +27,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the first placement"
 
-[power]
-workload = "test=workload"
-
 # Clock-domain crossings
 
 [[crossing]]

@@ -12,3 +12,7 @@ flow = "flow"
 synth = "build/$flow/synth/woldgate_tap.v"
 def = "build/$flow/final/woldgate_tap.def"
 gds = "build/$flow/final/woldgate_tap.gds"
+
+# Power on the workload run of the bench
+[power]
+workload = "test=workload"

@@ -10,6 +10,11 @@ synth = "build/eco/synth/woldgate_tap_merged.v"
 def = "build/eco/flow/final/woldgate_tap.def"
 gds = "build/eco/flow/final/woldgate_tap.gds"
 
+# Power on the workload run of the copy's bench, whose runs name the copy's
+# cases
+[power]
+workload = "test=workload,cases=cases"
+
 # The start is a copy of the base's final DEF, kept where the change writes
 # nothing, because the timer can't read the flow's own database.
 [frozen]
