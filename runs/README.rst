@@ -48,6 +48,11 @@ r23 (r19-hold-recovery) 56f544c (tree)   final, GDS  +30.2    0        +11.9    
 r23 again (release-1.2) 56f544c          final, GDS  +30.2    0        +11.9    0        0     30741 
 r24 (t2-lane-trees)     70d1c63 (tree)   final, GDS  +46.5    0        +11.6    1        0     30626 
 r25 (release-1.3)       856954b          final, GDS  +46.7    0        +10.3    0        0     30631 
+r26 (b1-spare-base)     805e67a (tree)   final, GDS  +32.0    0        +10.6    5        0     n/a   
+r27 (b1-spare-base)     805e67a (tree)   final, GDS  +16.9    0        +10.8    0        0     31109 
+r28 (b1-spare-base)     805e67a (tree)   final, GDS  +12.5    0        +11.2    1        0     31021 
+r29 (b1-spare-base)     2520b29          final, GDS  +12.5    0        +11.2    1        0     31021 
+r30 (release-1.4)       1f3878b          final, GDS  +14.1    0        +11.1    0        0     31002 
 ======================= ================ =========== ======== ======== ======== ======== ===== ======
 
 Runs r1 to r10 were made from a working tree with uncommitted changes to the flow, so none has a commit of
@@ -75,6 +80,18 @@ checkout of commit 856954b (sign-off run s12), and it is release 1.3. Trials t3 
 copies ran the stages from the tree, or only the routed repair and the final stage, on r23's placement
 in folders of their own and are recorded in ``t3-gate-copies.rst``; the lane trials of t2 ran the tree
 stage alone.
+
+Runs r26 to r30 are release 1.4, the base with spare groups, built with 8 threads
+(``b1-spare-base.rst``). Runs r26 to r28 were made from the working tree while commit 805e67a was written:
+r26 before the west column's spare flops took core_clk in turn, r27 before the lane trees' level rule took a
+single middle buffer, and r28 with both but with the gate copies' step a level up not yet in the tree stage
+(no copy needed it). Run r26's build folder was deleted before its area was read. ``make signoff`` built
+r29 in a clean checkout of commit 2520b29 and was stopped after the final stage, when r28's global routing
+showed one edge over; the same commit was built in the working tree too, and both final layouts have the
+same base digest. ``make signoff`` built r30 from nothing in a clean checkout of commit 1f3878b (sign-off
+run s14), and it is release 1.4. Trials t4 and t5 ran the tree stage alone on r27's placement, and t6 the
+global routing alone on r28's tree stage. The change of release 1.5 was tried on r26 (trials e1 to e5,
+``e1-eco-trial.rst``) and then on r30 (trial e6 and the change's sign-off run, ``release-1.4.rst``).
 
 Runs r15 to r18 are the gated design of release 1.1, built with 8 threads. Run r15 was made from a
 working tree on top of commit 2f42ac7, and r16 from the working tree while commit f926537 was written, with
@@ -108,6 +125,9 @@ Records
 - t1: the flow's setup against sign-off's on r18 (``t1-setup-agreement.rst``)
 - t2 and r24: lane 3's tree in r18 and r23, and the top of the lane trees (``t2-lane-trees.rst``)
 - t3 to t6 and r24: the gate copies against their free siblings (``t3-gate-copies.rst``)
+- r26 to r29, t4 to t6: the spare groups in the base, the lane trees and global routing with them in
+  (``b1-spare-base.rst``)
+- e1 to e5: release 1.5's change tried on r26, and the netlist of its equivalence check (``e1-eco-trial.rst``)
 
 Sign-off runs and the mutant runs have records of their own:
 
@@ -124,6 +144,8 @@ Sign-off runs and the mutant runs have records of their own:
   built again), and the release run on s9's build (``release-1.2.rst``)
 - s12, the release run of release 1.3 and its DRC draws: make signoff on commit 856954b (flow run r25),
   and the release run on s12's build (``release-1.3.rst``)
+- s14, the release run of release 1.4 and the change's sign-off run on its build: make signoff on commit
+  1f3878b (flow run r30) (``release-1.4.rst``)
 
 Run r9 is r8's settings run again in ``build/flow`` by ``make FLOW_THREADS=4 final``,
 in 14 minutes on 4 threads. Its stage figures equal r8's to the last digit. Its routed netlist was proved
