@@ -731,6 +731,41 @@ Gray-bus report gives the launch delay and bit-to-bit spread of the count bus an
 the elastic buffer pointers at both corners, and the clock report gives the trees'
 insertion and skew and the east-edge group.
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.4 the block holds 214 spare groups in its base layers. Each group
+has two NAND2, two NOR2, two inverters, an AOI22, an OAI22, an XOR2, an AND2, an
+OR2, a BUFx8, a scan flop and its own TIELO and TIEHI, all named
+``spare_<group>_<role>``. Half the groups are LVT and half RVT. They stand on a
+13 um staggered grid, at 9.2 um around the merge, configuration unit and time
+records, down each SRAM pin channel and along each macro row's inner edge, and
+every logic cell of release 1.4 lies within 15 um of one
+(``build/flow/reports/spare_reach.rst`` gives each group's place). The spare
+flops are on the scan chains and on free leaves of the clock trees, so a fix
+that uses one needs no new clock or scan connection.
+
+A fix after tape-out is made in metal only, so that the base layers stay:
+
+#. Write the RTL and test change as a patch in ``eco/`` and check it on a copy
+   (``make eco-source eco-synth eco-bench``).
+#. Compare the two synthesized netlists (``scripts/cone_diff.py`` with
+   ``--liberty``) and write a change file of ``connect INSTANCE PIN NET`` lines
+   that takes spare cells off their ties. A pin of the base may only move to
+   another net.
+#. ``make metal-eco`` makes the connections on the base's final database,
+   routes the touched nets again and stops if a cell was added, moved or
+   resized. ``make signoff-eco`` rebuilds the base, stops unless its digest
+   equals the released one, makes the change and signs it off with a frozen
+   table that keeps the placement, the base layers, the pins and the clock tree.
+
+Release 1.5 is the first such fix. It sets the ``filter`` reset value of every
+link to ``3'b011``, so uplink records stay off the output until the host sets
+bit 2, and adds the read-only ``revision`` register at ``8'h42``, which reads
+``32'h0000_0001`` (doc/interface.rst, Register values by release). It uses nine
+cells of spare groups 101, 117, 118 and 120, next to the configuration unit,
+and moves four OAI22 inputs and four flop D pins of the base.
+
 Estimates
 ---------
 

@@ -979,6 +979,29 @@ and the threshold layers). A metal-only change must start from a base whose
 digest equals the released one, rebuilt from the same commit at the same thread
 count (``FLOW_THREADS``, 8).
 
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change on the base is a patch in ``eco/``, applied to a copy of the sources,
+and a change file that connects spare cells. ``flow/metal_eco.tcl`` starts from
+the base's final database, starts incremental global routing, makes the
+connections, destroys the wires of every touched net, ends the incremental
+global routing, routes in detail and writes the database, DEF, netlist, SPEF and
+the GDS into ``build/eco/flow``. It fails if any cell was added, moved or
+resized. The change's sign-off configuration, ``signoff/woldgate_tap_eco.toml``,
+includes the locked limits and the shared settings, points its design at the
+patched copy, and holds a frozen table that starts from a copy of the base's
+final DEF and keeps the ports, the placement, the base layers, the pins, their
+order, the outline and the clock tree.
+
+The equivalence check of that configuration compares the changed layout with
+the base's synthesized netlist in which the input cones of the changed module's
+registers come from the copy's synthesis (``scripts/merge_cones.py``). The
+copy's own synthesis maps the decoder's XOR logic into other gates than the
+base's, and against it the check leaves 73 decoder registers undecided
+(trials e1, e3 and e4). The merged netlist and the changed layout are each
+proved equal to the patched RTL by the project's own equivalence run.
+
 Power plan
 ----------
 
