@@ -31,8 +31,10 @@ In clean checkouts with the locked limits beside them:
    the 10 project checks passed. The hold buffer count failed at once with ``FAIL: no [[crossing]]
    sources in signoff/woldgate_tap.toml``: it read the crossings from that file alone, and they had moved
    to the common settings. The count, mended in commit 71f51be, passed on s14's build (4,243 buffers).
-2. Sign-off run s15, ``make signoff`` at commit 71f51be, which changes no input of the flow. It built r30
-   again and ran the sign-off command and every project check.
+2. Sign-off run s15, ``make signoff`` at commit 71f51be, which changes no input of the flow, 107 minutes
+   beside the change's runs: it built r30 again, with the same final DEF and netlist and the same base
+   digest as s14, and gave SIGNOFF PASS (28 checks, the same list as s14's) and every project check
+   passed, exit 0 (``signoff: every check passed``). It wrote ``runs/signoff.csv``.
 3. The release run and ``make datasheet`` on s15's build.
 4. The change of release 1.5 on s14's build (trial e6 and the change's sign-off run), below.
 
@@ -233,8 +235,63 @@ The change of release 1.5 on this base
 ``make metal-eco`` in a checkout with s14's build made the change on r30 (trial e6): 31 connections,
 23 nets routed again, no router violation, no cell added, moved or resized. With the RVT OR2 of group 099
 on the reply data bit, that path kept 10.7 ps of setup at SS in the flow's report, the worst of the block,
-so the change file takes group 118's LVT OR2 and the worst setup stays the base's 14.1 ps. The change's
-sign-off run (``signoff/woldgate_tap_eco.toml``) on that layout is recorded below.
+so the change file takes group 118's LVT OR2 and the worst setup stays the base's 14.1 ps.
+
+The change's sign-off run, ``signoff run signoff/woldgate_tap_eco.toml -j 4`` on that layout (commit
+d2a10e5's configuration), took 56 minutes:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 57 s
+   PASS  size         2 of 2 items passed, 64 s
+   PASS  structure    6 of 6 items passed, 83 s
+   PASS  grid         7 of 7 items passed, 85 s
+   PASS  design       14 of 14 items passed, 184 s
+   PASS  crossings    8 of 8 items passed, 248 s
+   PASS  frozen       7 of 7 items passed, 260 s
+   PASS  equiv        6 of 6 items passed, 367 s
+   PASS  lvs          7 of 7 items passed, 402 s
+   PASS  electrical   13 of 13 items passed, 789 s
+   PASS  parasitics   3 of 3 items passed, 791 s
+   PASS  slack        45 of 45 items passed, 794 s
+   PASS  corners      11 of 11 items passed, 794 s
+   PASS  bench        16 of 16 items passed, 854 s
+   ERROR power        0 of 1 items passed, 1022 s
+   ERROR ir           0 of 1 items passed, 1022 s
+   PASS  macros       15 of 15 items passed, 1111 s
+   PASS  rtl          7 of 7 items passed, 1819 s
+   PASS  exceptions   3 of 3 items passed, 1881 s
+   PASS  constrained  19 of 19 items passed, 1882 s
+   PASS  clocks       22 of 22 items passed, 1882 s
+   PASS  sdc          26 of 26 items passed, 1882 s
+   PASS  coverage     3 of 3 items passed, 2024 s
+   PASS  routing      6 of 6 items passed, 2107 s
+   PASS  gatesim      18 of 18 items passed, 2149 s
+   PASS  drc          3 of 3 items passed, 2974 s
+   PASS  mutants      2 of 2 items passed, 3352 s
+   ERROR goals        9 of 11 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL woldgate_tap-eco (not signed off): 26 passed; failed: power, ir, goals, record
+
+The frozen check kept every item (cells added, moved, removed and resized 0, nets routed again 23).
+Setup is +14.1 ps at SS and hold +11.1 ps at FF in both modes. The bench and the gate simulation ran the
+nine runs of the patched copy, the two new ones among them. Power and drop stopped because the shared
+workload, ``test=workload``, named no run of the change's bench, whose runs carry ``+cases``; the goals
+on power stopped with them. Commit 7e217a8 gives the change its own workload. The record check fails
+until a run of the change with ``--record`` writes its rows, which belongs to release 1.5.
+
+With that commit, ``signoff run signoff/woldgate_tap_eco.toml --only power,ir,goals -j 2`` on the same
+layout passed power (90.11 mW on the workload, 38.91 mW in the standard cells, under the goals' 92 and 40
+mW) and the drop (2.87% of VDD, 1.75% of VSS, at the base's worst points); the other goals need the
+checks that this run left out.
+
+``make eco-checks`` on the changed layout passed every check: the Gray-bus and clock reports (the same
+figures as the base's, to 0.1 ps), 4,243 hold buffers, 3.1% SLVT, the reach report printed without its
+limits (210 complete groups, four used), the base digest equal to the base's (cells, fill and every
+layer below M1), the scan shift simulation of 22,057 flops, the four-state reset simulation, the
+project's equivalence run of the changed netlist against the patched RTL (EQUIVALENT) and the copy's
+bench.
 
 Not done
 --------
