@@ -2,28 +2,25 @@ Woldgate-TAP hand-off views
 ===========================
 
 The views were written from the layout in build folder ``flow`` at commit
-``856954b2ce201914e94d46c71e581073e90182e0``. The working tree was not clean, 4 paths differ from the commit.
+``71f51bef2123f727cda8c9f49e9658392a3716d4``. The working tree was not clean, 1 paths differ from the commit.
 
 .. code-block:: text
 
-    M runs/layout.png
-    M runs/layout_small.png
     M runs/signoff.csv
-    M runs/units.png
 
-All 45 stage inputs that the build folder records match the working tree.
+All 46 stage inputs that the build folder records match the working tree.
 
 ============================  ===========  ================================================================
 file                          bytes        sha256
 ============================  ===========  ================================================================
-woldgate_tap.gds              182,748,790  bcff70d0bb307c9fc10839bcd9ec02ec8e9e1dae6d54327a4c66e6c240e3bde4
-woldgate_tap.lef                6,537,695  567f951c1c9611741eacbb923d3f2822b774873921c15d6630057eb7c8a4c57d
-woldgate_tap.spef             234,303,690  e4d97669bc26c5714715d0c7167e69dd8a822134cc9282d9aed7129bcde57503
-woldgate_tap.v                 25,231,277  2a400ea8af34dbfafe179eb5285e5a3eae7e7a6e16991737953e5832d0f9a7ad
-woldgate_tap_fast.lib           1,264,672  8a65d418ec85364eb650f0f82496be3fc27139cc448997075b3a90a14ad7eb14
-woldgate_tap_func.sdc             216,449  8cf0538cf02976317cdb8026df924e0bbe36885ad969e5237f7912283052abf6
-woldgate_tap_gray.rst               2,098  11e78e6d1917fa2f23e209a01e8676dc774889b3e365527debfc0040a5d76ea1
-woldgate_tap_scan_chains.rst        1,750  be1ae18a31cca160032bc7c680504eda2df0303bb8e6cd8a06bed3b57417dd2d
-woldgate_tap_shift.sdc          2,272,557  c4dc7aa02b13c942df5fa69beb2a81223b65e6a525dfb135720af6edf0e841af
-woldgate_tap_slow.lib           1,252,719  e5c5504616264bc811fdc73d7165c3e0747dcb035799ffa0e471341667e52c5e
+woldgate_tap.gds              183,450,072  4881fd03286b1fda69f984fdea2ad026e81385cf20b33d3ffbe5fcc1c7442ae1
+woldgate_tap.lef                5,992,644  8ee596d0f82eaa89471bc36286a900e41bb50e79609d2bbaf816a2855ab1cfae
+woldgate_tap.spef             238,041,815  2653f6280b9ccd7a607d4de55edfc4956329c5ecefde020771a738515d9be269
+woldgate_tap.v                 25,012,151  22a2047e4dbcfea5f4d70b762e72e67822456135cea9035969c2e96c69aaa226
+woldgate_tap_fast.lib           1,270,502  dc1a733dea304cf1c3d3b0989c31fac4ffdb5402a2e38ea1bd3a7981a3dc7326
+woldgate_tap_func.sdc             201,869  2d8fd4c6652a46ecb914fcc37db3d0e2419958a6ca22d4c7dbab39dbb18f8fb0
+woldgate_tap_gray.rst               2,098  4ba6f3d97c84eb5810e0a2610e2b0a5d2f606d4f3efe52176e2ddf602bbfd863
+woldgate_tap_scan_chains.rst        1,760  e8c3cc11cb6fd6195b9a974447b16f2db224f0373b06168ba4030aca146a8d95
+woldgate_tap_shift.sdc          2,276,361  c4a3e13d729c6b0cc133d3bfed8d967663ccd2164ba5aadf394f79cdd038617f
+woldgate_tap_slow.lib           1,257,252  946056fd9d8f997d2a96bf6f57f6ed6bc661b1f5dd3673375d5b9d450922be00
 ============================  ===========  ================================================================

@@ -10,13 +10,13 @@ launch and 340 ps for the spread, and every time is in ps.
 ======================================================  ====  ===========  ===========  ===========  ===========  =======
 bus                                                     bits  launch slow  spread slow  launch fast  spread fast  verdict
 ======================================================  ====  ===========  ===========  ===========  ===========  =======
-count (48 bits)                                           48        413.5         88.0        241.4         46.2  ok
-link[0].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        378.3         60.8        225.5         34.2  ok
-link[0].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        288.7         96.2        156.0         46.2  ok
-link[1].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        375.9         64.7        220.1         34.4  ok
-link[1].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        210.3         38.0        118.3         19.7  ok
-link[2].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        376.9         55.9        225.6         33.1  ok
-link[2].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        198.2         32.7        110.8         17.3  ok
-link[3].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        384.9         57.0        228.0         32.4  ok
-link[3].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        216.4         33.4        121.7         18.0  ok
+count (48 bits)                                           48        390.7         66.9        234.9         38.9  ok
+link[0].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        406.0         77.5        235.7         39.5  ok
+link[0].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        227.5         41.5        130.9         22.7  ok
+link[1].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        393.0         60.6        234.4         34.9  ok
+link[1].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        213.2         35.7        120.7         19.5  ok
+link[2].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        392.6         59.2        234.2         34.5  ok
+link[2].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        203.0         34.1        113.1         17.6  ok
+link[3].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        393.2         66.7        233.3         39.4  ok
+link[3].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        232.4         39.6        134.7         21.7  ok
 ======================================================  ====  ===========  ===========  ===========  ===========  =======
