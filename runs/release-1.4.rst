@@ -35,7 +35,10 @@ In clean checkouts with the locked limits beside them:
    beside the change's runs: it built r30 again, with the same final DEF and netlist and the same base
    digest as s14, and gave SIGNOFF PASS (28 checks, the same list as s14's) and every project check
    passed, exit 0 (``signoff: every check passed``). It wrote ``runs/signoff.csv``.
-3. The release run and ``make datasheet`` on s15's build.
+3. The release run, ``signoff run signoff/woldgate_tap.toml --release -j 2 --out build/signoff/release``,
+   and ``make datasheet RUN=r30 FLOW_THREADS=4`` on s15's build. The data sheet exited 0 in 24 minutes,
+   with the clock report's verdict (every lane within 150 ps) and 616 of 616 cross-checks within 3 ps
+   (``runs/views``).
 4. The change of release 1.5 on s14's build (trial e6 and the change's sign-off run), below.
 
 Sign-off run s14
@@ -292,6 +295,15 @@ limits (210 complete groups, four used), the base digest equal to the base's (ce
 layer below M1), the scan shift simulation of 22,057 flops, the four-state reset simulation, the
 project's equivalence run of the changed netlist against the patched RTL (EQUIVALENT) and the copy's
 bench.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit d2a10e5, with an empty HOME, passed in 46 minutes 15 seconds. The
+commits after it change the hold buffer count, which ``make ci`` does not run, the sign-off settings (the
+base's power workload moved from the shared file into ``signoff/woldgate_tap.toml`` with the same value,
+read by CI's function checks), the change's files, the documents and the records. No CI run was made on
+the final commit.
 
 Not done
 --------
