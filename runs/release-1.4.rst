@@ -141,6 +141,18 @@ Spares
      - 64.1%
      - about 63%, at most 64.5%
 
+Release run
+-----------
+
+``signoff run signoff/woldgate_tap.toml --release -j 2`` on s15's build took 110 minutes beside the data
+sheet and the change's runs, and ended::
+
+   PASS  drc          3 of 3 items passed, 5924 s
+   SIGNOFF PASS woldgate_tap: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record was among the 29 (the figures of ``runs/signoff.csv`` as s15 wrote them), nothing was open and
+``signoff/pending`` is empty.
+
 Base digest
 -----------
 

@@ -16,7 +16,9 @@ are release 1.3's. `make signoff` in a clean checkout of commit 1f3878b built fl
 sign-off command passed it: **SIGNOFF PASS** (sign-off run s14). One project check, the hold buffer count,
 failed there on a fault of its own and was mended in commit 71f51be, which changes no input of the flow.
 `make signoff` in a clean checkout of 71f51be (sign-off run s15) built r30 again, to the same DEF, netlist
-and base digest, gave **SIGNOFF PASS**, and every project check passed, exit 0 (`runs/release-1.4.rst`). Release 1.5, the first
+and base digest, gave **SIGNOFF PASS**, and every project check passed, exit 0. The release run on s15's
+build (`--release`, nothing may be open) gave **SIGNOFF PASS**, 29 checks with the record
+(`runs/release-1.4.rst`). Release 1.5, the first
 metal-only fix (the `filter` reset value and a `revision` register), was made on r30's spare cells and
 judged by its own sign-off configuration; it is not released yet (see Closed and open). Releases 1.3 (flow
 run r25, commit 856954b), 1.2, 1.1 and 1.0 are described below and stay as they were.
@@ -165,7 +167,7 @@ DR-61).
   e5, `runs/e1-eco-trial.rst`).
 - Sign-off run s14: SIGNOFF PASS, 28 checks; 9 of 10 project checks passed, the hold buffer count failing
   on its own fault. Sign-off run s15: SIGNOFF PASS and every project check passed, exit 0; it wrote
-  `runs/signoff.csv`. The release run is in the release record.
+  `runs/signoff.csv`. Release run on s15's build: SIGNOFF PASS, 29 checks, nothing open.
 - The change of release 1.5 on r30 (trial e6) and its sign-off run are in the release record.
 
 The release record (`runs/release-1.4.rst`) has the before-and-after table, the spare and reach figures,
