@@ -103,31 +103,40 @@ equiv: eco
 	$(call equiv_run,$(BUILD)/8_eco.v)
 
 # Hand-off views
-# Each corner's Liberty comes from a session of its own.
-VIEWS := $(BUILD)/views
-views: final
-	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).lef $(BUILD)/final/$(DESIGN).v \
-	  $(BUILD)/final/$(DESIGN).spef $(BUILD)/final/$(DESIGN)_func.sdc $(BUILD)/final/$(DESIGN)_shift.sdc $(VIEWS)/
-	python3 scripts/sdc_standalone.py $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
-	python3 scripts/scan_chains.py $(VIEWS)/$(DESIGN).v --out $(VIEWS)/$(DESIGN)_scan_chains.rst
+# Each corner's Liberty comes from a session of its own. views_run takes the
+# folder whose final/ holds the layout, its database, the SRAM views and the
+# folders of recorded stage inputs.
+define views_run
+	@rm -rf $(1)/views && mkdir -p $(1)/views
+	cp $(1)/final/$(DESIGN).gds $(1)/final/$(DESIGN).lef $(1)/final/$(DESIGN).v \
+	  $(1)/final/$(DESIGN).spef $(1)/final/$(DESIGN)_func.sdc $(1)/final/$(DESIGN)_shift.sdc $(1)/views/
+	python3 scripts/sdc_standalone.py $(1)/views/$(DESIGN)_func.sdc $(1)/views/$(DESIGN)_shift.sdc
+	python3 scripts/scan_chains.py $(1)/views/$(DESIGN).v --out $(1)/views/$(DESIGN)_scan_chains.rst
 	@for corner in slow fast; do \
 	  echo "timing view at $$corner"; \
-	  VIEW_CORNER=$$corner $(call pnr_run,flow/views.tcl,$(BUILD)/logs/views_$$corner.log) || { tail -n 20 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
+	  FLOW_BUILD=$(abspath $(1)) VIEW_DB=$(abspath $(2)) VIEW_LIBERTY=$(abspath $(3)) VIEW_CORNER=$$corner \
+	    $(call pnr_run,flow/views.tcl,$(1)/logs/views_$$corner.log) || { tail -n 20 $(1)/logs/views_$$corner.log; exit 1; }; \
 	done
-	python3 scripts/gray_report.py $(BUILD) --out $(VIEWS)/$(DESIGN)_gray.rst
-	python3 scripts/views_manifest.py $(VIEWS) --run $(BUILD)
-	@ls -l $(VIEWS)
+	python3 scripts/gray_report.py $(1) --out $(1)/views/$(DESIGN)_gray.rst
+	python3 scripts/views_manifest.py $(1)/views --run $(1) $(foreach dir,$(4),--hash $(dir))
+	@ls -l $(1)/views
+endef
 
 # Lane-port data sheet, from the views and the routed block
 # The clock report's output and exit status are kept for the data sheet, which
 # states its verdicts. A failing report does not stop the data sheet, because
 # make checks and make signoff judge it.
+define datasheet_run
+	@echo "clock report into $(1)/views/clock_report.txt"
+	@{ python3 scripts/clock_report.py $(1) 2>&1; echo "clock_report.py exit status $$?"; } | tee $(1)/views/clock_report.txt
+	python3 scripts/lane_datasheet.py $(1) --clock-report $(1)/views/clock_report.txt --run $(RUN) --out $(1)/views/lane_datasheet.rst
+endef
+
 RUN ?= $(notdir $(BUILD))
+views: final
+	$(call views_run,$(BUILD),$(BUILD)/9_final.odb,$(BUILD)/liberty,$(BUILD)/hash)
 datasheet: views
-	@echo "clock report into $(VIEWS)/clock_report.txt"
-	@{ python3 scripts/clock_report.py $(BUILD) 2>&1; echo "clock_report.py exit status $$?"; } | tee $(VIEWS)/clock_report.txt
-	python3 scripts/lane_datasheet.py $(BUILD) --clock-report $(VIEWS)/clock_report.txt --run $(RUN) --out $(VIEWS)/lane_datasheet.rst
+	$(call datasheet_run,$(BUILD))
 
 # Full rebuild and sign-off
 # The sign-off command runs first, then every project check, each even after
@@ -161,6 +170,8 @@ ci:
 	bash tests/bench/run_bench.sh -s 3 workload deskew resets config errors review
 	@echo "ci: elastic buffer checks at 4 symbols a cycle"
 	bash tests/bench/run_bench.sh -s 4 deskew
+	@echo "ci: bench of the patched copy of release 1.5"
+	$(MAKE) eco-bench
 	@echo "ci: unit tests against the survivors of the mutant runs"
 	python3 tests/mutants/run.py
 	@echo "ci: reset X check"
@@ -255,6 +266,14 @@ eco-checks: metal-eco digest
 	$(call step,eco_equiv,$(MAKE) eco-equiv) \
 	$(call step,eco_bench,$(MAKE) eco-bench) \
 	$(call verdicts,eco-checks)
+
+# Views and lane-port data sheet of the changed layout
+# The SRAM views are the base's, which the change leaves alone.
+.PHONY: views-eco datasheet-eco
+views-eco: metal-eco
+	$(call views_run,$(ECO_FLOW),$(ECO_FLOW)/10_metal_eco.odb,$(BUILD)/liberty,$(BUILD)/hash $(ECO_BUILD)/hash)
+datasheet-eco: views-eco
+	$(call datasheet_run,$(ECO_FLOW))
 
 # Rebuild the base, check it is the released one, change it and sign it off
 signoff-eco:

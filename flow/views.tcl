@@ -6,10 +6,13 @@ set corner $::env(VIEW_CORNER)
 set code [dict get {slow SS fast FF} $corner]
 
 # Read the final layout with this corner's libraries alone
-read_db $build_dir/9_final.odb
+# A metal-only change names its own database; the SRAM views stay the base's.
+set database [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "$build_dir/9_final.odb"}]
+set liberty_dir [expr {[info exists ::env(VIEW_LIBERTY)] ? $::env(VIEW_LIBERTY) : "$build_dir/liberty"}]
+read_db $database
 # Read the stages' SRAM views, which are marked as macros
 foreach lib $macro_libs {
-  set copy [file join $build_dir liberty [file tail $lib]]
+  set copy [file join $liberty_dir [file tail $lib]]
   if {![file exists $copy]} { error "views: no SRAM view at $copy" }
   lappend libs $copy
 }

@@ -58,14 +58,14 @@ def judged_layout(run, folder):
         fail(f"{path} can't be read: {error}")
     inputs = report.get("inputs") or {}
     gds = [value for key, value in inputs.items() if key.endswith(".gds")]
-    layout = [value for key, value in inputs.items() if key.endswith(".def")]
-    if len(gds) != 1 or len(layout) != 1:
-        fail(f"{path} names no single GDS and DEF among its inputs")
+    layout = tuple(sorted(value for key, value in inputs.items() if key.endswith(".def")))
+    if len(gds) != 1 or not layout:
+        fail(f"{path} names no single GDS and no DEF among its inputs")
     notes = " ".join(report.get("checks", {}).get("drc", {}).get("notes", []))
     found = re.search(r"ran on (\d+) of the die's (\d+) windows", notes)
     if not found:
         fail(f"{path} does not say which share of the die's windows its deck ran on")
-    return gds[0], layout[0], int(found.group(1)), int(found.group(2))
+    return gds[0], layout, int(found.group(1)), int(found.group(2))
 
 
 # place windows on the grid
@@ -212,6 +212,50 @@ def markers(folder):
     return f"{len(lines)} lines in violations.txt"
 
 
+# where two layouts differ
+# Cells are compared by their instances in the top cell (master, place, orientation), and
+# drawn shapes, the routing among them, layer by layer in the top cell. A via that the
+# layout places as a cell counts as an instance.
+def instance_keys(layout, top):
+    keys = {}
+    for inst in top.each_inst():
+        key = (layout.cell(inst.cell_index).name, str(inst.dcplx_trans), inst.na, inst.nb, str(inst.da), str(inst.db))
+        keys.setdefault(key, []).append(inst.dbbox())
+    return keys
+
+
+def changed_boxes(path, base_path):
+    layouts = []
+    for item in (path, base_path):
+        layout = db.Layout()
+        layout.read(item)
+        layouts.append((layout, layout.top_cell()))
+    (layout, top), (base, base_top) = layouts
+    if abs(layout.dbu - base.dbu) > 1e-9:
+        fail(f"{path} and {base_path} have different database units")
+    boxes = []
+    keys, base_keys = instance_keys(layout, top), instance_keys(base, base_top)
+    instances = 0
+    for key in set(keys) | set(base_keys):
+        mine, theirs = keys.get(key, []), base_keys.get(key, [])
+        extra = mine[len(theirs):] if len(mine) > len(theirs) else theirs[len(mine):]
+        for box in extra:
+            boxes.append((f"instance {key[0]}", box))
+            instances += 1
+    layers = {}
+    for which, (each, _) in enumerate(layouts):
+        for index in each.layer_indexes():
+            info = each.get_info(index)
+            layers.setdefault((info.layer, info.datatype), [None, None])[which] = index
+    for (number, datatype), (index, base_index) in sorted(layers.items()):
+        region = db.Region(top.shapes(index)) if index is not None else db.Region()
+        base_region = db.Region(base_top.shapes(base_index)) if base_index is not None else db.Region()
+        difference = region ^ base_region
+        for polygon in difference.merged().each():
+            boxes.append((f"layer {number}/{datatype}", polygon.bbox().to_dtype(layout.dbu)))
+    return boxes, instances
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folders", nargs="+", help="sign-off run folders or their drc folders, in the order to count them")
@@ -221,6 +265,8 @@ def main():
     parser.add_argument("--list", action="store_true", help="print every window of the die")
     parser.add_argument("--unchecked", action="store_true", help="print the windows that no draw checked")
     parser.add_argument("-j", "--jobs", type=int, default=1, help="processes reading window GDS")
+    parser.add_argument("--changed-from", metavar="GDS",
+                        help="a base GDS: list the windows where the judged GDS differs from it, and fail if a draw checked none of them")
     arguments = parser.parse_args()
 
     # check that every draw judged one layout
@@ -235,16 +281,16 @@ def main():
     judged = {(gds, layout) for _, _, gds, layout, _ in draws}
     if len(judged) != 1:
         for folder, _, gds, layout, _ in draws:
-            print(f"  {folder}: GDS {gds[:16]}, DEF {layout[:16]}")
+            print(f"  {folder}: GDS {gds[:16]}, DEF {' '.join(item[:16] for item in layout)}")
         fail("the draws judged different layouts")
-    gds_sum, def_sum = judged.pop()
-    print(f"every draw judged GDS {gds_sum[:16]} and DEF {def_sum[:16]}", flush=True)
+    gds_sum, def_sums = judged.pop()
+    print(f"every draw judged GDS {gds_sum[:16]} and DEF {' '.join(item[:16] for item in def_sums)}", flush=True)
 
     # check the full layout against the draws
-    for path, expected in ((arguments.gds, gds_sum), (arguments.layout, def_sum)):
+    for path, expected in ((arguments.gds, (gds_sum,)), (arguments.layout, def_sums)):
         if not os.path.exists(path):
             fail(f"no {path}")
-        if sha256(path) != expected:
+        if sha256(path) not in expected:
             fail(f"{path} is not the file that the draws judged")
     print(f"reading {arguments.gds}", flush=True)
     full = FullLayout(arguments.gds)
@@ -313,6 +359,34 @@ def main():
     for count in range(len(draws) + 1):
         print(f"  {count:2} draws: {sum(1 for entry in rows if entry[7] == count)}")
     print(f"checked {len(first)} of {COLUMNS * ROWS} windows")
+
+    # windows of a change
+    if arguments.changed_from:
+        print()
+        print(f"reading {arguments.changed_from} and comparing the top cells", flush=True)
+        boxes, instances = changed_boxes(arguments.gds, arguments.changed_from)
+        changed = {}
+        for what, box in boxes:
+            for row in range(ROWS):
+                for column in range(COLUMNS):
+                    window = window_box(die, column, row)
+                    if window.overlaps(box) or window.contains(box.p1):
+                        changed.setdefault((column, row), set()).add(what)
+        print(f"{len(boxes)} changed areas ({instances} of them instances) in {len(changed)} windows")
+        if not boxes:
+            fail(f"{arguments.gds} equals {arguments.changed_from} in its top cell, so no change was found")
+        print(f"{'window':>6} {'col':>3} {'row':>3}  {'class':6}  {'draws':>5}  {'first checked by':40} changed")
+        unchecked = []
+        for index, column, row, box, place, share, draw, count in rows:
+            if (column, row) not in changed:
+                continue
+            if not draw:
+                unchecked.append(index)
+            print(f"{index:6} {column:3} {row:3}  {place:6}  {count:5}  {draw or '-':40} {', '.join(sorted(changed[(column, row)]))}")
+        if unchecked:
+            print(f"FAIL: {len(unchecked)} of {len(changed)} changed windows checked by no draw: {' '.join(map(str, unchecked))}")
+            sys.exit(1)
+        print(f"PASS: every one of the {len(changed)} changed windows was checked by a draw")
 
 
 if __name__ == "__main__":

@@ -35,6 +35,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("views", help="folder of the views")
     parser.add_argument("--run", required=True, help="build folder that the views came from")
+    parser.add_argument("--hash", action="append",
+                        help="folder of recorded stage inputs, RUN/hash by default; repeat for a change on a base")
     options = parser.parse_args()
     if not os.path.isdir(options.views):
         fail(f"no views folder {options.views}")
@@ -45,16 +47,19 @@ def main():
     state = "clean" if not changed else f"not clean, {len(changed)} paths differ from the commit"
 
     # Compare the stage inputs recorded with the layout against the tree
-    hash_dir = os.path.join(options.run, "hash")
+    hash_dirs = options.hash or [os.path.join(options.run, "hash")]
     recorded = {}
-    for name in sorted(os.listdir(hash_dir)) if os.path.isdir(hash_dir) else []:
-        with open(os.path.join(hash_dir, name)) as handle:
-            for line in handle:
-                words = line.split()
-                if len(words) == 2 and len(words[0]) == 64 and not words[1].startswith("build/"):
-                    recorded.setdefault(words[1], set()).add(words[0])
-    if not recorded:
-        fail(f"no stage inputs recorded in {hash_dir}")
+    for hash_dir in hash_dirs:
+        found = 0
+        for name in sorted(os.listdir(hash_dir)) if os.path.isdir(hash_dir) else []:
+            with open(os.path.join(hash_dir, name)) as handle:
+                for line in handle:
+                    words = line.split()
+                    if len(words) == 2 and len(words[0]) == 64 and not words[1].startswith("build/"):
+                        recorded.setdefault(words[1], set()).add(words[0])
+                        found += 1
+        if not found:
+            fail(f"no stage inputs recorded in {hash_dir}")
     stale = sorted(path for path, sums in recorded.items()
                    if not os.path.isfile(path) or sums != {sha256(path)})
     print(f"manifest: {len(recorded)} stage inputs recorded, {len(stale)} differ from the tree", flush=True)
