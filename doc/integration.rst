@@ -758,13 +758,19 @@ A fix after tape-out is made in metal only, so that the base layers stay:
    resized. ``make signoff-eco`` rebuilds the base, stops unless its digest
    equals the released one, makes the change and signs it off with a frozen
    table that keeps the placement, the base layers, the pins and the clock tree.
+#. Draw DRC windows on the changed GDS until every window where it differs from
+   the base's is checked (``scripts/drc_windows.py --changed-from``), and write
+   the views and data sheet of the changed layout (``make datasheet-eco``).
 
 Release 1.5 is the first such fix. It sets the ``filter`` reset value of every
 link to ``3'b011``, so uplink records stay off the output until the host sets
 bit 2, and adds the read-only ``revision`` register at ``8'h42``, which reads
 ``32'h0000_0001`` (doc/interface.rst, Register values by release). It uses nine
 cells of spare groups 101, 117, 118 and 120, next to the configuration unit,
-and moves four OAI22 inputs and four flop D pins of the base.
+and moves four OAI22 inputs and four flop D pins of the base. With those four
+groups in use, 765 logic cells at the east end of the configuration area lie
+farther than 15 um from a complete group, at most 20.04 um; a later fix there
+reaches a little farther.
 
 Estimates
 ---------

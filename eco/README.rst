@@ -92,4 +92,21 @@ configuration unit taken from the copy's synthesis (``scripts/merge_cones.py``, 
 the copy's own synthesis the check left 73 decoder registers undecided, because that synthesis maps the
 decoder's XOR logic anew. ``make eco-equiv`` proves the changed layout's netlist equal to the patched RTL,
 and ``make eco-checks`` runs the project's checks on the changed layout. ``make signoff-eco`` rebuilds the
-base, stops unless its digest equals the released one, makes the change and signs it off.
+base, stops unless its digest equals the released one, makes the change and signs it off. ``make
+views-eco`` and ``make datasheet-eco RUN=NAME`` write the hand-off views and the lane-port data sheet of
+the changed layout into ``$(ECO_BUILD)/flow/views``, with the base's SRAM views.
+
+DRC over the change
+-------------------
+
+Sign-off's DRC deck runs on 100 of the die's 500 windows a run, and ``--seed`` draws others. The change's
+wires must be checked wherever they run, so draws are made on the changed GDS until each window that
+differs from the base is checked::
+
+    signoff run signoff/woldgate_tap_eco.toml --only drc --seed N --out ../drc-eN -j 2
+    python3 scripts/drc_windows.py build/signoff/woldgate_tap-eco ../drc-e1 ../drc-e2 \
+        --gds build/eco/flow/final/woldgate_tap.gds --def build/eco/flow/final/woldgate_tap.def \
+        --changed-from build/flow/final/woldgate_tap.gds
+
+The last command compares the top cells of the two GDS files (instances, vias among them, and the drawn
+shapes of every layer), lists the windows that differ, and fails while any of them is unchecked.

@@ -278,20 +278,24 @@ def main():
         if total != COLUMNS * ROWS:
             fail(f"{folder} splits the die into {total} windows, not {COLUMNS * ROWS}")
         draws.append((folder, drc, gds, layout, drawn))
-    judged = {(gds, layout) for _, _, gds, layout, _ in draws}
+    # A whole run of a change also names the base's DEF, which its frozen check reads, so the draws
+    # must share the GDS, and each must name the given DEF among its own.
+    judged = {gds for _, _, gds, _, _ in draws}
     if len(judged) != 1:
         for folder, _, gds, layout, _ in draws:
             print(f"  {folder}: GDS {gds[:16]}, DEF {' '.join(item[:16] for item in layout)}")
         fail("the draws judged different layouts")
-    gds_sum, def_sums = judged.pop()
-    print(f"every draw judged GDS {gds_sum[:16]} and DEF {' '.join(item[:16] for item in def_sums)}", flush=True)
-
-    # check the full layout against the draws
-    for path, expected in ((arguments.gds, (gds_sum,)), (arguments.layout, def_sums)):
+    gds_sum = judged.pop()
+    for path in (arguments.gds, arguments.layout):
         if not os.path.exists(path):
             fail(f"no {path}")
-        if sha256(path) not in expected:
-            fail(f"{path} is not the file that the draws judged")
+    if sha256(arguments.gds) != gds_sum:
+        fail(f"{arguments.gds} is not the file that the draws judged")
+    def_sum = sha256(arguments.layout)
+    for folder, _, _, layout, _ in draws:
+        if def_sum not in layout:
+            fail(f"{folder} did not judge {arguments.layout}")
+    print(f"every draw judged GDS {gds_sum[:16]} and DEF {def_sum[:16]}", flush=True)
     print(f"reading {arguments.gds}", flush=True)
     full = FullLayout(arguments.gds)
     die, core, macros = read_floorplan(arguments.layout, arguments.lef)
