@@ -694,7 +694,10 @@ and collects the views in ``build/flow/views``. ``make final`` runs again only t
 stages whose inputs have changed. ``make datasheet RUN=<run>`` runs
 ``make views``, then writes the lane-port data sheet from the views and the clock
 report, and fails if the block disagrees with the views in any of its
-cross-checks. The views and data sheet of release 1.3 were written by
+cross-checks. The views and data sheet of release 1.5 were written by
+``make datasheet-eco RUN=e7`` from change build e7 in the checkout of sign-off
+run s16, and those of release 1.4 by ``make datasheet RUN=r30`` from flow run r30
+in the checkout of sign-off run s15. Those of release 1.3 were written by
 ``make datasheet RUN=r25`` from flow run r25 in the checkout of sign-off run s12,
 whose final netlist sign-off compared equal to the synthesized one. Those of
 release 1.2 came from flow run r23 (sign-off run s9), those of release 1.1 from

@@ -53,6 +53,8 @@ r27 (b1-spare-base)     805e67a (tree)   final, GDS  +16.9    0        +10.8    
 r28 (b1-spare-base)     805e67a (tree)   final, GDS  +12.5    0        +11.2    1        0     31021 
 r29 (b1-spare-base)     2520b29          final, GDS  +12.5    0        +11.2    1        0     31021 
 r30 (release-1.4)       1f3878b          final, GDS  +14.1    0        +11.1    0        0     31002 
+r30 again (release-1.5) 760b99d          final, GDS  +14.1    0        +11.1    0        0     31002 
+e7 (release-1.5)        760b99d          change, GDS +14.1    0        +11.1    -        0     31002 
 ======================= ================ =========== ======== ======== ======== ======== ===== ======
 
 Runs r1 to r10 were made from a working tree with uncommitted changes to the flow, so none has a commit of
@@ -92,6 +94,10 @@ same base digest. ``make signoff`` built r30 from nothing in a clean checkout of
 run s14), and it is release 1.4. Trials t4 and t5 ran the tree stage alone on r27's placement, and t6 the
 global routing alone on r28's tree stage. The change of release 1.5 was tried on r26 (trials e1 to e5,
 ``e1-eco-trial.rst``) and then on r30 (trial e6 and the change's sign-off run, ``release-1.4.rst``).
+``make signoff-eco`` built r30 again in a clean checkout of commit 760b99d (sign-off run s16), to the same
+final DEF, netlist and base digest, and made the change of release 1.5 on it (change build e7,
+``release-1.5.rst``); e7's row is the change stage's report, whose global routing is incremental over the
+23 touched nets and gives no overflow figure.
 
 Runs r15 to r18 are the gated design of release 1.1, built with 8 threads. Run r15 was made from a
 working tree on top of commit 2f42ac7, and r16 from the working tree while commit f926537 was written, with
@@ -128,6 +134,8 @@ Records
 - r26 to r29, t4 to t6: the spare groups in the base, the lane trees and global routing with them in
   (``b1-spare-base.rst``)
 - e1 to e5: release 1.5's change tried on r26, and the netlist of its equivalence check (``e1-eco-trial.rst``)
+- e6: release 1.5's change tried on r30 in s14's build (``release-1.4.rst``)
+- e7: release 1.5's change on r30 rebuilt by ``make signoff-eco`` (``release-1.5.rst``)
 
 Sign-off runs and the mutant runs have records of their own:
 
@@ -144,8 +152,12 @@ Sign-off runs and the mutant runs have records of their own:
   built again), and the release run on s9's build (``release-1.2.rst``)
 - s12, the release run of release 1.3 and its DRC draws: make signoff on commit 856954b (flow run r25),
   and the release run on s12's build (``release-1.3.rst``)
-- s14, the release run of release 1.4 and the change's sign-off run on its build: make signoff on commit
-  1f3878b (flow run r30) (``release-1.4.rst``)
+- s14 and s15, the release run of release 1.4 and the change's sign-off run on s14's build: make signoff
+  on commits 1f3878b and 71f51be (flow run r30, built twice), and the release run on s15's build
+  (``release-1.4.rst``)
+- s16, the release run of release 1.5 and its DRC draws: make signoff-eco on commit 760b99d (flow run r30
+  built again, change build e7), and the release run of the change's configuration on s16's build
+  (``release-1.5.rst``)
 
 Run r9 is r8's settings run again in ``build/flow`` by ``make FLOW_THREADS=4 final``,
 in 14 minutes on 4 threads. Its stage figures equal r8's to the last digit. Its routed netlist was proved

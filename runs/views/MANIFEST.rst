@@ -2,25 +2,21 @@ Woldgate-TAP hand-off views
 ===========================
 
 The views were written from the layout in build folder ``flow`` at commit
-``71f51bef2123f727cda8c9f49e9658392a3716d4``. The working tree was not clean, 1 paths differ from the commit.
+``ff11f4370f98a3e696bda1ef0207d8657cf92cc8``. The working tree was clean.
 
-.. code-block:: text
-
-    M runs/signoff.csv
-
-All 46 stage inputs that the build folder records match the working tree.
+All 147 stage inputs that the build folder records match the working tree.
 
 ============================  ===========  ================================================================
 file                          bytes        sha256
 ============================  ===========  ================================================================
-woldgate_tap.gds              183,450,072  4881fd03286b1fda69f984fdea2ad026e81385cf20b33d3ffbe5fcc1c7442ae1
-woldgate_tap.lef                5,992,644  8ee596d0f82eaa89471bc36286a900e41bb50e79609d2bbaf816a2855ab1cfae
-woldgate_tap.spef             238,041,815  2653f6280b9ccd7a607d4de55edfc4956329c5ecefde020771a738515d9be269
-woldgate_tap.v                 25,012,151  22a2047e4dbcfea5f4d70b762e72e67822456135cea9035969c2e96c69aaa226
-woldgate_tap_fast.lib           1,270,502  dc1a733dea304cf1c3d3b0989c31fac4ffdb5402a2e38ea1bd3a7981a3dc7326
+woldgate_tap.gds              183,464,344  d7f3de4c78352e824b40be8155321e6d6d2036fd4fdd597efca662fdfcc44d32
+woldgate_tap.lef                5,993,234  39c4072bbb11135bfcf7587ecc4afeec6b10155d214da8dfd089b3c61a0f7f29
+woldgate_tap.spef             238,069,658  0c4321507d943b0aa91aab7bd80343e1b62c41dfd068309e71ecec53ae2b97d1
+woldgate_tap.v                 25,012,623  b700c75feea6d170d2f1902bc4a73c33d30fdee03e2500a1cdc64a85899d04a1
+woldgate_tap_fast.lib           1,270,410  ec158539f3ac2f015a4b0853641fa17db61cc199b1d6a60cee5e7a979833955f
 woldgate_tap_func.sdc             201,869  2d8fd4c6652a46ecb914fcc37db3d0e2419958a6ca22d4c7dbab39dbb18f8fb0
 woldgate_tap_gray.rst               2,098  4ba6f3d97c84eb5810e0a2610e2b0a5d2f606d4f3efe52176e2ddf602bbfd863
 woldgate_tap_scan_chains.rst        1,760  e8c3cc11cb6fd6195b9a974447b16f2db224f0373b06168ba4030aca146a8d95
-woldgate_tap_shift.sdc          2,276,361  c4a3e13d729c6b0cc133d3bfed8d967663ccd2164ba5aadf394f79cdd038617f
-woldgate_tap_slow.lib           1,257,252  946056fd9d8f997d2a96bf6f57f6ed6bc661b1f5dd3673375d5b9d450922be00
+woldgate_tap_shift.sdc          2,284,137  87b4a4ee869591635aa211632566c2697920662e4958a289b40d0bcd4ca91504
+woldgate_tap_slow.lib           1,257,376  0e0e11458e27611f4ec7a73e2f415047c5d6798f469216ad23eeebf1951a7cea
 ============================  ===========  ================================================================

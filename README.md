@@ -9,6 +9,16 @@ eight queues, with configuration replies and time records, on one 64-bit credit-
 
 [![Floorplan of woldgate_tap, flow run r30](runs/layout_small.png)](runs/layout.png)
 
+Release 1.5 is the first fix made in metal only. On release 1.4's spare cells it changes the `filter`
+reset value of every link to `3'b011` and adds a read-only `revision` register at `8'h42`; every cell, its
+place and orientation, the layers below M1 and the fill stay as release 1.4 has them, and only wires and
+vias change. `make signoff-eco` in a clean checkout of commit 760b99d rebuilt release 1.4's base from
+nothing, found its digest equal to release 1.4's, made the change (change build e7) and signed it off:
+**SIGNOFF PASS** (sign-off run s16, with `--record`), and every project check of the changed layout
+passed, exit 0. The release run on s16's build (`--release`, nothing may be open) gave **SIGNOFF PASS**, 30 checks with
+the record; DRC draws checked every window where the changed GDS differs from the base's, and `make
+datasheet-eco` wrote the views and the lane-port data sheet (`runs/release-1.5.rst`).
+
 Release 1.4 is the base with spare cells. It puts 214 spare groups of 15 cells into the base layers of
 release 1.3's design, fixed at the floorplan and placed so that every logic cell has a group within 15
 um, so that later fixes can be made in metal only. The RTL, the testbench, the die, the rows and every pin
@@ -18,14 +28,14 @@ failed there on a fault of its own and was mended in commit 71f51be, which chang
 `make signoff` in a clean checkout of 71f51be (sign-off run s15) built r30 again, to the same DEF, netlist
 and base digest, gave **SIGNOFF PASS**, and every project check passed, exit 0. The release run on s15's
 build (`--release`, nothing may be open) gave **SIGNOFF PASS**, 29 checks with the record
-(`runs/release-1.4.rst`). Release 1.5, the first
-metal-only fix (the `filter` reset value and a `revision` register), was made on r30's spare cells and
-judged by its own sign-off configuration; it is not released yet (see Closed and open). Releases 1.3 (flow
-run r25, commit 856954b), 1.2, 1.1 and 1.0 are described below and stay as they were.
+(`runs/release-1.4.rst`). Releases 1.3 (flow run r25, commit 856954b), 1.2, 1.1 and 1.0 are described
+below and stay as they were.
 
 ## Targets and results
 
-Figures of release 1.4 come from sign-off run s14 on flow run r30, commit 1f3878b, those of release 1.3
+Figures of release 1.5 come from sign-off run s16 on change build e7 (flow run r30 rebuilt), commit
+760b99d, and its `make eco-checks`, those of release 1.4 from sign-off run s14 on flow run r30, commit
+1f3878b, those of release 1.3
 from sign-off run s12 on flow run r25, commit 856954b, those of release 1.2
 from sign-off run s9 on flow run r23, commit 56f544c, those of release 1.1
 from sign-off run s8 on flow run r18, commit 4977b36, and those of release 1.0 from sign-off run s4 on
@@ -34,45 +44,47 @@ report" and "Gray-bus report" are the project's own checks (`scripts/clock_repor
 `scripts/gray_report.py`), which `make signoff` runs after the sign-off command. The SRAMs have
 typical-only timing and power views, so every figure that involves them is an estimate.
 
-| target | limit | release 1.4 (r30) | release 1.3 (r25) | release 1.2 (r23) | release 1.1 (r18) | release 1.0 (r14) | source |
-|---|---|---|---|---|---|---| --- |
-| core clock at SS, 0.63 V, 100 C | 677.9 ps | setup slack +13.4 ps (SS) | setup slack +48.9 ps (SS) | setup slack +30.7 ps (SS) | setup slack +29.1 ps (SS) | +34.8 ps | s14; s12; s9; s8; s4 |
-| lane clocks | 3998.8 ps | met in both modes | met in both modes | met in both modes | met in both modes | met | s14; s12; s9; s8; s4 |
-| hold, functional mode | at least +5 ps (block margin for the top) | +11.1 ps (FF), +30.9 ps (SS) | +11.7 ps (FF), +29.4 ps (SS) | +11.7 ps (FF), +28.7 ps (SS) | +10.9 ps (FF), +29.9 ps (SS) | +10.3, +31.5 ps | s14; s12; s9; s8; s4 |
-| hold, shift mode | at least +5 ps | +11.1 ps (FF), +30.9 ps (SS) | +12.1 ps (FF), +29.4 ps (SS) | +11.9 ps (FF), +28.7 ps (SS) | +10.9 ps (FF), +29.9 ps (SS) | +10.3, +31.5 ps | s14; s12; s9; s8; s4 |
-| clock gates | setup and hold of every gate at SS and FF, both modes | met (within the slack rows above), 690 copies of the 251 gates | met (within the slack rows above), 688 copies of the 251 gates | met (within the slack rows above), 688 copies of the 251 gates | met (within the slack rows above) | no gates | s14; s12; s9; s8 |
-| core clock insertion and skew | 380 ps, 60 ps | 311.4 ps, 25.3 ps (SS); 198.8 ps, 24.7 ps (FF) | 301.1 ps, 31.1 ps (SS); 193.0 ps, 26.5 ps (FF) | 300.4 ps, 30.9 ps (SS); 192.8 ps, 28.2 ps (FF) | 294.7 ps, 39.2 ps (SS); 182.7 ps, 26.9 ps (FF) | 279.1, 37.0 ps (SS); 168.8, 24.6 ps (FF) | clock report |
-| lane clock insertion and skew | 380 ps (the plan's own bound: 150 ps), 60 ps | 125.2 to 148.4 ps, 18.9 to 30.3 ps (SS); 79.0 to 98.5 ps, 17.3 to 30.3 ps (FF) | 112.7 to 141.0 ps, 6.6 to 14.2 ps (SS); 70.1 to 87.9 ps, 7.4 to 14.2 ps (FF) | 121.3 to 167.1 ps, 2.7 to 4.8 ps (SS), lane 3 over the plan's 150 ps; 74.8 to 102.3 ps, 3.4 to 4.8 ps (FF) | 121.3 to 144.3 ps, 2.8 to 6.0 ps (SS); 74.3 to 90.2 ps, 2.7 to 6.1 ps (FF) | 119.7 to 134.2 ps (SS); 74.0 to 82.9 ps (FF) | clock report |
-| east-edge port registers against the mean arrival | 25 ps | -5.5 to +1.0 ps of the mean 273.4 ps (SS); -3.3 to +2.3 ps of 167.7 ps (FF) | -8.9 to +0.1 ps of the mean 263.7 ps (SS); -3.0 to +2.7 ps of 161.7 ps (FF) | -5.6 to +3.9 ps of the mean 259.9 ps (SS); -2.0 to +4.0 ps of 160.5 ps (FF) | -11.8 to +1.8 ps of the mean 256.6 ps (SS); -9.5 to -0.0 ps of 156.8 ps (FF) | -4.3 to +1.1 ps (SS), -3.5 to +0.0 ps (FF) | clock report |
-| stamp count bus, launch to first stage and spread | 678 ps, 340 ps | 390.7 ps, 66.9 ps (SS) | 413.5 ps, 88.0 ps (SS) | 437.7 ps, 114.7 ps (SS) | 479.3 ps, 174.9 ps (SS) | 397.6 ps, 117.8 ps | Gray-bus report |
-| elastic buffer read pointers | 678 ps, 340 ps | worst 406.0 ps, 77.5 ps (SS) | worst 384.9 ps, 64.7 ps (SS) | worst 392.3 ps, 83.2 ps (SS) | worst 378.3 ps, 64.0 ps (SS) | 360.4, 61.6 ps | Gray-bus report |
-| elastic buffer write pointers | 678 ps, 340 ps | worst 232.4 ps, 41.5 ps (SS) | worst 288.7 ps, 96.2 ps (SS) | worst 290.4 ps, 93.2 ps (SS) | worst 231.4 ps, 37.4 ps (SS) | 223.2, 38.3 ps | Gray-bus report |
-| tapped throughput, four lanes at the top rate | at least 64 Gb/s | 64.01 Gb/s | 64.01 Gb/s | 64.01 Gb/s | 64.01 Gb/s | 64.01 Gb/s | bench workload |
-| latency, last symbol out of the elastic buffer to the first payload word | at most 40 cycles, constant | 38 cycles for every codeword | 38 cycles for every codeword | 38 cycles for every codeword | 38 cycles for every codeword | 38 cycles | bench latency |
-| deskew of one event on four links | at most 2 cycles | 1.439 cycles | 1.439 cycles | 1.439 cycles | 1.439 cycles | 1.439 cycles | bench deskew |
-| power on the workload, as sign-off counts it | at most 140 mW | 90.3 mW (release bound: 92 mW) | 89.6 mW (release bound: 92 mW) | 90.0 mW (release 1.2's bound: 92 mW) | 89.0 mW | 181.8 mW | s14; s12; s9; s8; s4 |
-| standard cells' power (total less the SRAMs' part) | at most 50 mW | 38.9 mW (release bound: 40 mW) | 38.2 mW (release bound: 40 mW) | 38.7 mW (release 1.2's bound: 40 mW) | 37.7 mW | 58.2 mW | s14; s12; s9; s8; s4 |
-| die area | at most 48,100 um2 | 46,805 um2 (246.24 x 190.08 um), fixed | 46,805 um2 (246.24 x 190.08 um), fixed | 46,805 um2 (246.24 x 190.08 um), fixed | 46,805 um2 (246.24 x 190.08 um) | 48,027 um2 | s14; s12; s9; s8; s4 |
-| die aspect | 1.25 to 1.35 | 1.295 | 1.295 | 1.295 | 1.295 | 1.296 | s14; s12; s9; s8; s4 |
-| utilization | about 63% at the start | 64.1% at the floorplan with the spare groups, 67.6% after routing | 63.3% at the floorplan, 67% after routing | 63.3% at the floorplan, 67% after routing | 63.1% at the floorplan, 67.7% placed | 63.1%, 66.1% | r30; r25; r23; r18, s8 |
-| east-edge register region | the port registers' own region | 12 x 93.7 um (1,124 um2) beside the east pins | 12 x 93.7 um (1,124 um2) beside the east pins | 12 x 93.7 um (1,124 um2) beside the east pins | 12 x 93.7 um (1,124 um2) beside the east pins | 12 um x full height (2,284 um2) | floorplan |
-| global routing overflow before detailed routing | 0 | 0 gcell edges | 0 gcell edges | 0 gcell edges | 0 gcell edges | 18 | r30; r25, r23 and r18 flow logs |
-| signal routing layers | M1 to M7 | M2 to M7 in detail, 0 router violations | M2 to M7 in detail, 0 router violations | M2 to M7 in detail, 0 router violations | M2 to M7 in detail, 0 router violations | same | s14; s12; s9; s8 |
-| static IR drop per rail | at most 3% | 2.87% (VDD, 20.1 mV), 1.75% (VSS, 12.3 mV) | 0.73% (VDD, 5.1 mV), 0.69% (VSS, 4.9 mV) | 0.80% (VDD, 5.6 mV), 0.69% (VSS, 4.9 mV) | 1.00% (VDD, 7.0 mV), 1.02% (VSS, 7.1 mV) | 1.35% (VDD), 1.26% (VSS) | s14; s12; s9; s8; s4 |
-| DRC | no rule beyond a stock block's | 0 markers in the default draw; no further draws | 0 markers in 390 of 500 windows over the default draw and seeds 11 to 20, the 110 others located | 0 markers in 395 of 500 windows over the default draw and ten seeds (the record's 385 was miscounted) | 0 markers in 100 of 500 windows | 0 in 383 of 500 over ten seeds | s14; s12 and its DRC draws; s9 and its DRC draws; s8; release 1.0 |
-| LVS | clean | pass | pass | pass | pass | pass | s14; s12; s9; s8; s4 |
-| SLVT share of the logic cells | at most 32% | 3.1% | 8.0% | 6.2% | 3.2% | 3.5% | SLVT report |
-| size | about 80,000 instances; at most 160,000 cells synthesized | 137,366 synthesized cells, 153,887 placed logic cells, 3,210 of them spares | 137,366 synthesized cells, 149,837 placed logic cells | 137,366 synthesized cells, 150,335 placed logic cells | 137,366 synthesized cells, 156,946 placed logic cells | 143,729, 157,493 | s14; s12; s9; s8; s4 |
-| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.6%, 98.7%; 27 of 30 and 16 of 20 | 99.6%, 98.7%; 27 of 30 and 16 of 20 | 99.6%, 98.7%; 27 of 30 and 16 of 20 | 99.6%, 98.7%; 27 of 30 and 16 of 20 | 99.6%, 98.7%; 26 of 30, 16 of 20 | s14; s12; s9; s8; s4 |
-| hold buffers |  | 4,243 (344.7 um2), none on shift-mode crossings; release bound: 6,000 | 3,832 (311.3 um2), none on shift-mode crossings; release bound: 6,000 | 4,190 (347.3 um2), none on shift-mode crossings; release 1.2's bound: 6,000 | 10,956 (870.5 um2), none on shift-mode crossings | 5,173 (407.8 um2) | `scripts/hold_buffers.py` |
-| flow's final setup against sign-off's | within 2 ps, or below it (release 1.2) | flow 14.1 against 13.4 ps (SS), 127.2 against 127.2 ps (FF); shift 6945.4 against 6969.3 ps (SS), 7692.2 against 7694.8 ps (FF) | flow 46.7 against 48.9 ps (SS), 147.2 against 148.1 ps (FF); shift 6980.2 against 6987.4 ps (SS), 7700.0 against 7704.0 ps (FF) | flow 30.2 against 30.7 ps (SS), 137.9 against 137.6 ps (FF); shift 6968.6 against 6974.4 ps (SS), 7680.9 against 7686.4 ps (FF) | 32.2 against 29.1 ps (SS), 137.0 against 130.8 ps (FF) | 2.2 ps apart (func), 31.6 ps (shift) | r30; r25 final report; s12; r23 final report; s9; s8 |
-| die, core, rows and pins | unchanged from release 1.1 (release 1.2) | equal to release 1.3's: SIZE 246.24 BY 190.08, 480 pins and 558 shapes, 1,926 rows | equal to release 1.2's: SIZE 246.24 BY 190.08, 480 pins and 558 shapes, 1,926 rows | equal: SIZE 246.24 BY 190.08, 480 pins and 558 shapes, 1,926 rows | outline and pins moved from 1.0 | 249.48 x 192.51 um | `scripts/compare_abstract.py` |
-| registers of each clock gate against their free neighbours | about 10 ps (plan) | -4.1 to +6.4 ps (SS), -5.6 to +2.9 ps (FF), all 690 gates within 10 ps | -4.0 to +7.5 ps (SS), -7.0 to +3.0 ps (FF), all 708 gates within 10 ps | -15.4 to +10.0 ps (SS), 81 of 708 gates beyond 10 ps: missed | not checked | no gates | clock report |
-| spare groups in the base | about 150 to 250, fixed at the floorplan, placed by reach (release 1.4) | 214 (107 LVT, 107 RVT), 3,210 cells, 362 um2, all fixed where the floorplan put them | none | none | none | none | floorplan log; reach report |
-| placed logic cell to the nearest complete spare group | at most 15 um (release 1.4) | 14.01 um, 99% within 12.93 um | - | - | - | - | reach report |
-| complete spare groups in each unit's area | at least 2 (release 1.4) | 4 to 72 | - | - | - | - | reach report |
-| spare flops | clocked from a free leaf, on a chain (release 1.4) | 188 on core_clk, 26 on lane clocks, 3 to 7 buffers below the port, none under a gate; 12 chains shift 22,057 flops | - | - | - | - | reach report; scan shift simulation |
-| base digest | equal over two builds of one commit (release 1.4) | equal over two builds of commit 2520b29; release 1.4's in `runs/release-1.4-digest.txt` | - | - | - | - | `scripts/base_digest.py` |
+| target | limit | release 1.5 (r30 with change e7) | release 1.4 (r30) | release 1.3 (r25) | release 1.2 (r23) | release 1.1 (r18) | release 1.0 (r14) | source |
+|---|---|---|---|---|---|---|---| --- |
+| core clock at SS, 0.63 V, 100 C | 677.9 ps | setup slack +14.1 ps (SS) | setup slack +13.4 ps (SS) | setup slack +48.9 ps (SS) | setup slack +30.7 ps (SS) | setup slack +29.1 ps (SS) | +34.8 ps | s16; s14; s12; s9; s8; s4 |
+| lane clocks | 3998.8 ps | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met | s16; s14; s12; s9; s8; s4 |
+| hold, functional mode | at least +5 ps (block margin for the top) | +11.1 ps (FF), +30.9 ps (SS) | +11.1 ps (FF), +30.9 ps (SS) | +11.7 ps (FF), +29.4 ps (SS) | +11.7 ps (FF), +28.7 ps (SS) | +10.9 ps (FF), +29.9 ps (SS) | +10.3, +31.5 ps | s16; s14; s12; s9; s8; s4 |
+| hold, shift mode | at least +5 ps | +11.1 ps (FF), +30.9 ps (SS) | +11.1 ps (FF), +30.9 ps (SS) | +12.1 ps (FF), +29.4 ps (SS) | +11.9 ps (FF), +28.7 ps (SS) | +10.9 ps (FF), +29.9 ps (SS) | +10.3, +31.5 ps | s16; s14; s12; s9; s8; s4 |
+| clock gates | setup and hold of every gate at SS and FF, both modes | met (within the slack rows above), 690 copies of the 251 gates | met (within the slack rows above), 690 copies of the 251 gates | met (within the slack rows above), 688 copies of the 251 gates | met (within the slack rows above), 688 copies of the 251 gates | met (within the slack rows above) | no gates | s16; s14; s12; s9; s8 |
+| core clock insertion and skew | 380 ps, 60 ps | 311.4 ps, 25.3 ps (SS); 198.8 ps, 24.8 ps (FF) | 311.4 ps, 25.3 ps (SS); 198.8 ps, 24.7 ps (FF) | 301.1 ps, 31.1 ps (SS); 193.0 ps, 26.5 ps (FF) | 300.4 ps, 30.9 ps (SS); 192.8 ps, 28.2 ps (FF) | 294.7 ps, 39.2 ps (SS); 182.7 ps, 26.9 ps (FF) | 279.1, 37.0 ps (SS); 168.8, 24.6 ps (FF) | clock report |
+| lane clock insertion and skew | 380 ps (the plan's own bound: 150 ps), 60 ps | 125.2 to 148.4 ps, 18.9 to 30.3 ps (SS); 79.0 to 98.5 ps, 17.3 to 30.3 ps (FF) | 125.2 to 148.4 ps, 18.9 to 30.3 ps (SS); 79.0 to 98.5 ps, 17.3 to 30.3 ps (FF) | 112.7 to 141.0 ps, 6.6 to 14.2 ps (SS); 70.1 to 87.9 ps, 7.4 to 14.2 ps (FF) | 121.3 to 167.1 ps, 2.7 to 4.8 ps (SS), lane 3 over the plan's 150 ps; 74.8 to 102.3 ps, 3.4 to 4.8 ps (FF) | 121.3 to 144.3 ps, 2.8 to 6.0 ps (SS); 74.3 to 90.2 ps, 2.7 to 6.1 ps (FF) | 119.7 to 134.2 ps (SS); 74.0 to 82.9 ps (FF) | clock report |
+| east-edge port registers against the mean arrival | 25 ps | -5.5 to +1.0 ps of the mean 273.4 ps (SS); -3.3 to +2.3 ps of 167.7 ps (FF) | -5.5 to +1.0 ps of the mean 273.4 ps (SS); -3.3 to +2.3 ps of 167.7 ps (FF) | -8.9 to +0.1 ps of the mean 263.7 ps (SS); -3.0 to +2.7 ps of 161.7 ps (FF) | -5.6 to +3.9 ps of the mean 259.9 ps (SS); -2.0 to +4.0 ps of 160.5 ps (FF) | -11.8 to +1.8 ps of the mean 256.6 ps (SS); -9.5 to -0.0 ps of 156.8 ps (FF) | -4.3 to +1.1 ps (SS), -3.5 to +0.0 ps (FF) | clock report |
+| stamp count bus, launch to first stage and spread | 678 ps, 340 ps | 390.7 ps, 66.9 ps (SS) | 390.7 ps, 66.9 ps (SS) | 413.5 ps, 88.0 ps (SS) | 437.7 ps, 114.7 ps (SS) | 479.3 ps, 174.9 ps (SS) | 397.6 ps, 117.8 ps | Gray-bus report |
+| elastic buffer read pointers | 678 ps, 340 ps | worst 406.0 ps, 77.5 ps (SS) | worst 406.0 ps, 77.5 ps (SS) | worst 384.9 ps, 64.7 ps (SS) | worst 392.3 ps, 83.2 ps (SS) | worst 378.3 ps, 64.0 ps (SS) | 360.4, 61.6 ps | Gray-bus report |
+| elastic buffer write pointers | 678 ps, 340 ps | worst 232.4 ps, 41.5 ps (SS) | worst 232.4 ps, 41.5 ps (SS) | worst 288.7 ps, 96.2 ps (SS) | worst 290.4 ps, 93.2 ps (SS) | worst 231.4 ps, 37.4 ps (SS) | 223.2, 38.3 ps | Gray-bus report |
+| tapped throughput, four lanes at the top rate | at least 64 Gb/s | 64.01 Gb/s | 64.01 Gb/s | 64.01 Gb/s | 64.01 Gb/s | 64.01 Gb/s | 64.01 Gb/s | bench workload |
+| latency, last symbol out of the elastic buffer to the first payload word | at most 40 cycles, constant | 38 cycles for every codeword | 38 cycles for every codeword | 38 cycles for every codeword | 38 cycles for every codeword | 38 cycles for every codeword | 38 cycles | bench latency |
+| deskew of one event on four links | at most 2 cycles | 1.439 cycles | 1.439 cycles | 1.439 cycles | 1.439 cycles | 1.439 cycles | 1.439 cycles | bench deskew |
+| power on the workload, as sign-off counts it | at most 140 mW | 90.1 mW (release bound: 92 mW) | 90.3 mW (release bound: 92 mW) | 89.6 mW (release bound: 92 mW) | 90.0 mW (release 1.2's bound: 92 mW) | 89.0 mW | 181.8 mW | s16; s14; s12; s9; s8; s4 |
+| standard cells' power (total less the SRAMs' part) | at most 50 mW | 38.9 mW (release bound: 40 mW) | 38.9 mW (release bound: 40 mW) | 38.2 mW (release bound: 40 mW) | 38.7 mW (release 1.2's bound: 40 mW) | 37.7 mW | 58.2 mW | s16; s14; s12; s9; s8; s4 |
+| die area | at most 48,100 um2 | 46,805 um2 (246.24 x 190.08 um), fixed | 46,805 um2 (246.24 x 190.08 um), fixed | 46,805 um2 (246.24 x 190.08 um), fixed | 46,805 um2 (246.24 x 190.08 um), fixed | 46,805 um2 (246.24 x 190.08 um) | 48,027 um2 | s16; s14; s12; s9; s8; s4 |
+| die aspect | 1.25 to 1.35 | 1.295 | 1.295 | 1.295 | 1.295 | 1.295 | 1.296 | s16; s14; s12; s9; s8; s4 |
+| utilization | about 63% at the start | release 1.4's: 64.1% at the floorplan, 67.6% after routing | 64.1% at the floorplan with the spare groups, 67.6% after routing | 63.3% at the floorplan, 67% after routing | 63.3% at the floorplan, 67% after routing | 63.1% at the floorplan, 67.7% placed | 63.1%, 66.1% | r30; r25; r23; r18, s8 |
+| east-edge register region | the port registers' own region | release 1.4's | 12 x 93.7 um (1,124 um2) beside the east pins | 12 x 93.7 um (1,124 um2) beside the east pins | 12 x 93.7 um (1,124 um2) beside the east pins | 12 x 93.7 um (1,124 um2) beside the east pins | 12 um x full height (2,284 um2) | floorplan |
+| global routing overflow before detailed routing | 0 | release 1.4's (0); the change's 23 nets routed again with no router violation | 0 gcell edges | 0 gcell edges | 0 gcell edges | 0 gcell edges | 18 | r30; r25, r23 and r18 flow logs |
+| signal routing layers | M1 to M7 | M2 to M7 in detail, 0 router violations | M2 to M7 in detail, 0 router violations | M2 to M7 in detail, 0 router violations | M2 to M7 in detail, 0 router violations | M2 to M7 in detail, 0 router violations | same | s16; s14; s12; s9; s8 |
+| static IR drop per rail | at most 3% | 2.87% (VDD, 20.1 mV), 1.75% (VSS, 12.3 mV) | 2.87% (VDD, 20.1 mV), 1.75% (VSS, 12.3 mV) | 0.73% (VDD, 5.1 mV), 0.69% (VSS, 4.9 mV) | 0.80% (VDD, 5.6 mV), 0.69% (VSS, 4.9 mV) | 1.00% (VDD, 7.0 mV), 1.02% (VSS, 7.1 mV) | 1.35% (VDD), 1.26% (VSS) | s16; s14; s12; s9; s8; s4 |
+| DRC | no rule beyond a stock block's | 0 markers of a judged rule in 402 of 500 windows over the default draw and 13 seeds, all 19 changed windows among them | 0 markers in the default draw; no further draws | 0 markers in 390 of 500 windows over the default draw and seeds 11 to 20, the 110 others located | 0 markers in 395 of 500 windows over the default draw and ten seeds (the record's 385 was miscounted) | 0 markers in 100 of 500 windows | 0 in 383 of 500 over ten seeds | s16 and its DRC draws; s14, s15's DRC draws; s12 and its DRC draws; s9 and its DRC draws; s8; release 1.0 |
+| LVS | clean | pass | pass | pass | pass | pass | pass | s16; s14; s12; s9; s8; s4 |
+| SLVT share of the logic cells | at most 32% | 3.1% | 3.1% | 8.0% | 6.2% | 3.2% | 3.5% | SLVT report |
+| size | about 80,000 instances; at most 160,000 cells synthesized | 139,223 cells in the patched copy's synthesis, 153,887 placed logic cells, 9 spares in use | 137,366 synthesized cells, 153,887 placed logic cells, 3,210 of them spares | 137,366 synthesized cells, 149,837 placed logic cells | 137,366 synthesized cells, 150,335 placed logic cells | 137,366 synthesized cells, 156,946 placed logic cells | 143,729, 157,493 | s16; s14; s12; s9; s8; s4 |
+| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.6%, 98.7% (the copy's bench); 27 of 30 and 16 of 20 | 99.6%, 98.7%; 27 of 30 and 16 of 20 | 99.6%, 98.7%; 27 of 30 and 16 of 20 | 99.6%, 98.7%; 27 of 30 and 16 of 20 | 99.6%, 98.7%; 27 of 30 and 16 of 20 | 99.6%, 98.7%; 26 of 30, 16 of 20 | s16; s14; s12; s9; s8; s4 |
+| hold buffers |  | 4,243 (release 1.4's); release bound: 6,000 | 4,243 (344.7 um2), none on shift-mode crossings; release bound: 6,000 | 3,832 (311.3 um2), none on shift-mode crossings; release bound: 6,000 | 4,190 (347.3 um2), none on shift-mode crossings; release 1.2's bound: 6,000 | 10,956 (870.5 um2), none on shift-mode crossings | 5,173 (407.8 um2) | `scripts/hold_buffers.py` |
+| flow's final setup against sign-off's | within 2 ps, or below it (release 1.2) | change stage 14.1 against 14.1 ps (SS), 127.2 against 126.7 ps (FF); shift 6945.4 against 6969.3 ps (SS), 7692.4 against 7694.8 ps (FF) | flow 14.1 against 13.4 ps (SS), 127.2 against 127.2 ps (FF); shift 6945.4 against 6969.3 ps (SS), 7692.2 against 7694.8 ps (FF) | flow 46.7 against 48.9 ps (SS), 147.2 against 148.1 ps (FF); shift 6980.2 against 6987.4 ps (SS), 7700.0 against 7704.0 ps (FF) | flow 30.2 against 30.7 ps (SS), 137.9 against 137.6 ps (FF); shift 6968.6 against 6974.4 ps (SS), 7680.9 against 7686.4 ps (FF) | 32.2 against 29.1 ps (SS), 137.0 against 130.8 ps (FF) | 2.2 ps apart (func), 31.6 ps (shift) | r30; r25 final report; s12; r23 final report; s9; s8 |
+| die, core, rows and pins | unchanged from release 1.1 (release 1.2) | equal to release 1.4's (frozen: ports, pins, pin order and outline 0 changes) | equal to release 1.3's: SIZE 246.24 BY 190.08, 480 pins and 558 shapes, 1,926 rows | equal to release 1.2's: SIZE 246.24 BY 190.08, 480 pins and 558 shapes, 1,926 rows | equal: SIZE 246.24 BY 190.08, 480 pins and 558 shapes, 1,926 rows | outline and pins moved from 1.0 | 249.48 x 192.51 um | `scripts/compare_abstract.py` |
+| registers of each clock gate against their free neighbours | about 10 ps (plan) | -4.1 to +6.4 ps (SS), -5.6 to +2.9 ps (FF), all 690 gates within 10 ps | -4.1 to +6.4 ps (SS), -5.6 to +2.9 ps (FF), all 690 gates within 10 ps | -4.0 to +7.5 ps (SS), -7.0 to +3.0 ps (FF), all 708 gates within 10 ps | -15.4 to +10.0 ps (SS), 81 of 708 gates beyond 10 ps: missed | not checked | no gates | clock report |
+| spare groups in the base | about 150 to 250, fixed at the floorplan, placed by reach (release 1.4) | release 1.4's 214, fixed; 9 cells of groups 101, 117, 118 and 120 in use, 210 complete | 214 (107 LVT, 107 RVT), 3,210 cells, 362 um2, all fixed where the floorplan put them | none | none | none | none | floorplan log; reach report |
+| placed logic cell to the nearest complete spare group | at most 15 um (release 1.4) | not judged after a change: at most 20.04 um to a group still complete, 765 cells beyond 15 um | 14.01 um, 99% within 12.93 um | - | - | - | - | reach report |
+| complete spare groups in each unit's area | at least 2 (release 1.4) | - | 4 to 72 | - | - | - | - | reach report |
+| spare flops | clocked from a free leaf, on a chain (release 1.4) | release 1.4's, none in use | 188 on core_clk, 26 on lane clocks, 3 to 7 buffers below the port, none under a gate; 12 chains shift 22,057 flops | - | - | - | - | reach report; scan shift simulation |
+| base digest | equal over two builds of one commit (release 1.4) | the rebuilt base's equal to release 1.4's; the changed layout's base layers equal to the base's | equal over two builds of commit 2520b29; release 1.4's in `runs/release-1.4-digest.txt` | - | - | - | - | `scripts/base_digest.py` |
+| cells added, moved or removed against the base | none (release 1.5, frozen checks pass) | 0 added, 0 moved, 0 removed, 0 resized; 23 nets routed again | - | - | - | - | - | s16 frozen |
+| the two changes of release 1.5 | equivalence with the patched RTL, a bench case each | EQUIVALENT (the project's run); `filter_reset` and `revision` pass in the bench and the gate simulation | - | - | - | - | - | make eco-checks; s16 |
 
 The lane trees' limit of the requirement is 380 ps, as for every clock. The plan bounds the lane trees at
 150 ps of its own, and the clock report holds them to that bound. How the power figure is made up, by part
@@ -107,13 +119,23 @@ who had no part in it):
 - The reach report and the base digest are project checks, each seen failing on a bad input (a moved
   spare, a spare flop under a clock gate, a missing group, an incomplete group).
 
-Release 1.5, tried on the base before release 1.4 was cut (`runs/e1-eco-trial.rst`, `runs/release-1.4.rst`):
+Closed for release 1.5 (`runs/release-1.5.rst`; tried on the base before release 1.4 was cut,
+`runs/e1-eco-trial.rst` and `runs/release-1.4.rst`):
 
 - The change is a patch in `eco/` that make applies to a copy (RTL, model, case generator, testbench,
   interface specification, two new bench runs); the copy's bench passes all nine runs, and each new run
-  fails on the unpatched RTL.
-- The change file connects nine spare cells of four groups and moves eight pins of the base; the change
-  stage routes 23 nets again with no router violation and no cell added, moved or resized.
+  fails on the unpatched RTL. CI runs the copy's bench (`make eco-bench`, about 3 minutes).
+- `make signoff-eco` in a clean checkout rebuilt the base to release 1.4's digest (and to its DEF and
+  netlist, byte for byte), made the change and signed it off: SIGNOFF PASS with `--record` (s16), frozen
+  figures cells added 0, moved 0, removed 0, resized 0, nets routed again 23; every project check of the
+  changed layout passed, the project's equivalence run EQUIVALENT against the patched RTL.
+- Release run of the change's configuration on s16's build: SIGNOFF PASS, 30 checks with the record,
+  nothing open, `signoff/pending` empty.
+- DRC over the change: the release run's default draw and seeds 1 to 9 and 21 to 24 on the changed GDS
+  checked all 19 windows where it differs from the base's (402 of the die's 500 in all), with no marker
+  of a judged rule (`scripts/drc_windows.py --changed-from`, seen failing while windows were unchecked).
+- Hand-off: `make datasheet-eco RUN=e7` wrote the views and the data sheet of the changed layout, exit 0,
+  616 of 616 cross-checks within 3 ps; the abstract equals release 1.4's in size, pins and shapes.
 - Sign-off's equivalence check can't match the copy's own synthesis to the base's layout (73 decoder
   registers undecided, three tries); it passes against the base's netlist with the configuration unit's
   cones taken from the copy's synthesis, and the project's own equivalence run proves the changed netlist
@@ -121,17 +143,21 @@ Release 1.5, tried on the base before release 1.4 was cut (`runs/e1-eco-trial.rs
 
 Open, with their figures:
 
-- Release 1.5 is not released. Its sign-off run on r30 and the project's checks of the changed layout are
-  recorded in `runs/release-1.4.rst`, but the clean-checkout `make signoff-eco` that rebuilds the base and
-  compares its digest, its release run, its data sheet and the DRC draws over the touched windows are not
-  done.
-- No DRC draws with new seeds were made on the release 1.4 build; the default draw of s14 passed.
-- Setup at SS fell from +48.9 to +13.4 ps (limit +10): the east-edge input paths with their hold buffers
-  and the reply entries' read mux moved with the denser placement.
+- Release 1.4's DRC draws on s15's build (default draw and seeds from 21) have not yet checked every
+  window in the cell rows; the count and the unchecked windows are in `runs/release-1.4.rst`.
+- Setup at SS fell from +48.9 to +13.4 ps in release 1.4 (limit +10), and reads +14.1 ps with the change:
+  the east-edge input paths with their hold buffers and the reply entries' read mux moved with the denser
+  placement.
 - The static drop's worst point is a clock leaf buffer in the first row above the south macro row's halo:
-  2.87% of VDD against the limit of 3%, where release 1.3 read 0.73%.
+  2.87% of VDD against the limit of 3%, where release 1.3 read 0.73%; the change leaves it.
 - Lane trees stand at 146.7 and 148.4 ps for lanes 0 and 3 against the plan's 150 ps, and hold buffers rose
-  from 3,832 to 4,243.
+  from 3,832 to 4,243 in release 1.4.
+- With four spare groups in use, 765 logic cells at the east end of the configuration area lie farther
+  than 15 um from a complete group (at most 20.04 um), so a later fix there reaches farther than the base's
+  limit.
+- Sign-off's RTL check proves all but 1,019 (release 1.4) and 1,029 (release 1.5) of its 67,638 compare
+  points, which rest on 20,000 random cycles (the decoders' Chien-Forney sums), as in earlier releases;
+  the project's equivalence runs are full proofs.
 - The SRAM figures are estimates on typical-only views.
 
 ## RTL freeze
@@ -151,6 +177,31 @@ equal to release 1.1's.
 Release 1.4 changes no RTL, and the RTL, the testbench and its cases stay frozen from it on. Release
 1.5's RTL, model and test changes are a patch in `eco/` that make applies to a copy under `build/eco`.
 
+## Release 1.5
+
+Release 1.5 is change build e7: release 1.4's flow run r30, rebuilt from nothing, with the change of
+`eco/release-1.5.change` made on its spare cells in metal only. The RTL, model and test changes are the
+patch `eco/release-1.5.patch`, applied by make to a copy under `build/eco`; the tree's RTL, testbench and
+cases stay frozen.
+
+- The change file: 31 connections, nine cells of spare groups 101, 117, 118 and 120 beside the
+  configuration unit, four OAI22 inputs and four flop D pins of the base moved, 23 nets routed again.
+- Sign-off run s16: `make signoff-eco` in a clean checkout of 760b99d; the rebuilt base's digest equals
+  release 1.4's; SIGNOFF PASS, 29 checks, with `--record` (it wrote the `woldgate_tap-eco` rows of
+  `runs/signoff.csv`); every project check of the changed layout passed (`make eco-checks`), exit 0.
+- Release run on s16's build: SIGNOFF PASS, 30 checks, the record among them, nothing open,
+  `signoff/pending` empty.
+- DRC: the default draw and seeds 1 to 9 and 21 to 24 on the changed GDS checked every one of the 19
+  windows where it differs from the base's, with no marker of a judged rule.
+- Hand-off: `make datasheet-eco RUN=e7` in s16's checkout (at commit ff11f43, which adds the target and
+  changes no input of the flow) wrote the views, the Gray-bus report, the scan chain list, the manifest and
+  the lane-port data sheet, and exited 0; `runs/views` holds release 1.5's text files.
+- CI: `.ci/run` on a clean clone with an empty HOME, now with the copy's bench; its time is in the
+  release record.
+
+The release record (`runs/release-1.5.rst`) has the change file explained, the cells and nets touched,
+the frozen figures and the before-and-after table.
+
 ## Release 1.4
 
 Release 1.4 is flow run r30, built by `make signoff` at commit 1f3878b (sign-off run s14) and again at
@@ -168,7 +219,8 @@ DR-61).
 - Sign-off run s14: SIGNOFF PASS, 28 checks; 9 of 10 project checks passed, the hold buffer count failing
   on its own fault. Sign-off run s15: SIGNOFF PASS and every project check passed, exit 0; it wrote
   `runs/signoff.csv`. Release run on s15's build: SIGNOFF PASS, 29 checks, nothing open.
-- The change of release 1.5 on r30 (trial e6) and its sign-off run are in the release record.
+- The change of release 1.5 on r30 (trial e6) and its sign-off run are in the release record; release
+  1.5 itself is below.
 
 The release record (`runs/release-1.4.rst`) has the before-and-after table, the spare and reach figures,
 the base digest and what stays open.
@@ -333,8 +385,9 @@ with the released one.
 The metal-only change of release 1.5 has targets of its own (`eco/README.rst`): `make eco-source
 eco-synth eco-bench` patch, synthesize and test a copy, `make metal-eco` makes the change on the base's
 final database, `make eco-equiv` and `make eco-checks` check the changed layout, and `make signoff-eco`
-rebuilds the base, stops unless its digest equals release 1.4's, makes the change and signs it off. CI
-does not run the copy's bench.
+rebuilds the base, stops unless its digest equals release 1.4's, makes the change and signs it off, and
+`make views-eco` and `make datasheet-eco` write the views and the data sheet of the changed layout. CI
+runs the copy's bench (`make eco-bench`).
 
 ## What the project needs
 
