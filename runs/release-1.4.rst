@@ -308,6 +308,57 @@ layer below M1), the scan shift simulation of 22,057 flops, the four-state reset
 project's equivalence run of the changed netlist against the patched RTL (EQUIVALENT) and the copy's
 bench.
 
+DRC draws
+---------
+
+Sign-off's DRC deck runs on 100 of the die's 500 windows a run, and ``--seed`` draws others. After the
+release run, draws were made on s15's build, the release layout (GDS ``4881fd03286b1fda``, the same in
+every draw), with ``signoff run signoff/woldgate_tap.toml --only drc --seed N --out ../drc-sN -j 2``,
+seeds 21 to 37, two to four at a time beside the runs of release 1.5, each in 29 to 34 minutes.
+``scripts/drc_windows.py`` placed each draw's cuts on the 25 by 20 windows of the die:
+
+.. code-block:: text
+
+   draw                              windows   new  checked  markers
+   s15's release run (default draw)      100   100      100  107146 lines in violations.txt
+   ../drc-s21                            100    70      170  109364 lines in violations.txt
+   ../drc-s22                            100    57      227  107101 lines in violations.txt
+   ../drc-s23                            100    44      271  106989 lines in violations.txt
+   ../drc-s24                            100    27      298  106068 lines in violations.txt
+   ../drc-s25                            100    26      324  106388 lines in violations.txt
+   ../drc-s26                            100    18      342  109268 lines in violations.txt
+   ../drc-s27                            100    18      360  108114 lines in violations.txt
+   ../drc-s28                            100    11      371  107376 lines in violations.txt
+   ../drc-s29                            100     8      379  109018 lines in violations.txt
+   ../drc-s30                            100     9      388  106301 lines in violations.txt
+   ../drc-s31                            100     4      392  106091 lines in violations.txt
+   ../drc-s32                            100     7      399  109602 lines in violations.txt
+   ../drc-s33                            100     4      403  106155 lines in violations.txt
+   ../drc-s34                            100     4      407  106549 lines in violations.txt
+   ../drc-s35                            100     2      409  108195 lines in violations.txt
+   ../drc-s36                            100     4      413  107716 lines in violations.txt
+   ../drc-s37                            100     4      417  106694 lines in violations.txt
+
+   class     windows  checked  unchecked
+   macro          96       28         68
+   rows          340      336          4
+   edge           64       53         11
+
+Every draw passed the drc check with no marker of a judged rule; the markers counted above lie in the rules
+that stock blocks break too, which sign-off does not judge. The default draw and seventeen seeds checked
+417 of the die's 500 windows, 336 of the 340 in the cell rows. The draws were stopped for time after seed
+37, while each still added two to four windows, not because a draw added none. Unchecked in the cell rows
+(x and y in um):
+
+- window 238, 128.04 to 137.89 by 85.54 to 95.04, with no SRAM over it;
+- window 391, 157.59 to 167.44 by 142.56 to 152.06, 43% of it over an SRAM;
+- window 435, 98.50 to 108.35 by 161.57 to 171.07, 27% over an SRAM;
+- window 448, 226.54 to 236.39 by 161.57 to 171.07, 26% over an SRAM.
+
+The other 79 unchecked windows are 68 over the SRAMs (half or more of the window) and 11 at the die's
+edge, nine of them down the east edge (column 24 of the grid). Each draw's folder was deleted once its
+windows and markers were recorded here.
+
 Continuous integration
 ----------------------
 
@@ -320,6 +371,7 @@ the final commit.
 Not done
 --------
 
-- No DRC draws with seeds from 21 were made on the release build: the sign-off runs above used the whole
-  time. The DRC check of s14 (default draw) passed.
+- The DRC draws (default and seeds 21 to 37) checked 336 of the 340 windows in the cell rows and 417 of the
+  die's 500; four windows in the rows, 68 over the SRAMs and 11 at the edge were not checked, and the
+  draws stopped for time while still adding windows (above).
 - Every SRAM figure is an estimate on typical-only views.

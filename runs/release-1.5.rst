@@ -362,3 +362,22 @@ the SRAMs, 16 at the die edge and 9 in the cell rows, none of them changed. The 
 first three draws alone, failed with two changed windows unchecked, and given a draw and the base's DEF,
 failed because the draw had not judged that DEF. Each draw's folder was deleted once its windows and
 markers were recorded here.
+
+Continuous integration
+----------------------
+
+``make ci`` now runs the patched copy's bench (``make eco-bench``: the copy, its bench cases and all nine
+runs, about 3 minutes). ``.ci/run`` on a clean clone of commit 7e1eff4, with an empty HOME and a bare
+environment, passed in 60 minutes 35 seconds, beside four DRC draws of release 1.4; the copy's nine runs
+passed in it. The commits after it add the DRC draws of release 1.4 and this section to the records.
+
+Open
+----
+
+- With groups 101, 117, 118 and 120 in use, 765 logic cells at the east end of the configuration area lie
+  farther than 15 um from a complete group (at most 20.04 um), so a later fix there reaches farther than
+  the base's limit.
+- Setup at SS stays at +14.1 ps and the static drop at 2.87% of VDD, release 1.4's margins.
+- Sign-off's RTL check rests 1,029 of its 67,638 compare points on random cycles, as in earlier releases;
+  the project's equivalence run of the changed netlist is a full proof.
+- Every SRAM figure is an estimate on typical-only views.

@@ -69,7 +69,7 @@ typical-only timing and power views, so every figure that involves them is an es
 | global routing overflow before detailed routing | 0 | release 1.4's (0); the change's 23 nets routed again with no router violation | 0 gcell edges | 0 gcell edges | 0 gcell edges | 0 gcell edges | 18 | r30; r25, r23 and r18 flow logs |
 | signal routing layers | M1 to M7 | M2 to M7 in detail, 0 router violations | M2 to M7 in detail, 0 router violations | M2 to M7 in detail, 0 router violations | M2 to M7 in detail, 0 router violations | M2 to M7 in detail, 0 router violations | same | s16; s14; s12; s9; s8 |
 | static IR drop per rail | at most 3% | 2.87% (VDD, 20.1 mV), 1.75% (VSS, 12.3 mV) | 2.87% (VDD, 20.1 mV), 1.75% (VSS, 12.3 mV) | 0.73% (VDD, 5.1 mV), 0.69% (VSS, 4.9 mV) | 0.80% (VDD, 5.6 mV), 0.69% (VSS, 4.9 mV) | 1.00% (VDD, 7.0 mV), 1.02% (VSS, 7.1 mV) | 1.35% (VDD), 1.26% (VSS) | s16; s14; s12; s9; s8; s4 |
-| DRC | no rule beyond a stock block's | 0 markers of a judged rule in 402 of 500 windows over the default draw and 13 seeds, all 19 changed windows among them | 0 markers in the default draw; no further draws | 0 markers in 390 of 500 windows over the default draw and seeds 11 to 20, the 110 others located | 0 markers in 395 of 500 windows over the default draw and ten seeds (the record's 385 was miscounted) | 0 markers in 100 of 500 windows | 0 in 383 of 500 over ten seeds | s16 and its DRC draws; s14, s15's DRC draws; s12 and its DRC draws; s9 and its DRC draws; s8; release 1.0 |
+| DRC | no rule beyond a stock block's | 0 markers of a judged rule in 402 of 500 windows over the default draw and 13 seeds, all 19 changed windows among them | 0 markers in 417 of 500 windows over the default draw and seeds 21 to 37, 336 of the 340 in the cell rows, the rest located | 0 markers in 390 of 500 windows over the default draw and seeds 11 to 20, the 110 others located | 0 markers in 395 of 500 windows over the default draw and ten seeds (the record's 385 was miscounted) | 0 markers in 100 of 500 windows | 0 in 383 of 500 over ten seeds | s16 and its DRC draws; s14, s15's DRC draws; s12 and its DRC draws; s9 and its DRC draws; s8; release 1.0 |
 | LVS | clean | pass | pass | pass | pass | pass | pass | s16; s14; s12; s9; s8; s4 |
 | SLVT share of the logic cells | at most 32% | 3.1% | 3.1% | 8.0% | 6.2% | 3.2% | 3.5% | SLVT report |
 | size | about 80,000 instances; at most 160,000 cells synthesized | 139,223 cells in the patched copy's synthesis, 153,887 placed logic cells, 9 spares in use | 137,366 synthesized cells, 153,887 placed logic cells, 3,210 of them spares | 137,366 synthesized cells, 149,837 placed logic cells | 137,366 synthesized cells, 150,335 placed logic cells | 137,366 synthesized cells, 156,946 placed logic cells | 143,729, 157,493 | s16; s14; s12; s9; s8; s4 |
@@ -143,8 +143,10 @@ Closed for release 1.5 (`runs/release-1.5.rst`; tried on the base before release
 
 Open, with their figures:
 
-- Release 1.4's DRC draws on s15's build (default draw and seeds from 21) have not yet checked every
-  window in the cell rows; the count and the unchecked windows are in `runs/release-1.4.rst`.
+- Release 1.4's DRC draws on s15's build (the default draw and seeds 21 to 37) checked 336 of the 340
+  windows in the cell rows and 417 of the die's 500, with no marker of a judged rule; they stopped for
+  time while each still added windows. The four row windows, 68 over the SRAMs and 11 at the edge that
+  none checked are listed in `runs/release-1.4.rst`.
 - Setup at SS fell from +48.9 to +13.4 ps in release 1.4 (limit +10), and reads +14.1 ps with the change:
   the east-edge input paths with their hold buffers and the reply entries' read mux moved with the denser
   placement.
@@ -196,8 +198,8 @@ cases stay frozen.
 - Hand-off: `make datasheet-eco RUN=e7` in s16's checkout (at commit ff11f43, which adds the target and
   changes no input of the flow) wrote the views, the Gray-bus report, the scan chain list, the manifest and
   the lane-port data sheet, and exited 0; `runs/views` holds release 1.5's text files.
-- CI: `.ci/run` on a clean clone with an empty HOME, now with the copy's bench; its time is in the
-  release record.
+- CI: `.ci/run` on a clean clone of commit 7e1eff4 with an empty HOME, now with the copy's bench (all
+  nine runs passed in it), passed in 60 minutes 35 seconds, beside four DRC draws.
 
 The release record (`runs/release-1.5.rst`) has the change file explained, the cells and nets touched,
 the frozen figures and the before-and-after table.
@@ -219,6 +221,8 @@ DR-61).
 - Sign-off run s14: SIGNOFF PASS, 28 checks; 9 of 10 project checks passed, the hold buffer count failing
   on its own fault. Sign-off run s15: SIGNOFF PASS and every project check passed, exit 0; it wrote
   `runs/signoff.csv`. Release run on s15's build: SIGNOFF PASS, 29 checks, nothing open.
+- DRC draws on s15's build: the default draw and seeds 21 to 37 checked 417 of the die's 500 windows,
+  336 of the 340 in the cell rows, with no marker of a judged rule.
 - The change of release 1.5 on r30 (trial e6) and its sign-off run are in the release record; release
   1.5 itself is below.
 
