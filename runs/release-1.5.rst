@@ -103,8 +103,8 @@ The change stage
    stage 10_metal_eco: slow setup 14.1 hold 30.9, fast setup 127.2 hold 11.1, shift_slow setup 6945.4
      hold 30.9, shift_fast setup 7692.4 hold 11.1, router violations 0, tns 0.0 ps
 
-The base's final stage read 14.1 ps of setup at SS and 11.1 ps of hold at FF, so the change moves no worst
-path; shift setup at FF moved by 0.2 ps.
+The base's final stage read 14.1 ps of setup at SS and 11.1 ps of hold at FF, so the worst setup and hold
+figures stay the base's; shift setup at FF moved by 0.2 ps.
 
 Sign-off run s16
 ----------------
