@@ -68,6 +68,7 @@ set handshake_sources [get_cells [list \
   {link*.u_lane_link.u_elastic_buffer.read_gray*} \
   {link*.u_lane_link.u_elastic_buffer.flush_request*} \
   {link*.u_lane_link.u_elastic_buffer.flush_acknowledge*} \
+  {link*.u_lane_link.u_elastic_buffer.lane_heartbeat*} \
   {link*.u_lane_link.u_settings_sender.request*} \
   {link*.u_lane_link.u_settings_sender.held*} \
   {link*.u_lane_link.u_settings_receiver.acknowledge*}]]

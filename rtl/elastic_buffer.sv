@@ -17,9 +17,10 @@ module elastic_buffer
   output logic       link_down
 );
 
-  // An acknowledge left over from a flush cut short by a core reset can still be in the
-  // synchronizer, so it is trusted only after the lane has had time to answer the new request.
-  localparam int FLUSH_HOLD_CYCLES = 32;
+  // An acknowledge left over from an earlier request, from before a lane reset, or from a lane
+  // clock that has stopped or never run can still be at the core. It is trusted only after the
+  // core has seen enough lane edges to be sure that the lane has answered the new request.
+  localparam int FLUSH_HOLD_EDGES = 6;
 
   lane_word_t storage [8];
 
@@ -31,6 +32,7 @@ module elastic_buffer
   logic       flush_request_lane;
   logic       flush_acknowledge;
   logic       lane_reset_held;
+  logic       lane_heartbeat;
   logic       full;
   logic       write_accept;
 
@@ -39,9 +41,12 @@ module elastic_buffer
   logic [3:0] read_gray;
   logic [3:0] write_gray_core;
   logic       flush_acknowledge_core;
+  logic       heartbeat_core;
+  logic       heartbeat_seen;
+  logic       lane_edge;
   logic       flush_request;
   logic       running;
-  logic [5:0] flush_hold;
+  logic [2:0] flush_hold;
   logic       flush_settled;
   logic       flush_done;
 
@@ -94,6 +99,15 @@ module elastic_buffer
     lane_reset_held <= lane_rst;
   end
 
+  // show the core that the lane logic runs
+  always_ff @(posedge lane_clk) begin
+    if (lane_rst) begin
+      lane_heartbeat <= 1'b0;
+    end else begin
+      lane_heartbeat <= !lane_heartbeat;
+    end
+  end
+
   // The write pointer clears only at the second lane edge of a reset. By then the core
   // has seen the lane reset and ignores the pointer, so a torn Gray value is never used.
   always_ff @(posedge lane_clk) begin
@@ -119,16 +133,31 @@ module elastic_buffer
     .q   (flush_acknowledge_core)
   );
 
-  // hold the request before trusting the acknowledge
+  synchronizer u_heartbeat_sync (
+    .clk (core_clk),
+    .d   (lane_heartbeat),
+    .q   (heartbeat_core)
+  );
+
+  always_ff @(posedge core_clk) begin
+    heartbeat_seen <= heartbeat_core;
+  end
+
+  assign lane_edge = heartbeat_core != heartbeat_seen;
+
+  // hold the request for six lane edges before trusting the acknowledge
+  // A lane answers within four edges out of reset, one change can already be in the
+  // synchronizer when the count starts, and the sixth covers the two synchronizers resolving
+  // a cycle apart.
   always_ff @(posedge core_clk) begin
     if (core_rst || lane_reset_core) begin
       flush_hold <= '0;
-    end else if (!flush_settled) begin
-      flush_hold <= flush_hold + 6'd1;
+    end else if (!flush_settled && lane_edge) begin
+      flush_hold <= flush_hold + 3'd1;
     end
   end
 
-  assign flush_settled = flush_hold == 6'(FLUSH_HOLD_CYCLES);
+  assign flush_settled = flush_hold == 3'(FLUSH_HOLD_EDGES);
   assign flush_done = flush_request && flush_settled && flush_acknowledge_core;
 
   // flush after either reset

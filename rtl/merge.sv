@@ -7,6 +7,7 @@ module merge (
   input  logic [639:0] head_data,
   input  logic [9:0]   head_sop,
   input  logic [9:0]   head_eop,
+  input  logic [9:0]   head_complete,
   output logic [9:0]   head_pop,
   input  logic         out_credit,
   output logic [63:0]  out_data,
@@ -17,6 +18,8 @@ module merge (
 
   localparam int SOURCES = 10;
 
+  logic [SOURCES-1:0]              header_waiting;
+  logic                            complete_waiting;
   logic [SOURCES-1:0]              snapshot_valid;
   logic [SOURCES-1:0][SOURCES-1:0] top_differs;
   logic [SOURCES-1:0][SOURCES-1:0] upper_less;
@@ -52,12 +55,18 @@ module merge (
   logic                            available_without_credit;
 
   // take a snapshot of the header heads
-  // A head popped in this cycle is left out, because its stamp is gone by the next edge.
+  // While any waiting record is complete, records still being written are left out, because
+  // one of them holds the output for as long as the decoder takes to make it. A head popped
+  // in this cycle is left out, because its stamp is gone by the next edge. The pop is not
+  // in the complete term, since a header that leaves starts a record of at least four cycles.
+  assign header_waiting = head_valid & head_sop;
+  assign complete_waiting = |(header_waiting & head_complete);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       snapshot_valid <= '0;
     end else begin
-      snapshot_valid <= head_valid & head_sop & ~head_pop;
+      snapshot_valid <= header_waiting & (head_complete | {SOURCES{!complete_waiting}}) & ~head_pop;
     end
   end
 

@@ -15,6 +15,7 @@ module record_queue #(
   output logic [63:0]             head_data,
   output logic                    head_sop,
   output logic                    head_eop,
+  output logic                    head_complete,
   input  logic                    pop
 );
 
@@ -43,6 +44,9 @@ module record_queue #(
   logic [63:0]             fetched_data;
 
   logic                    taken;
+  logic [ADDRESS_BITS-1:0] trailers;
+  logic [ADDRESS_BITS-1:0] trailers_kept;
+  logic [ADDRESS_BITS-1:0] trailers_popped;
   logic                    incoming_valid;
   logic [63:0]             incoming_data;
   logic                    incoming_eop;
@@ -239,6 +243,23 @@ module record_queue #(
     end
   end
 
+  // count the trailers in the queue
+  // Records are written one after another, so the head record is complete while any trailer is
+  // in the queue. Both outcomes of the late pop are prepared, as for the output stage.
+  assign trailers_kept = trailers + ADDRESS_BITS'(write && write_eop);
+  assign trailers_popped = trailers_kept - ADDRESS_BITS'(entry_valid[0] && entry_eop[0]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      trailers <= '0;
+    end else if (pop) begin
+      trailers <= trailers_popped;
+    end else begin
+      trailers <= trailers_kept;
+    end
+  end
+
+  assign head_complete = trailers != '0;
   assign head_valid = entry_valid[0];
   assign head_data = entry_data[0];
   assign head_sop = entry_sop[0];

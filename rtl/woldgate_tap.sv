@@ -94,6 +94,7 @@ module woldgate_tap #(
   logic [SOURCES-1:0][63:0] head_data;
   logic [SOURCES-1:0]       head_sop;
   logic [SOURCES-1:0]       head_eop;
+  logic [SOURCES-1:0]       head_complete;
   logic [SOURCES-1:0]       head_pop;
 
   config_unit u_config (
@@ -119,6 +120,9 @@ module woldgate_tap #(
     .reply_eop            (head_eop[1]),
     .reply_pop            (head_pop[1])
   );
+
+  // time records and replies are whole while they wait
+  assign head_complete[1:0] = 2'b11;
 
   time_record u_time_record (
     .clk        (core_clk),
@@ -239,44 +243,47 @@ module woldgate_tap #(
     );
 
     link_queues u_queues (
-      .clk                (core_clk),
-      .rst                (core_rst),
-      .scan_en            (scan_en),
-      .video_write        (video_write),
-      .control_write      (control_write),
-      .write_data         (write_data),
-      .write_sop          (write_sop),
-      .write_eop          (write_eop),
-      .video_free         (video_free),
-      .control_free       (control_free),
-      .video_head_valid   (head_valid[2 + 2 * n]),
-      .video_head_data    (head_data[2 + 2 * n]),
-      .video_head_sop     (head_sop[2 + 2 * n]),
-      .video_head_eop     (head_eop[2 + 2 * n]),
-      .video_pop          (head_pop[2 + 2 * n]),
-      .control_head_valid (head_valid[3 + 2 * n]),
-      .control_head_data  (head_data[3 + 2 * n]),
-      .control_head_sop   (head_sop[3 + 2 * n]),
-      .control_head_eop   (head_eop[3 + 2 * n]),
-      .control_pop        (head_pop[3 + 2 * n])
+      .clk                   (core_clk),
+      .rst                   (core_rst),
+      .scan_en               (scan_en),
+      .video_write           (video_write),
+      .control_write         (control_write),
+      .write_data            (write_data),
+      .write_sop             (write_sop),
+      .write_eop             (write_eop),
+      .video_free            (video_free),
+      .control_free          (control_free),
+      .video_head_valid      (head_valid[2 + 2 * n]),
+      .video_head_data       (head_data[2 + 2 * n]),
+      .video_head_sop        (head_sop[2 + 2 * n]),
+      .video_head_eop        (head_eop[2 + 2 * n]),
+      .video_head_complete   (head_complete[2 + 2 * n]),
+      .video_pop             (head_pop[2 + 2 * n]),
+      .control_head_valid    (head_valid[3 + 2 * n]),
+      .control_head_data     (head_data[3 + 2 * n]),
+      .control_head_sop      (head_sop[3 + 2 * n]),
+      .control_head_eop      (head_eop[3 + 2 * n]),
+      .control_head_complete (head_complete[3 + 2 * n]),
+      .control_pop           (head_pop[3 + 2 * n])
     );
 
   end
 
   // output stream
   merge u_merge (
-    .clk        (core_clk),
-    .rst        (core_rst),
-    .head_valid (head_valid),
-    .head_data  (head_data),
-    .head_sop   (head_sop),
-    .head_eop   (head_eop),
-    .head_pop   (head_pop),
-    .out_credit (out_credit),
-    .out_data   (out_data),
-    .out_valid  (out_valid),
-    .out_sop    (out_sop),
-    .out_eop    (out_eop)
+    .clk           (core_clk),
+    .rst           (core_rst),
+    .head_valid    (head_valid),
+    .head_data     (head_data),
+    .head_sop      (head_sop),
+    .head_eop      (head_eop),
+    .head_complete (head_complete),
+    .head_pop      (head_pop),
+    .out_credit    (out_credit),
+    .out_data      (out_data),
+    .out_valid     (out_valid),
+    .out_sop       (out_sop),
+    .out_eop       (out_eop)
   );
 
 endmodule

@@ -51,8 +51,8 @@ reason = "the core learns of a lane reset through its own synchronizer, even wit
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_stamp_counter.count_gray", "link[*].u_lane_link.u_elastic_buffer.write_gray", "link[*].u_lane_link.u_elastic_buffer.read_gray", "link[*].u_lane_link.u_elastic_buffer.flush_request", "link[*].u_lane_link.u_elastic_buffer.flush_acknowledge", "link[*].u_lane_link.u_settings_sender.request", "link[*].u_lane_link.u_settings_receiver.acknowledge"]
-reason = "Gray count and buffer pointers, which change one bit at a time, and the flush and settings handshakes, which are levels held until answered"
+from = ["u_stamp_counter.count_gray", "link[*].u_lane_link.u_elastic_buffer.write_gray", "link[*].u_lane_link.u_elastic_buffer.read_gray", "link[*].u_lane_link.u_elastic_buffer.flush_request", "link[*].u_lane_link.u_elastic_buffer.flush_acknowledge", "link[*].u_lane_link.u_elastic_buffer.lane_heartbeat", "link[*].u_lane_link.u_settings_sender.request", "link[*].u_lane_link.u_settings_receiver.acknowledge"]
+reason = "Gray count and buffer pointers, which change one bit at a time, the flush and settings handshakes, which are levels held until answered, and the lane heartbeat, a single bit that the core only counts"
 
 [[crossing]]
 scheme = "qualified"

@@ -21,6 +21,7 @@ module merge_test (
   logic [639:0] head_data;
   logic [9:0]   head_sop;
   logic [9:0]   head_eop;
+  logic [9:0]   head_complete;
   logic [9:0]   head_pop;
   logic         out_credit;
   logic [63:0]  out_data;
@@ -35,6 +36,7 @@ module merge_test (
     .head_data(head_data),
     .head_sop(head_sop),
     .head_eop(head_eop),
+    .head_complete(head_complete),
     .head_pop(head_pop),
     .out_credit(out_credit),
     .out_data(out_data),
@@ -51,6 +53,13 @@ module merge_test (
   bit     presented [SOURCES];
   int     gap_left [SOURCES];
   longint head_since [SOURCES];
+  longint complete_since [SOURCES];
+  int     live_length [SOURCES];
+  int     live_next [SOURCES];
+  logic [31:0] live_stamp [SOURCES];
+  int     live_serial [SOURCES];
+  int     live_interval [SOURCES];
+  int     live_wait [SOURCES];
   int     gap_max;
   int     serial;
 
@@ -97,6 +106,16 @@ module merge_test (
     source_size[source]--;
   endfunction
 
+  // the head record is complete when a trailer is in the source
+  function automatic bit source_complete(input int source);
+    for (int k = 0; k < source_size[source]; k++) begin
+      if (source_words[source][(source_first[source] + k) % SOURCE_DEPTH].eop) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   function automatic void source_push(input int source, input word_t word);
     source_words[source][(source_first[source] + source_size[source]) % SOURCE_DEPTH] = word;
     source_size[source]++;
@@ -113,12 +132,15 @@ module merge_test (
     int expected;
     bit candidate [SOURCES];
     bit any_candidate;
+    bit any_complete;
+    int expected_complete;
     word_t word;
     word_t front;
     logic [9:0]   next_valid;
     logic [639:0] next_data;
     logic [9:0]   next_sop;
     logic [9:0]   next_eop;
+    logic [9:0]   next_complete;
 
     popped = -1;
     pops = 0;
@@ -129,6 +151,8 @@ module merge_test (
       for (int i = 0; i < SOURCES; i++) begin
         presented[i] = 0;
         gap_left[i] = 0;
+        live_length[i] = 0;
+        live_next[i] = 0;
       end
     end else begin
       // check the output word against the pops of the last cycle
@@ -168,8 +192,11 @@ module merge_test (
       end
 
       // find the heads the merge must have seen
+      // While a record that was complete two cycles ago waits, records still being written are passed over.
       any_candidate = 0;
+      any_complete = 0;
       expected = -1;
+      expected_complete = -1;
       for (int i = 0; i < SOURCES; i++) begin
         candidate[i] = head_valid[i] && head_sop[i] && head_since[i] <= cycle - 2;
         if (candidate[i]) begin
@@ -177,7 +204,16 @@ module merge_test (
           if (expected < 0 || stamp_older(head_data[64*i +: 32], head_data[64*expected +: 32])) begin
             expected = i;
           end
+          if (head_complete[i] && complete_since[i] <= cycle - 2) begin
+            any_complete = 1;
+            if (expected_complete < 0 || stamp_older(head_data[64*i +: 32], head_data[64*expected_complete +: 32])) begin
+              expected_complete = i;
+            end
+          end
         end
+      end
+      if (any_complete) begin
+        expected = expected_complete;
       end
 
       // check order, framing and budget
@@ -230,11 +266,27 @@ module merge_test (
       end
     end
 
+    // write the words of records still being made
+    for (int i = 0; i < SOURCES; i++) begin
+      if (rst) begin
+        live_wait[i] = 0;
+      end else if (live_next[i] < live_length[i]) begin
+        if (live_wait[i] == 0) begin
+          source_push(i, record_word(i, live_serial[i], live_stamp[i], live_next[i], live_length[i]));
+          live_next[i]++;
+          live_wait[i] = live_interval[i];
+        end else begin
+          live_wait[i]--;
+        end
+      end
+    end
+
     // present the next heads
     next_valid = '0;
     next_data = '0;
     next_sop = '0;
     next_eop = '0;
+    next_complete = '0;
     for (int i = 0; i < SOURCES; i++) begin
       if (!rst && !presented[i] && source_size[i] != 0) begin
         if (gap_left[i] == 0) begin
@@ -250,9 +302,14 @@ module merge_test (
         next_data[64*i +: 64] = front.data;
         next_sop[i] = front.sop;
         next_eop[i] = front.eop;
+        next_complete[i] = source_complete(i);
+        if (next_complete[i] && !(head_complete[i] && head_valid[i])) begin
+          complete_since[i] = cycle + 1;
+        end
       end
     end
     head_valid <= next_valid;
+    head_complete <= next_complete;
     head_data <= next_data;
     head_sop <= next_sop;
     head_eop <= next_eop;
@@ -291,11 +348,36 @@ module merge_test (
     end
   endtask
 
+  // word K of a record of LENGTH words
+  function automatic word_t record_word(input int source, input int number, input logic [31:0] stamp, input int k, input int length);
+    word_t word;
+    word.source = 4'(source);
+    word.pop_cycle = 0;
+    word.sop = k == 0;
+    word.eop = k == length - 1;
+    if (k == 0) begin
+      word.data = {4'(source), 12'(number), 16'h0000, stamp};
+    end else begin
+      word.data = {4'(source), 12'(number), 16'(k), 32'($urandom)};
+    end
+    return word;
+  endfunction
+
+  // start a record whose words are written one every INTERVAL + 1 cycles
+  task automatic push_live(input int source, input logic [31:0] stamp, input int length, input int interval);
+    serial++;
+    live_interval[source] = interval;
+    live_serial[source] = serial;
+    live_stamp[source] = stamp;
+    live_next[source] = 0;
+    live_length[source] = length;
+  endtask
+
   function automatic int queued_words();
     int total;
     total = 0;
     for (int i = 0; i < SOURCES; i++) begin
-      total += source_size[i];
+      total += source_size[i] + live_length[i] - live_next[i];
     end
     return total;
   endfunction
@@ -359,9 +441,15 @@ module merge_test (
     head_data = '0;
     head_sop = '0;
     head_eop = '0;
+    head_complete = '0;
     out_credit = 1'b0;
     for (int i = 0; i < SOURCES; i++) begin
       head_since[i] = 0;
+      complete_since[i] = 0;
+      live_interval[i] = 0;
+      live_wait[i] = 0;
+      live_length[i] = 0;
+      live_next[i] = 0;
       source_first[i] = 0;
       source_size[i] = 0;
     end
@@ -449,8 +537,12 @@ module merge_test (
       int source;
       @(negedge clk);
       source = $urandom_range(SOURCES - 1, 0);
-      if ($urandom_range(99, 0) < 25 && source_size[source] < 40) begin
-        push_record(source, base + 32'(step) + 32'($urandom_range(80, 0)) - 32'd40, $urandom_range(10, 1));
+      if ($urandom_range(99, 0) < 25 && source_size[source] < 40 && live_next[source] == live_length[source]) begin
+        if (source >= 2 && $urandom_range(99, 0) < 30) begin
+          push_live(source, base + 32'(step) + 32'($urandom_range(80, 0)) - 32'd40, $urandom_range(10, 2), $urandom_range(2, 0));
+        end else begin
+          push_record(source, base + 32'(step) + 32'($urandom_range(80, 0)) - 32'd40, $urandom_range(10, 1));
+        end
       end
       if (step % 3000 == 2999) begin
         $display("merge: random step %0d, %0d words out, %0d records", step + 1, out_words, header_choices);
@@ -515,6 +607,30 @@ module merge_test (
     credit_mode = CREDIT_ALWAYS;
     drain("after reset");
     $display("merge: counter restarted at zero after reset");
+
+    // a record still being written waits behind younger complete ones
+    $display("merge: complete records ahead of an older record still being written");
+    credit_mode = CREDIT_NONE;
+    reset_bench(10);
+    header_log.delete();
+    push_live(3, 32'h0000_3000, 20, 1);
+    repeat (6) @(negedge clk);
+    push_record(5, 32'h0000_3100, 6);
+    push_record(7, 32'h0000_3200, 4);
+    repeat (4) @(negedge clk);
+    credit_mode = CREDIT_ALWAYS;
+    drain("complete first");
+    order = '{5, 7, 3};
+    check_order("complete first", order);
+
+    // with nothing complete the oldest record still being written leaves at once
+    $display("merge: records still being written, nothing complete");
+    header_log.delete();
+    push_live(8, 32'h0000_4100, 12, 1);
+    push_live(2, 32'h0000_4000, 12, 1);
+    drain("nothing complete");
+    order = '{2, 8};
+    check_order("nothing complete", order);
 
     $display("merge: %0d words and %0d records checked, %0d errors", out_words, header_choices, errors);
     done = 1'b1;
