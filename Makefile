@@ -16,7 +16,7 @@ SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 COMMON := flow/settings.tcl flow/common.tcl flow/extract.tcl flow/slew_check.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 STAGES := floorplan pdn scan place cts groute route eco final
-.PHONY: all synth $(STAGES) signoff checks check-placed check-routed equiv views datasheet ci clean digest digest-check FORCE
+.PHONY: all synth $(STAGES) signoff checks check-placed check-routed equiv views datasheet ci clean digest FORCE
 all: final checks
 
 # Content of each stage's inputs
@@ -170,8 +170,6 @@ ci:
 	bash tests/bench/run_bench.sh -s 3 workload deskew resets config errors review
 	@echo "ci: elastic buffer checks at 4 symbols a cycle"
 	bash tests/bench/run_bench.sh -s 4 deskew
-	@echo "ci: bench of the patched copy of release 1.5"
-	$(MAKE) eco-bench
 	@echo "ci: unit tests against the survivors of the mutant runs"
 	python3 tests/mutants/run.py
 	@echo "ci: reset X check"
@@ -186,6 +184,10 @@ ci:
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/4_place.def --out build/signoff/ci-early
 	@echo "ci: floorplan and scan"
 	python3 scripts/check_floorplan.py $(BUILD)
+	@echo "ci: final layout"
+	$(MAKE) final
+	@echo "ci: sign-off's supply and routing checks of the final layout"
+	signoff run signoff/$(DESIGN).toml --only grid,routing --out build/signoff/ci-routed -j 2
 
 clean:
 	rm -rf $(BUILD)
@@ -202,97 +204,9 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/9_final.odb flow/gds.py
 
 # Digest of the base layers
 # A metal-only change may start only from a base whose digest equals the
-# released one, given by BASE_DIGEST.
-BASE_DIGEST ?= runs/release-1.4-digest.txt
+# released one.
 digest: $(BUILD)/final/$(DESIGN).gds
 	python3 scripts/base_digest.py $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds --out $(BUILD)/final/base_digest.txt
-
-digest-check: digest
-	python3 scripts/base_digest.py $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds --out $(BUILD)/final/base_digest.txt --compare $(BASE_DIGEST)
-
-# Metal-only change on the base layers
-# The patched copy and its synthesis come from eco/eco.mk. The change runs
-# on the base's final database and writes only under $(ECO_BUILD).
-include eco/eco.mk
-ECO_FLOW := $(ECO_BUILD)/flow
-ECO_CHANGE := eco/release-1.5.change
-.PHONY: metal-eco eco-equiv eco-merged eco-checks signoff-eco
-$(BUILD)/hash/metal_eco.sha: flow/metal_eco.tcl $(ECO_CHANGE) $(COMMON) $(BUILD)/9_final.odb
-$(ECO_FLOW)/10_metal_eco.odb: $(BUILD)/hash/metal_eco.sha
-	@mkdir -p $(ECO_FLOW)/logs
-	@echo "stage metal_eco"
-	@ECO_FLOW=$(abspath $(ECO_FLOW)) ECO_CHANGE=$(ECO_CHANGE) $(call pnr_run,flow/metal_eco.tcl,$(ECO_FLOW)/logs/metal_eco.log) \
-	  || { tail -n 20 $(ECO_FLOW)/logs/metal_eco.log; exit 1; }
-	@grep -h "^metal eco: \|^stage \|^saved " $(ECO_FLOW)/logs/metal_eco.log
-
-$(ECO_FLOW)/final/$(DESIGN).gds: $(ECO_FLOW)/10_metal_eco.odb flow/gds.py
-	klayout -zz -r flow/gds.py -rd def=$(ECO_FLOW)/final/$(DESIGN).def -rd out=$@ -rd platform=$(PLATFORM_DIR) -rd lefs="$(KIT_LEFS)" > $(ECO_FLOW)/logs/gds.log 2>&1 || { tail -n 20 $(ECO_FLOW)/logs/gds.log; exit 1; }
-	@grep "^gds:" $(ECO_FLOW)/logs/gds.log
-
-# Keep the base's final DEF as the start of the frozen check
-$(ECO_BUILD)/base/$(DESIGN).def: $(BUILD)/final/$(DESIGN).def
-	@mkdir -p $(@D)
-	cp $< $@
-
-# Netlist for the change's equivalence check
-# Sign-off's equivalence check leaves 73 decoder registers undecided between
-# the base's layout and the copy's own synthesis, which maps the decoder's
-# XOR logic anew (trials e2 to e4). The check's netlist is therefore the
-# base's synthesis with the input cones of the changed module's registers
-# taken from the copy's.
-ECO_CONE_REGISTERS := u_config.*
-eco-merged: $(ECO_BUILD)/synth/$(DESIGN)_merged.v
-$(ECO_BUILD)/synth/$(DESIGN)_merged.v: $(BUILD)/synth/$(DESIGN).v $(ECO_BUILD)/synth/$(DESIGN).v scripts/merge_cones.py
-	python3 scripts/merge_cones.py $(BUILD)/synth/$(DESIGN).v $(ECO_BUILD)/synth/$(DESIGN).v \
-	  --registers '$(ECO_CONE_REGISTERS)' -o $@
-
-metal-eco: $(ECO_FLOW)/final/$(DESIGN).gds $(ECO_BUILD)/base/$(DESIGN).def eco-synth eco-merged
-
-# Project checks of the changed layout
-# The reach report is printed without its limits, which are the base's, and
-# the change's base layers must equal the base's own.
-ECO_CHECKS := gray_report clock_report hold_buffers slvt_share spare_reach base_layers
-eco_check.gray_report = python3 scripts/gray_report.py $(ECO_FLOW)
-eco_check.clock_report = python3 scripts/clock_report.py $(ECO_FLOW)
-eco_check.hold_buffers = python3 scripts/hold_buffers.py $(ECO_FLOW)/final/$(DESIGN).v --max $(HOLD_BUFFER_BOUND)
-eco_check.slvt_share = python3 scripts/slvt_share.py $(ECO_FLOW)/final/$(DESIGN).v
-eco_check.spare_reach = python3 scripts/spare_reach.py $(ECO_FLOW)/final/$(DESIGN).def --report-only --fixed-as $(BUILD)/1_floorplan.def --out $(ECO_FLOW)/reports/spare_reach.rst
-eco_check.base_layers = python3 scripts/base_digest.py $(ECO_FLOW)/final/$(DESIGN).def $(ECO_FLOW)/final/$(DESIGN).gds --out $(ECO_FLOW)/final/base_digest.txt --compare $(BUILD)/final/base_digest.txt
-eco-checks: metal-eco digest
-	@failed=; summary=; \
-	$(foreach check,$(ECO_CHECKS),$(call step,$(check),$(eco_check.$(check)))) \
-	$(call step,scan_sim,$(MAKE) scan-sim SCAN_NETLIST=$(ECO_FLOW)/final/$(DESIGN).v DFT_BUILD=$(ECO_BUILD)/dft) \
-	$(call step,xprop_netlist,$(MAKE) xprop-netlist XPROP_NETLIST=$(ECO_FLOW)/final/$(DESIGN).v DFT_BUILD=$(ECO_BUILD)/dft) \
-	$(call step,eco_equiv,$(MAKE) eco-equiv) \
-	$(call step,eco_bench,$(MAKE) eco-bench) \
-	$(call verdicts,eco-checks)
-
-# Views and lane-port data sheet of the changed layout
-# The SRAM views are the base's, which the change leaves alone.
-.PHONY: views-eco datasheet-eco
-views-eco: metal-eco
-	$(call views_run,$(ECO_FLOW),$(ECO_FLOW)/10_metal_eco.odb,$(BUILD)/liberty,$(BUILD)/hash $(ECO_BUILD)/hash)
-datasheet-eco: views-eco
-	$(call datasheet_run,$(ECO_FLOW))
-
-# Rebuild the base, check it is the released one, change it and sign it off
-signoff-eco:
-	$(MAKE) clean
-	rm -rf $(ECO_BUILD)
-	$(MAKE) digest-check
-	$(MAKE) metal-eco
-	@failed=; summary=; \
-	$(call step,signoff,signoff run signoff/$(DESIGN)_eco.toml -j 4 $(SIGNOFF_ARGS)) \
-	$(call step,eco_checks,$(MAKE) eco-checks) \
-	$(call verdicts,signoff-eco)
-
-# Equivalence of the changed layout's netlist against the patched RTL
-# The copy's synthesis gives the hints, and the work folder lies under the copy.
-eco-equiv: RTL_FILES := $(ECO_RTL_FILES)
-eco-equiv: FLOW_BUILD := $(abspath $(ECO_BUILD))
-eco-equiv: metal-eco
-	@echo "equivalence of $(ECO_FLOW)/final/$(DESIGN).v against the patched RTL"
-	$(call equiv_run,$(ECO_FLOW)/final/$(DESIGN).v)
 
 # Scan shift and reset simulations
 # These read the flow's results as they stand and never remake them, so a

@@ -5,6 +5,11 @@ Release 1.5 is the first functional change made in metal only, on the spare cell
 models, testbench and bench cases of the tree stay as signed off for release 1.3, and the change is kept as
 one patch, ``release-1.5.patch``, that make applies to a copy of the sources.
 
+The files here, ``flow/metal_eco.tcl``, ``signoff/woldgate_tap_eco.toml`` and the scripts they call are kept
+for the record of release 1.5 and are no longer part of the build or of CI: the later layout is built from
+the tree's RTL and has no metal-only change on it. The make targets below run at commit e7d340a, in a clean
+checkout of that commit.
+
 The change
 ----------
 
