@@ -166,8 +166,8 @@ ci:
 	@echo "ci: sign-off of lock, design, bench, coverage and mutants"
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 6
 	@echo "ci: bench at 2 and 3 symbols a cycle"
-	bash tests/bench/run_bench.sh -s 2 workload deskew resets config errors review
-	bash tests/bench/run_bench.sh -s 3 workload deskew resets config errors review
+	bash tests/bench/run_bench.sh -s 2 workload deskew resets config errors review cable_skew lane_stop
+	bash tests/bench/run_bench.sh -s 3 workload deskew resets config errors review cable_skew lane_stop
 	@echo "ci: elastic buffer checks at 4 symbols a cycle"
 	bash tests/bench/run_bench.sh -s 4 deskew
 	@echo "ci: unit tests against the survivors of the mutant runs"

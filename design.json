@@ -103,7 +103,9 @@
    "+test=resets",
    "+test=config",
    "+test=errors",
-   "+test=review"
+   "+test=review",
+   "+test=cable_skew",
+   "+test=lane_stop"
   ]
  },
  "spec": "doc/plan.rst",

@@ -15,7 +15,7 @@ import woldgate_model as model  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
-RUNS = ["workload", "latency", "deskew", "resets", "config", "errors", "review"]
+RUNS = ["workload", "latency", "deskew", "resets", "config", "errors", "review", "cable_skew", "lane_stop"]
 LINKS = 4
 
 PROFILES = {
@@ -507,6 +507,42 @@ def run_review():
     return traffic_run(707, ["long", "moderate", "long", "moderate"], 18, writes, special)
 
 
+def full_load_frames(traffic, frames, payload_type):
+    """Frames that each carry one packet over all 8 codewords, so every codeword makes a full record."""
+    length = span_capacity(model.CODEWORDS_PER_FRAME)
+    for _ in range(frames):
+        stream_id = traffic.rng.choice([value for value in range(256) if value != 0xEE])
+        data = traffic.frame_data(0, PROFILES["full"], forced={0: (length, payload_type, stream_id)})
+        yield encode_frame(traffic.rng, data, {})
+
+
+def run_cable_skew():
+    # Link 3 gets the youngest stamps and the smallest queue, so it is the first to refuse records.
+    delays = [65535, 43690, 21845, 0]
+    writes = [(16 * link + 2, (3 << 3) | 1) for link in range(LINKS)]
+    writes += [(16 * link, delays[link]) for link in range(LINKS)]
+
+    # Codewords of links 0 to 2 finish about 60 core cycles apart, the time a record in the making
+    # holds the output at 4 symbols a cycle.
+    leads = [3, 13, 24, 8]
+    rng = random.Random(808)
+    lanes = []
+    for link in range(LINKS):
+        traffic = LinkTraffic(link, random.Random(8080 + link))
+        lane = Lane()
+        lane.to_offset(rng.randrange(64), leads[link])
+        for codewords in full_load_frames(traffic, 4, 0x01 if link < 2 else 0x02):
+            lane.frame(codewords, frame_status(traffic.rng))
+        lanes.append(lane)
+    return lanes, writes, 0
+
+
+def run_lane_stop():
+    # Lead lines cover the flush and the settings transfer after each lane clock first starts.
+    writes = [(16 * link + 2, (3 << 3) | 1) for link in range(LINKS)]
+    return traffic_run(909, ["moderate"] * 4, 10, writes, lead_words=(40, 56))
+
+
 BUILDERS = {
     "workload": run_workload,
     "latency": run_latency,
@@ -515,6 +551,8 @@ BUILDERS = {
     "config": run_config,
     "errors": run_errors,
     "review": run_review,
+    "cable_skew": run_cable_skew,
+    "lane_stop": run_lane_stop,
 }
 
 

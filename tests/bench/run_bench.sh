@@ -6,7 +6,7 @@
 #   -t FILE    use FILE in place of rtl/woldgate_tap.sv (for example a stand-in top)
 #   -m FILE    add a model file to the build (repeatable)
 #   -j JOBS    runs at a time (default 4)
-#   RUN        workload latency deskew resets config errors review (default: all)
+#   RUN        workload latency deskew resets config errors review cable_skew lane_stop (default: all)
 
 set -euo pipefail
 
@@ -29,7 +29,7 @@ done
 shift $((OPTIND - 1))
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(workload latency deskew resets config errors review)
+  runs=(workload latency deskew resets config errors review cable_skew lane_stop)
 fi
 
 case $symbols in
