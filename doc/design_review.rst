@@ -263,9 +263,9 @@ Found during the design work
        read pointer while the lane's write pointer counts words written after the
        last flush. Found by reasoning about the handshake.
      - high
-     - The core holds the flush request for 32 core cycles after either reset
-       before it takes the acknowledge. The derivation is in the Woldgate-TAP plan,
-       section Elastic buffer flush.
+     - The core holds the flush request until it has seen six lane edges after
+       either reset before it takes the acknowledge (see DR-63). The derivation is
+       in the Woldgate-TAP plan, section Elastic buffer flush.
      - unit test lane_link (a stand-in writer that writes at every lane edge, with
        the lane clock paused in the flush window, fails without the hold), and its
        sweep of the shortest core reset across the end of a flush
@@ -832,3 +832,38 @@ a reviewer who had no part in it, and DR-55 to DR-61 are that review's findings.
      - Rejected. As in DR-46, each draw is the sign-off command's own DRC check
        with a seed, and the project lists only which windows it cut.
      - DRC table of the release 1.5 record
+
+Faults found on release 1.5
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 28 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-62
+     - Four links at the top rate with cable delays that differ by thousands of
+       cycles. The oldest stamp belongs to a record that has only just started,
+       the merge sends it while the decoder makes it (up to 66 cycles at 4
+       symbols a cycle, 130 at 2), and complete records of the other links wait
+       until the queues of the youngest links refuse records.
+     - high
+     - The merge passes over records still being made while any waiting record
+       is complete (Woldgate-TAP plan, section Output capacity).
+     - run cable_skew at 2, 3 and 4 symbols a cycle (fails without the fix);
+       unit test merge_config, cases of complete records ahead of an older
+       record still being made
+   * - DR-63
+     - A lane reset while the lane clock is stopped in the middle of a flush, or
+       lane clocks that start after power-up. The core takes the acknowledge left
+       at its synchronizer as the answer, and the lane, reset when its clock
+       returns, waits for a request that never comes: the link stays empty.
+     - high
+     - The lane toggles a heartbeat at every edge out of reset, and the core
+       takes the acknowledge only after six changes of it (Woldgate-TAP plan,
+       section Elastic buffer flush).
+     - run lane_stop at 2 and 4 symbols a cycle (fails without the fix)

@@ -190,10 +190,17 @@ when the valid word that holds its last bit arrives. The search has three states
        lane returns to HUNT at the M-th miss in a row. A good sync word clears the
        count.
 
+After a miss in CHECK or the M-th miss in LOCK, HUNT searches the sync words that
+start in the valid word that holds the missed sync word's last bit, and later ones.
+A sync word that ends in that word but starts before it is not found.
+
 Thresholds run from 1 to 7, and 0 acts as 1. When ``lane{n}_status`` bit 0 is low
-at an edge, the lane goes to HUNT at once, whatever its state. If a frame was being
-forwarded, it is cut, and the decoder drops its partial codeword. A frame counts as
-cut only when some of its body words were forwarded and word 255 was not.
+at an edge, the lane goes to HUNT at once, whatever its state, and takes no sync
+word at that edge, so a sync word that ends in that edge's valid word is not found.
+The valid word still carries line bits, and a sync word that starts in it is found
+when the next valid word completes it. If a frame was being forwarded, it is cut,
+and the decoder drops its partial codeword. A frame counts as cut only when some of
+its body words were forwarded and word 255 was not.
 
 A frame is forwarded when it starts while the lane is in LOCK, and the frame whose
 sync word brings the lane to LOCK is forwarded too. After a flush of the elastic
@@ -281,14 +288,17 @@ Each codeword that holds a packet's headers, or payload of a packet in progress,
 makes one record. Downlink records of payload type video go to the link's video
 queue with kind 1. Other downlink records go to the control queue with kind 2.
 Uplink records go to the control queue with kind 3, whatever the payload type. A
-packet of length 0 makes a record of a header word and a trailer word only.
+record that continues a packet keeps the packet's kind and queue, also when a write
+to ``uplink_slots`` has put its codeword in the uplink slot. A packet of length 0
+makes a record of a header word and a trailer word only.
 
 The link's ``filter`` register enables each kind (bit 0 video, bit 1 control, bit 2
 uplink). A record of a disabled kind is not written, is not counted and sets no
 loss bit, because the filter acts before the queue's admission.
 
-A record is admitted only when its queue has room for the longest record, 32 free
-words, at the record's start. Otherwise the record is dropped, and every later
+The video queue of a link holds 512 words, and its control and uplink queue 128
+words. A record is admitted only when its queue has room for the longest record, 32
+free words, at the record's start. Otherwise the record is dropped, and every later
 record of the same packet is dropped too. Each dropped record adds one to the
 link's dropped-records counter, and the next record of the link that is written, in
 either queue, has its loss bit set. Short of a core reset, a record that has
@@ -363,12 +373,15 @@ while no credit is left.
 
 Between records, the block takes the source whose waiting header word has the
 oldest stamp, comparing stamps by the sign of their 32-bit difference. On equal
-stamps the lower source number goes first. Records of one source leave in the order
-in which they were made.
+stamps the lower source number goes first. While any waiting record is complete
+(its trailer word made), records still being made are passed over. Time records
+and replies are always complete. Records of one source leave in the order in
+which they were made.
 
 The choice takes two cycles. The header word sent in cycle *t* is the oldest among
-the header words that were at the head of their sources in cycle *t* − 2 and have
-not left since. After every trailer the block waits two cycles, with ``out_valid``
+the header words that were at the head of their sources in cycle *t* − 2, whose
+records were complete then if any waiting record was, and that have not left
+since. After every trailer the block waits two cycles, with ``out_valid``
 low, before it chooses again. The finished source shows its next header one cycle
 after its trailer has left, so the wait lets that header take part in the choice.
 A record of *n* words therefore takes *n* + 2 cycles of the output.
@@ -399,8 +412,8 @@ Woldgate-TAP plan, section Latency, derives it.
 
 You find R from the lane timing. Let *e* be the lane edge that captures the line
 with which the aligned word holding the codeword's last symbol (byte 254)
-completes. An aligned word always completes with the line after the one that holds
-its first bit, also when it starts at bit 63 of a line (sync offset 0). The lane
+completes. An aligned word completes with the line that holds its last bit, so at
+sync offset 0 with the line that holds its first bit. The lane
 pipeline is 3 lane edges deep, so that aligned word is written into the elastic
 buffer at lane edge *e* + 3. It is visible to the core after the second core edge strictly after
 *e* + 3, and R is the third core edge strictly after *e* + 3.
@@ -470,9 +483,9 @@ Records that continue a packet repeat the packet's stream id, frame flags, key
 index and packet number. Their stamp, status and codeword index are their own.
 
 A time record is a header of kind 5, one payload word holding ``time_base`` as
-sampled in the cycle in which the stamp was taken, and a trailer with a byte count
-of 8. All other fields are zero. The stamp is ``count`` in the cycle in which the
-record is made.
+driven in the cycle whose ``count`` is the stamp, sampled at the edge that ends that
+cycle, and a trailer with a byte count of 8. All other fields are zero. The stamp is
+``count`` in the cycle in which the record is made.
 
 .. list-table::
    :header-rows: 1
@@ -489,12 +502,18 @@ record is made.
      - it is made as soon as the last one has left, and at most one is held back
        in this way
    * - ``time_period`` written
-     - the new value applies one cycle after the write, and if the cycles counted
-       since the last record already reach it, a record falls due at once
+     - the register changes at the edge that ends the cycle of the reply's stamp
+       *s*, and the new value is used from cycle *s* + 2. If the cycles counted
+       since the last record already reach it, a record falls due at once, with
+       stamp *s* + 3.
    * - ``time_period`` of 0
-     - no records fall due
+     - no records fall due, and the count of cycles is held at zero. After a write
+       of *P* of 2 or more, the first record has the reply's stamp plus 1 plus *P*
+       (reply stamp 422 and *P* = 32 give 455). After a write of 1 it has the
+       reply's stamp plus 3.
    * - ``time_period`` of 1
-     - a record every 4 cycles, as fast as one can leave
+     - a record every 6 cycles while no other record is sent and credits are
+       available, because a record is made only when the last one has left
 
 A configuration reply is a header of kind 4, one payload word and a trailer with a
 byte count of 8. All other fields are zero. The stamp is ``count`` in the cycle
@@ -533,8 +552,10 @@ data. A read has 1 beat.
 Every packet gets exactly one reply. Status 1 (refused) answers an unknown address
 or a write to a read-only register. Status 2 (malformed) answers an unknown opcode,
 a write whose beat 0 has ``cfg_last``, or a packet longer than its opcode allows. A
-malformed packet is answered at its ``cfg_last`` beat with the tag and address of
-its beat 0, and the beats in between are ignored. A refused or malformed packet
+packet that is both malformed and refused, such as a one-beat write to a read-only
+address, is answered with status 2. A malformed packet is answered at its
+``cfg_last`` beat with the tag and address of its beat 0, and the beats in between
+are ignored. A refused or malformed packet
 changes no register, and its reply carries data 0. The reply of a successful write
 gives the data beat as received.
 
@@ -637,6 +658,17 @@ waits, and the newest value is sent when the transfer ends, so a value that was
 overwritten meanwhile may never reach the lane. A value never reaches the lane
 torn.
 
+The register changes at the edge that ends the cycle of the reply's stamp. With no
+transfer in flight, the lane takes the value at most 2 core cycles and 4 lane edges
+after that edge, 17.4 ns at the lowest lane rate (a lane period of 4001.2 ps). When
+a transfer is in flight, the lane takes it at most 9 core cycles and 12 lane edges
+after that edge, 54.1 ns. A PHY word captured at lane edge *e* is handled with the
+value that the lane holds after edge *e* + 1. The bounds let each synchronizer take
+three edges of its clock, because the first edge after a change can miss it. In RTL
+simulation, where two edges suffice, they are 2 core cycles and 3 lane edges, and 7
+core cycles and 9 lane edges. They hold while the lane clock runs and neither
+domain is in reset, from 15 core cycles after a core reset.
+
 Resets
 ------
 
@@ -665,8 +697,10 @@ A core reset alone has these effects:
 * ``count`` restarts from zero, and every queue, decoder and follower is emptied.
 * Every link flushes its elastic buffer. A lane keeps its sync state, but after the
   flush it forwards nothing until its next frame, so the first stamps after the
-  reset are taken from the new count. The flush takes at least 32 core cycles
-  after the reset.
+  reset are taken from the new count. The flush needs six lane edges out of
+  reset after the core reset, and with the lane clock running it ends at most 9
+  lane edges and 12 core cycles after ``core_rst_n`` rises (44.1 ns at the
+  lowest lane rate).
 * Every link's lane settings are sent again, starting 15 core cycles after the
   reset, so the lanes return to the reset values. A transfer in flight at the
   reset finishes or is dropped whole.
@@ -678,7 +712,8 @@ A lane reset alone has these effects:
   settings return to their reset values.
 * The core flushes the link's elastic buffer, and the decoder drops its partial
   codeword. Codewords that had fully left the elastic buffer still make their
-  records.
+  records. With the lane clock running the flush ends at most 12 lane edges and
+  9 core cycles after ``lane_rst_n{n}`` rises (54.1 ns at the lowest lane rate).
 * When the lane leaves reset, the core sends the link's lane settings again from
   the registers, so the configured values return.
 * The core, the other links and the output go on. The link's queues keep their
@@ -686,7 +721,9 @@ A lane reset alone has these effects:
 
 If the lane clock is stopped, the core still sees the lane reset, and the link
 stays empty until the clock returns and the flush completes. The lane logic resets
-on the first edges after the clock returns.
+on the first two edges after the clock returns, and the flush then ends as after a
+lane reset with the clock running. The same holds for a lane clock that has not
+yet run since power-up, provided ``lane_rst_n{n}`` was asserted.
 
 Where requests meet
 -------------------
@@ -721,7 +758,9 @@ Where requests meet
      - the new value applies to records that start after the write, and a record
        in progress keeps the old one
    * - a write to ``uplink_slots``
-     - applies from the next codeword that reaches the follower
+     - applies to every codeword whose first beat leaves the decoder after the
+       edge that ends the cycle of the reply's stamp. The first beat comes after
+       the codeword's edge R + 25 (R + 26 at 2 symbols a cycle, R as in Latency).
    * - a lane-setting write while a transfer is in flight
      - the value waits, and the newest one is sent after the transfer
    * - a core reset during a lane-settings transfer

@@ -217,15 +217,26 @@ every 188.76 core cycles, and its longest record is 32 words (header, 30 payload
 words for 239 bytes, trailer), which takes 34 cycles. Four links at full load
 therefore need 136 of 188.76 cycles, 72% of the output.
 
-The merge loses time only on a record that it sends while the decoder is still
-producing it. Such a live record receives a payload word every 2 cycles at 4
-symbols a cycle and holds the output for at most 66 cycles (255 positions at 4 a
-cycle, the trailer and the wait). A record that is complete in its queue takes 34
-cycles. When the merge sends one live record and three complete ones in one
-codeword period, it needs 66 + 3 × 34 = 168 of the 188.76 cycles. The 20 cycles
-left carry four time records or configuration replies of 5 cycles each (3 words
-and the wait). A record can only be live when every older record has gone, so a
-backlog always consists of complete records, which clear at 34 cycles each.
+A record that the merge sends while the decoder is still making it (a live
+record) receives a payload word only as the decoder produces one, every 8/S
+cycles, and holds the output until its trailer: at most 66 cycles at 4 symbols a
+cycle, 88 at 3 and 130 at 2 (the positions of a codeword at S a cycle, the trailer
+and the wait). A complete record takes at most 34. Stamps do not follow the order
+in which records are made, because the cable delay takes up to 4,096 cycles off a
+link's stamps, so the oldest header can belong to a record that has only just
+started. The merge therefore takes a live record only while no waiting record is
+complete (Order, in the interface).
+
+With that rule a live record fills only time in which the output would otherwise
+wait. It starts only when no complete record waits, and it ends within 130
+cycles, in which each other link completes at most one record. Complete records
+then leave at 34 cycles each, and no live record starts until all have gone. Each
+link completes one record every 188.76 cycles, so such a stretch holds at most
+seven records (238 cycles at 2 symbols a cycle, fewer at 3 and 4). A link then
+has at most two complete records waiting and one being made, 96 words, and even
+the control queue (128 words) admits its next record. The argument uses neither
+the stamps nor the cable delays, and the bench run cable_skew checks it at 2, 3 and 4
+symbols a cycle.
 
 The workload run plays all four lanes at the top rate and measured 64.01 Gb/s
 tapped with no record lost (sign-off runs fn and full1), which is the full line
@@ -318,17 +329,25 @@ raises its flush request, the lane stops writing, clears its write pointer and
 raises its acknowledge, the core clears its read pointer and drops the request,
 and the lane drops the acknowledge and waits for the next frame.
 
-A short core reset can fall between the drop of the request and the fall of the
-acknowledge. The core then raises the request again while the old acknowledge is
-still high at its synchronizer. If it took that acknowledge as the answer, it could
-clear its read pointer while the lane's write pointer still counted words written
-after the last flush.
-The core therefore holds the request for 32 core cycles after either reset before
-it takes the acknowledge. The lane answers a new request within four lane periods
-at the lowest rate (the sampling phase, two synchronizer stages and the
-acknowledge register), 4 × 4001.2 ps = 23.6 core cycles, and the acknowledge needs
-3 core cycles to cross back, 26.6 cycles in all. The hold counts core cycles only,
-so a flush still needs no lane edges beyond those of its handshake.
+The acknowledge that the core sees can be stale. A short core reset can fall
+between the drop of the request and the fall of the acknowledge, so the core
+raises the request again while the old acknowledge is still high. A lane reset
+while the lane clock is stopped leaves the acknowledge of an earlier request at
+the core, and a lane clock that has never run leaves whatever its flop holds. Had
+the core taken such an acknowledge as the answer, it could clear its read pointer
+while the lane's write pointer still counted words written after the last flush,
+or end the flush while the lane, reset on its first edges after the clock
+returned, still waited for a request.
+
+The core therefore counts lane edges. The lane toggles a heartbeat at every edge
+out of reset, and the core takes the acknowledge only after six changes of its
+synchronized copy since the later of the two resets. The lane answers a request
+within four of its edges (the sampling phase, two synchronizer stages and the
+acknowledge register), one change may already be in the synchronizer when the
+count starts, and the sixth covers the acknowledge and heartbeat synchronizers
+resolving a core cycle apart. Six edges take 24.0 ns at the lowest lane rate. With
+the lane clock stopped the count stands still, so the flush ends only after the
+clock returns and the lane, reset on its first edges, has answered.
 
 Codeword buffer reuse
 ---------------------
@@ -376,21 +395,28 @@ after two clock edges. All other registers take a synchronous reset from it.
 The minimum low time of ``core_rst_n`` is 8 core cycles (5.42 ns). The core logic
 is then held in reset for at least 10 core edges, and one edge is enough to clear
 every control register. The flush request of every elastic buffer is high through
-the reset and for at least 32 core cycles after it, far more than one lane period,
-so a lane with a running clock always samples the request and stops forwarding.
-The length counts core cycles only, because the handshake does not need lane
-edges to finish. A lane whose clock is stopped completes the flush when its clock
-returns, and its link stays empty until then.
+the reset and until the core has counted six lane edges after it, so a lane always
+samples the request and stops forwarding before the flush ends. A lane whose clock
+is stopped completes the flush when its clock returns, and its link stays empty
+until then.
 
 After a core reset the settings sender waits 15 core cycles before it sends, so
 that a late acknowledge of a request cut short by the reset shows before the held
 value changes. It then sends every link's settings again.
 
-The minimum low time of ``lane_rst_n{n}`` is 4 lane cycles (16 ns). The lane logic
-is then held in reset for at least 6 lane edges, more than the 3 stages from the
-capture edge to the elastic buffer write. The core's synchronizer needs the low
-level for one core cycle to see it, and 16 ns is 23 core cycles. With the lane
-clock stopped, the lane logic resets on the first edges after the clock returns.
+The minimum low time of ``lane_rst_n{n}`` is 4 lane cycles (16 ns). With the lane
+clock running the lane logic is then held in reset for at least 6 lane edges, and
+with the clock stopped for the first 2 edges after it returns. One edge clears
+every lane control register, and the lane writes nothing into the elastic buffer
+from the reset until the flush that the reset starts has ended, so the words in
+its 3 stages from the capture edge to the buffer write are never written. The
+core's synchronizer needs the low level for one core cycle to see it, and 16 ns is
+23 core cycles.
+
+The settings handshake needs no edge count. The sender raises a request only
+after it has seen the acknowledge low, the lane raises the acknowledge only for a
+request that it sees, and a lane reset clears the acknowledge and returns the
+lane's settings to their reset values, after which the sender sends them again.
 
 After ``core_rst_n`` rises, the core logic leaves reset within 3 core edges (two
 for the release and one if the synchronizer's first stage goes metastable), and a
@@ -1012,13 +1038,13 @@ M5 straps every 1.08 um join its M4 supply pins. The M9 straps are the supply pi
 along their whole length, so the chip's grid must tie into each of them at least
 every 10.8 um, as a bump array at that pitch would.
 
-Static drop is held within 3% per rail, which is 18.9 mV at 0.63 V. The macros draw
-42 mW (8 × 3.0 + 4 × 2.0 + 4 × 2.5 mW), 66.7 mA at 0.63 V, and they sit in the two
-macro rows. A back-to-back pair of video banks draws 9.5 mA from the straps above
-it. The standard cells' power comes from the workload run's activity after
-placement. The drop is divided along the supply path as below. The strap widths
-are those of the first grid, and the pitches were chosen by drop trials on the
-routed layout of flow run r9 (see flow run r10).
+Static drop is held within 3% per rail, judged at sign-off's typical corner, 0.7 V,
+which is 21 mV. The macros draw 42 mW (8 × 3.0 + 4 × 2.0 + 4 × 2.5 mW), 60.0 mA at
+0.7 V, and they sit in the two macro rows. A back-to-back pair of video banks draws
+8.6 mA from the straps above it. The standard cells' power comes from the workload
+run's activity after placement. The drop is divided along the supply path as
+below. The strap widths are those of the first grid, and the pitches were chosen
+by drop trials on the routed layout of flow run r9 (see flow run r10).
 
 .. list-table::
    :header-rows: 1
@@ -1028,13 +1054,13 @@ routed layout of flow run r9 (see flow run r10).
      - mV
    * - M9 and M8 mesh from the pins
      - 25%
-     - 4.7
+     - 5.25
    * - M7, M6 and M5 straps
      - 35%
-     - 6.6
+     - 7.35
    * - vias and M1 and M2 rails to the cells and macro pins
      - 40%
-     - 7.6
+     - 8.40
 
 Sign-off counts power on the workload run of the top-level testbench, at its
 typical corner, from the activity of every net in a run of the routed netlist
@@ -1146,14 +1172,14 @@ because the activity comes from a run without delays.
 
    * - figure
      - value
-   * - worst static drop, VDD
-     - 1.00%, 7.0 mV (estimate)
-   * - worst static drop, VSS
-     - 1.02%, 7.1 mV (estimate)
+   * - worst static drop, VDD, release 1.5
+     - 2.87%, 20.1 mV (estimate)
+   * - worst static drop, VSS, release 1.5
+     - 1.75%, 12.3 mV (estimate)
 
-The drop figures come from sign-off's drop check in sign-off run s8 on flow run
-r18, whose grid is that of flow run r10. Release 1.0 read 1.35% and 1.26% (run
-s4), and the gating took the drop down with the power. Sign-off judges the drop at its typical corner,
-0.7 V. The macro power rests on the SRAMs' typical-only views, and in release
-1.0 it was about three times the 42 mW assumed above. On the earlier grid, with
-M7 straps every 21.6 um that missed the codeword buffers, the drop was 5.7%.
+The drop figures come from sign-off's drop check in sign-off run s16. Release 1.1
+read 1.00% and 1.02% (run s8 on flow run r18, whose grid is that of flow run r10),
+and release 1.0 read 1.35% and 1.26% (run s4), so the gating took the drop down
+with the power. The macro power rests on the SRAMs' typical-only views, and in
+release 1.0 it was about three times the 42 mW assumed above. On the earlier grid,
+with M7 straps every 21.6 um that missed the codeword buffers, the drop was 5.7%.

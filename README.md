@@ -58,7 +58,7 @@ typical-only timing and power views, so every figure that involves them is an es
 | elastic buffer read pointers | 678 ps, 340 ps | worst 406.0 ps, 77.5 ps (SS) | worst 406.0 ps, 77.5 ps (SS) | worst 384.9 ps, 64.7 ps (SS) | worst 392.3 ps, 83.2 ps (SS) | worst 378.3 ps, 64.0 ps (SS) | 360.4, 61.6 ps | Gray-bus report |
 | elastic buffer write pointers | 678 ps, 340 ps | worst 232.4 ps, 41.5 ps (SS) | worst 232.4 ps, 41.5 ps (SS) | worst 288.7 ps, 96.2 ps (SS) | worst 290.4 ps, 93.2 ps (SS) | worst 231.4 ps, 37.4 ps (SS) | 223.2, 38.3 ps | Gray-bus report |
 | tapped throughput, four lanes at the top rate | at least 64 Gb/s | 64.01 Gb/s | 64.01 Gb/s | 64.01 Gb/s | 64.01 Gb/s | 64.01 Gb/s | 64.01 Gb/s | bench workload |
-| latency, last symbol out of the elastic buffer to the first payload word | at most 40 cycles, constant | 38 cycles for every codeword | 38 cycles for every codeword | 38 cycles for every codeword | 38 cycles for every codeword | 38 cycles for every codeword | 38 cycles | bench latency |
+| latency, last symbol out of the elastic buffer to the first payload word, at 4 symbols a cycle (`SYMBOLS_PER_CYCLE`), the only size within the limit (41 cycles at 3 and 47 at 2, Woldgate-TAP plan, section Latency) | at most 40 cycles, constant | 38 cycles for every codeword | 38 cycles for every codeword | 38 cycles for every codeword | 38 cycles for every codeword | 38 cycles for every codeword | 38 cycles | bench latency |
 | deskew of one event on four links | at most 2 cycles | 1.439 cycles | 1.439 cycles | 1.439 cycles | 1.439 cycles | 1.439 cycles | 1.439 cycles | bench deskew |
 | power on the workload, as sign-off counts it | at most 140 mW | 90.1 mW (release bound: 92 mW) | 90.3 mW (release bound: 92 mW) | 89.6 mW (release bound: 92 mW) | 90.0 mW (release 1.2's bound: 92 mW) | 89.0 mW | 181.8 mW | s16; s14; s12; s9; s8; s4 |
 | standard cells' power (total less the SRAMs' part) | at most 50 mW | 38.9 mW (release bound: 40 mW) | 38.9 mW (release bound: 40 mW) | 38.2 mW (release bound: 40 mW) | 38.7 mW (release 1.2's bound: 40 mW) | 37.7 mW | 58.2 mW | s16; s14; s12; s9; s8; s4 |
@@ -375,7 +375,9 @@ The test command is `make ci`, which CI runs through `.ci/run`. It runs the unit
 tests, the unit tests against the mutant survivors, sign-off's function checks (lock, design, bench,
 coverage, mutants), the bench at 2, 3 and 4 symbols a cycle with the elastic buffer checks, the reset X
 check, the flow at full size through detailed routing and routed repair, the router and slack check, the
-equivalence check of the routed netlist, the early sign-off and the floorplan check.
+equivalence check of the routed netlist, the early sign-off, the floorplan check, and then the final
+layout with sign-off's `grid` and `routing` checks on it, so that an unconnected supply pin or an
+unrouted net of the last layout fails CI.
 
 `make final` builds the layout from synthesis to the GDS. `make checks` runs every project check on the
 final layout, each whatever an earlier one gave, prints each verdict and fails if any failed. `make
@@ -383,15 +385,12 @@ signoff` rebuilds everything from a clean tree, runs the sign-off command with `
 every project check on the final layout and netlist in the same way. `make views` writes the hand-off
 views with the Gray-bus report, the scan chain list and a manifest, `make datasheet` the views and the
 lane-port data sheet, whose exit status comes from its own cross-checks, and `make picture` the two
-pictures in runs/. `make digest` writes the digest of the base layers, and `make digest-check` compares it
-with the released one.
+pictures in runs/. `make digest` writes the digest of the base layers.
 
-The metal-only change of release 1.5 has targets of its own (`eco/README.rst`): `make eco-source
-eco-synth eco-bench` patch, synthesize and test a copy, `make metal-eco` makes the change on the base's
-final database, `make eco-equiv` and `make eco-checks` check the changed layout, and `make signoff-eco`
-rebuilds the base, stops unless its digest equals release 1.4's, makes the change and signs it off, and
-`make views-eco` and `make datasheet-eco` write the views and the data sheet of the changed layout. CI
-runs the copy's bench (`make eco-bench`).
+The metal-only change of release 1.5 (`eco/`, `flow/metal_eco.tcl`, `signoff/woldgate_tap_eco.toml`)
+is no longer part of the build or of CI. Its targets (`make eco-bench`, `make metal-eco`, `make
+eco-checks`, `make signoff-eco`, `make views-eco`, `make datasheet-eco`, `eco/README.rst`) run in a
+clean checkout of commit e7d340a.
 
 ## What the project needs
 
