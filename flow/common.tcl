@@ -167,10 +167,10 @@ proc report_stage {name} {
 # free registers under the copy's clock net, or a level up. The SRAM clock
 # gates are sized too, since the report counts an SRAM clock pin as a
 # register. Where the copy's registers lie more than clone_trim from them at
-# SS or FF, the one buffer below the copy and then the copy itself take the
-# size that brings them closest. With delay set, a copy still early gets a
-# small buffer ahead of its clock pin, and its clock net then loses its
-# extracted wire until the stage routes it.
+# SS or FF, the buffers below the copy, all at one size, and then the copy
+# itself take the size that brings them closest. A copy still more than
+# delay_beyond early gets a small buffer ahead of its clock pin, and its clock
+# net then loses its extracted wire until the stage routes it.
 proc clock_loads {net} {
   get_pins -quiet -of_objects $net -filter "direction == input"
 }
@@ -217,14 +217,28 @@ proc copy_offset {gated free} {
   return $worst
 }
 
-proc balance_gate_copies {stage delay} {
-  global clone_trim clone_sizes clone_below_buffers clone_delay_buffers
+# Clock buffers anywhere below a net
+proc subtree_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    lappend found $inst
+    lappend found {*}[subtree_buffers [[$inst findITerm Y] getNet]]
+  }
+  return $found
+}
+
+proc balance_gate_copies {stage delay_beyond} {
+  global clone_trim clone_sizes clone_below_buffers clone_delay_buffers clone_size
   set block [ord::get_db_block]
   array unset ::clock_register
   foreach cell [all_registers -edge_triggered -cells] { set ::clock_register([get_full_name $cell]) 1 }
   set trimmed 0
   set delayed 0
   set ::gate_copies_raised 0
+  set ::gate_copies_flattened 0
   set before {}
   set after {}
   foreach gate [get_cells -quiet -filter "ref_name =~ ICG*"] {
@@ -251,33 +265,74 @@ proc balance_gate_copies {stage delay} {
     if {[dict get $free slow] eq "" || [dict get $free fast] eq "" || [mean_arrival $gated slow] eq ""} continue
     set offset [copy_offset $gated $free]
     lappend before $offset
-    if {abs($offset) <= $clone_trim} {
-      lappend after $offset
-      continue
-    }
 
-    # Try the buffer below first, then the copy
-    set candidates {}
+    # Take out buffers below a copy whose registers fit one leaf
+    # The tree builder can put several small buffers under a copy of a few
+    # registers: three BUFx4 under five registers left clockgate$_37 17.2 ps
+    # late in flow run r31, and a buffer over three BUFx8 under ten, within 4 ps
+    # at the tree stage, came out 11.1 ps late once routed in r32. At the tree
+    # stage the registers join the copy's own net and the buffers go, unless
+    # that takes them farther from their free siblings than the trim.
     set buffers [lmap pin [clock_loads $gated_net] {
       set inst [get_cells -of_objects $pin]
       if {![string match BUF* [get_property $inst ref_name]]} continue
       set inst
     }]
-    if {[llength $buffers] == 1} {
-      lappend candidates [list [lindex $buffers 0] $clone_below_buffers]
+    set subtree [subtree_buffers [[[$block findInst $name] findITerm GCLK] getNet]]
+    if {$stage eq "cts" && [llength $subtree] > 1 && [llength $gated] <= $clone_size} {
+      set copy_net [[[$block findInst $name] findITerm GCLK] getNet]
+      set moved {}
+      foreach inst $subtree {
+        set below [[$inst findITerm Y] getNet]
+        foreach iterm [$below getITerms] {
+          if {[$iterm isOutputSignal]} continue
+          if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+          $iterm disconnect
+          $iterm connect $copy_net
+          lappend moved [list $iterm $below]
+        }
+      }
+      set trial [copy_offset $gated $free]
+      if {abs($trial) <= max(abs($offset), $clone_trim)} {
+        set offset $trial
+        foreach inst $subtree {
+          set below [[$inst findITerm Y] getNet]
+          odb::dbInst_destroy $inst
+          odb::dbNet_destroy $below
+        }
+        incr ::gate_copies_flattened
+        set buffers {}
+      } else {
+        foreach pair $moved {
+          lassign $pair iterm below
+          $iterm disconnect
+          $iterm connect $below
+        }
+      }
     }
-    lappend candidates [list $gate $clone_sizes]
+
+    if {abs($offset) <= $clone_trim} {
+      lappend after $offset
+      continue
+    }
+
+    # Try the buffers below first, all at one size, then the copy
+    set candidates {}
+    if {[llength $buffers] >= 1} {
+      lappend candidates [list $buffers $clone_below_buffers]
+    }
+    lappend candidates [list [list $gate] $clone_sizes]
     foreach candidate $candidates {
-      lassign $candidate inst masters
+      lassign $candidate insts masters
       foreach master $masters {
-        set kept [get_property $inst ref_name]
-        if {$master eq $kept} continue
-        replace_cell $inst $master
+        set kept [lmap inst $insts { get_property $inst ref_name }]
+        if {[lsort -unique $kept] eq [list $master]} continue
+        foreach inst $insts { replace_cell $inst $master }
         set trial [copy_offset $gated $free]
         if {abs($trial) < abs($offset)} {
           set offset $trial
         } else {
-          replace_cell $inst $kept
+          foreach inst $insts old $kept { replace_cell $inst $old }
         }
       }
     }
@@ -309,7 +364,10 @@ proc balance_gate_copies {stage delay} {
     }
 
     # Delay a copy still early by a buffer ahead of its clock pin
-    if {$delay && $offset < -$clone_trim} {
+    # At the tree stage any copy beyond the trim, on the routed layout only a
+    # copy beyond the plan's 10 ps: one stayed 10.2 ps early at FF after
+    # sizing in flow run r35.
+    if {$offset < -$delay_beyond} {
       set copy [$block findInst $name]
       set clock_iterm [$copy findITerm CLK]
       set tree_net [$clock_iterm getNet]
@@ -350,7 +408,7 @@ proc balance_gate_copies {stage delay} {
   set limit 10.0
   set beyond_before [llength [lmap value $before { if {abs($value) <= $limit} continue; set value }]]
   set beyond_after [llength [lmap value $after { if {abs($value) <= $limit} continue; set value }]]
-  puts [format "%s: sized %d of %d gate copies, %d behind a buffer, %d a level up; beyond %.0f ps: %d before, %d after; registers from %+.1f..%+.1f to %+.1f..%+.1f ps of their free siblings" \
-    $stage $trimmed [llength $before] $delayed $::gate_copies_raised $limit $beyond_before $beyond_after \
+  puts [format "%s: sized %d of %d gate copies, %d behind a buffer, %d a level up, %d without their buffers below; beyond %.0f ps: %d before, %d after; registers from %+.1f..%+.1f to %+.1f..%+.1f ps of their free siblings" \
+    $stage $trimmed [llength $before] $delayed $::gate_copies_raised $::gate_copies_flattened $limit $beyond_before $beyond_after \
     [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
 }

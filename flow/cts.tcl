@@ -183,6 +183,19 @@ proc lane_latest {clock} {
   return $latest
 }
 
+proc latest_register {clock} {
+  set latest 0
+  set found ""
+  foreach pin [all_registers -edge_triggered -clock $clock -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF" && $arrival > $latest} {
+      set latest $arrival
+      set found [get_full_name $pin]
+    }
+  }
+  return $found
+}
+
 proc buffer_loads {inst} {
   set loads {}
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
@@ -261,13 +274,97 @@ foreach lane {0 1 2 3} {
   puts [format "cts: %s top of tree, latest register %.1f -> %.1f ps derated" $clock $before $latest]
 }
 
+# Take out repeaters beside their only load, and size the latest register's path
+# The tree builder can leave a buffer of fanout one within a few um of the
+# buffer that it drives, a stage of delay with no wire to drive: two on lane
+# 2's second level in flow run r31, whose latest register was then 0.2 ps over
+# the 150 ps bound. The load joins the repeater's input net, and the repeater
+# goes where the lane's latest register is no later. Then each buffer from the
+# root to the latest register tries the two largest clock buffers, again kept
+# only where the latest register is no later (derated figures).
+proc tree_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    lappend found $inst
+    lappend found {*}[tree_buffers [[$inst findITerm Y] getNet]]
+  }
+  return $found
+}
+
+foreach lane {0 1 2 3} {
+  set clock lane_clk$lane
+  set removed 0
+  set latest [lane_latest $clock]
+  set before $latest
+  set port_net [[$block findBTerm $clock] getNet]
+  foreach inst [tree_buffers $port_net] {
+    if {[[$inst findITerm A] getNet] eq $port_net} continue
+    set out_net [[$inst findITerm Y] getNet]
+    set loads [lmap iterm [$out_net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    if {[llength $loads] != 1} continue
+    set load [lindex $loads 0]
+    if {![string match BUF* [[[$load getInst] getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    lassign [[$load getInst] getLocation] load_x load_y
+    if {abs($x - $load_x) + abs($y - $load_y) > 10 * [$block getDefUnits]} continue
+    set in_net [[$inst findITerm A] getNet]
+    $load disconnect
+    $load connect $in_net
+    set trial [lane_latest $clock]
+    if {$trial > $latest} {
+      $load disconnect
+      $load connect $out_net
+      continue
+    }
+    set latest $trial
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    incr removed
+  }
+
+  # Size the buffers above the latest register
+  set sized 0
+  foreach round {1 2} {
+    set path {}
+    set net [get_nets -of_objects [get_pins [latest_register $clock]]]
+    while {1} {
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {![llength $driver]} break
+      set cell [get_cells -of_objects $driver]
+      if {![string match BUF* [get_property $cell ref_name]]} break
+      set inst [$block findInst [get_full_name $cell]]
+      lappend path $inst
+      if {[[$inst findITerm A] getNet] eq $port_net} break
+      set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+    foreach inst $path {
+      set best [[$inst getMaster] getName]
+      foreach master $top_sizes {
+        if {$master eq $best} continue
+        replace_cell [get_cells [$inst getName]] $master
+        set trial [lane_latest $clock]
+        if {$trial < $latest} {
+          set latest $trial
+          set best $master
+          incr sized
+        }
+      }
+      replace_cell [get_cells [$inst getName]] $best
+    }
+  }
+  puts [format "cts: %s lost %d repeaters beside their load and resized %d buffers above its latest register, latest register %.1f -> %.1f ps derated" $clock $removed $sized $before $latest]
+}
+
 # Even out the gate copies against their free siblings
 # On estimated wires the builder left the registers of the copies 6.5 ps
 # ahead of the free registers beside them on average at SS, and 95 copies
 # beyond 10 ps (flow run r23). The routed repair sizes them again on the
 # extracted wires.
 estimate_parasitics -placement
-balance_gate_copies cts 1
+balance_gate_copies cts $clone_trim
 
 # Hang each SRAM clock gate on the register tree
 # The gate stands next to its macro pin and takes the net one level above the

@@ -21,8 +21,9 @@ global_route -start_incremental
 # Size the gate copies again on the extracted wires
 # On the tree stage's estimated wires the router's timer placed some copies
 # up to 8 ps later than the open timer does on the routed block (trial t3).
-# Sizing keeps every net and its extracted wire.
-balance_gate_copies eco 0
+# Sizing keeps every net and its extracted wire; only a copy still more than
+# 10 ps early gets a delay buffer, which the incremental routing below joins.
+balance_gate_copies eco 10.0
 
 repair_design -slew_margin $routed_slew_margin -cap_margin $routed_slew_margin
 puts "eco: upsized [upsize_slew_drivers 7_route] drivers over the slew limit"
