@@ -217,6 +217,16 @@ proc copy_offset {gated free} {
   return $worst
 }
 
+# Worst clock slew at a list of register clock pins, over the loaded scenes
+proc worst_clock_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew ne "INF" && $slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+
 # Clock buffers anywhere below a net
 proc subtree_buffers {net} {
   set found {}
@@ -272,7 +282,9 @@ proc balance_gate_copies {stage delay_beyond} {
     # late in flow run r31, and a buffer over three BUFx8 under ten, within 4 ps
     # at the tree stage, came out 11.1 ps late once routed in r32. At the tree
     # stage the registers join the copy's own net and the buffers go, unless
-    # that takes them farther from their free siblings than the trim.
+    # that takes them farther from their free siblings than the trim or slows
+    # their clock edge: five registers spread wide on an ICGx2 read 84 ps of
+    # clock slew at TT in sign-off run s17, against 60.
     set buffers [lmap pin [clock_loads $gated_net] {
       set inst [get_cells -of_objects $pin]
       if {![string match BUF* [get_property $inst ref_name]]} continue
@@ -281,6 +293,7 @@ proc balance_gate_copies {stage delay_beyond} {
     set subtree [subtree_buffers [[[$block findInst $name] findITerm GCLK] getNet]]
     if {$stage eq "cts" && [llength $subtree] > 1 && [llength $gated] <= $clone_size} {
       set copy_net [[[$block findInst $name] findITerm GCLK] getNet]
+      set slew_before [worst_clock_slew $gated]
       set moved {}
       foreach inst $subtree {
         set below [[$inst findITerm Y] getNet]
@@ -293,7 +306,7 @@ proc balance_gate_copies {stage delay_beyond} {
         }
       }
       set trial [copy_offset $gated $free]
-      if {abs($trial) <= max(abs($offset), $clone_trim)} {
+      if {abs($trial) <= max(abs($offset), $clone_trim) && [worst_clock_slew $gated] <= $slew_before} {
         set offset $trial
         foreach inst $subtree {
           set below [[$inst findITerm Y] getNet]
