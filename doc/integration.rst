@@ -682,13 +682,13 @@ feeds every 40 um up to 30.4 mV, so a sparser tie-in uses most of the block's 3%
 or more.
 
 The block holds its static drop within 3% per rail from its own M9 pins, judged at
-sign-off's typical corner, 0.7 V, which is 21 mV. Release 1.5 reads 2.87% on
-``VDD`` (20.1 mV) and 1.75% on ``VSS`` (12.3 mV) there (sign-off run s16). The
-drop in the chip's grid down to the M9 pins adds to the block's share, so the chip
-must keep its own within the rest, about 0.9 mV on ``VDD`` and 8.7 mV on ``VSS``.
-Release 1.5 draws 90.11 mW on the workload activity at the typical corner (the same
-run), and the chip's two blocks twice that. Of the 90.11 mW, 38.91 mW is in the
-standard cells, and the rest is the SRAMs as their views charge them and the 42 mW
+sign-off's typical corner, 0.7 V, which is 21 mV. Release 1.6 reads 1.50% on
+``VDD`` (10.5 mV) and 0.70% on ``VSS`` (4.9 mV) there (sign-off run s18; release
+1.5 read 2.87% and 1.75%). The drop in the chip's grid down to the M9 pins adds to
+the block's share, so the chip must keep its own within the rest, about 10.5 mV on
+``VDD`` and 16.1 mV on ``VSS``. Release 1.6 draws 91.01 mW on the workload activity
+at the typical corner (the same run), and the chip's two blocks twice that. Of the
+91.01 mW, 39.68 mW is in the standard cells, and the rest is the SRAMs as their views charge them and the 42 mW
 of macro power that the limits add for the drop. The clock gates pass a core edge
 only while their registers or SRAM ports are used, so the block's power depends
 on its traffic. The figure is that of the workload run, four lanes at the top

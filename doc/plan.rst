@@ -1172,12 +1172,13 @@ because the activity comes from a run without delays.
 
    * - figure
      - value
-   * - worst static drop, VDD, release 1.5
-     - 2.87%, 20.1 mV (estimate)
-   * - worst static drop, VSS, release 1.5
-     - 1.75%, 12.3 mV (estimate)
+   * - worst static drop, VDD, release 1.6
+     - 1.50%, 10.5 mV (estimate)
+   * - worst static drop, VSS, release 1.6
+     - 0.70%, 4.9 mV (estimate)
 
-The drop figures come from sign-off's drop check in sign-off run s16. Release 1.1
+The drop figures come from sign-off's drop check in sign-off run s18; releases 1.4
+and 1.5 read 2.87% and 1.75% (runs s14 and s16). Release 1.1
 read 1.00% and 1.02% (run s8 on flow run r18, whose grid is that of flow run r10),
 and release 1.0 read 1.35% and 1.26% (run s4), so the gating took the drop down
 with the power. The macro power rests on the SRAMs' typical-only views, and in
