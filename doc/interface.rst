@@ -806,16 +806,17 @@ Where requests meet
 Register values by release
 --------------------------
 
-Release 1.5 changes two registers in metal only, on the base layers of release
-1.4. Every other address and behaviour is the same in both. The register table
-above gives release 1.4. The patch that makes release 1.5 (``eco/``) changes the
-table as below.
+The register table above gives the values of releases 1.0 to 1.4 and of release
+1.6. Release 1.5 changes two registers in metal only, on the base layers of
+release 1.4, as below; every other register is the same in every release. Release
+1.6 is a new layout from the RTL, whose register values are release 1.4's, and
+does not carry release 1.5's change.
 
 .. list-table::
    :header-rows: 1
 
    * - register
-     - releases 1.0 to 1.4
+     - releases 1.0 to 1.4, and 1.6
      - release 1.5
    * - ``filter`` reset value, every link
      - ``3'b111``, every kind of record enabled

@@ -272,11 +272,51 @@ point is now ``clkbuf_leaf_60_core_clk`` at (182.7, 45.1) um, 10.5 mV. The cause
 not traced. The hold at FF fell from 11.1 to 9.6 ps, within the +5 ps margin, and the SLVT share rose from
 3.1 to 10.1%.
 
+Hand-off views
+--------------
+
+After the release was recorded, ``make datasheet RUN=r37 FLOW_THREADS=4`` in s18's checkout (commit
+4a8dba1; every recorded stage input matched, so no stage ran again) wrote the views, the Gray-bus report,
+the scan chain list, the manifest and the lane-port data sheet, and exited 0 in 20 minutes. All 616
+cross-checks of the views against the routed block agreed within 3 ps (setup and hold within 0.19 ps,
+clock to output within 0.64 ps). The clock report that it ran first gave the same lines as s18's and
+failed on the same gate check; the data sheet records that. Release 1.6's lane-port figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5 (e7)
+     - release 1.6 (r37)
+     - limit
+   * - block setup time at the pin, slow / fast
+     - 120.7 / 58.0 ps
+     - 137.7 / 62.2 ps (``lane2_data[53]``)
+     - 2,478.8 ps
+   * - block hold time at the pin, slow / fast
+     - 62.6 / 46.7 ps
+     - 60.7 / 48.2 ps
+     - 92 ps
+   * - lane clock insertion, slow / fast
+     - 125.2 to 148.4 / 79.0 to 98.5 ps
+     - 124.5 to 149.0 / 79.3 to 94.3 ps
+     - 150 ps (plan)
+   * - scan chains
+     - 22,057 flops
+     - 22,117 flops; chains 1, 3 and 4 to 10 inverted
+     - -
+
+The text files are in ``runs/views``, and the integration notes now give release 1.6's figures throughout:
+the lane-port data sheet, the east-edge slack, the clocks and gate check, the scan chains and their
+inversions, the shift-mode crossing list (with the lane heartbeat), and the supply straps, which the
+notes had given as 23 M9 and 17 M8 straps a net where the LEF has 22 and 23 M9 and 17 and 18 M8 straps
+for ``VDD`` and ``VSS``, and the ``scan_en`` path, which the notes had given as ``BUFx4`` buffers of at most
+32 loads each, where the final netlist has buffers and inverters of several sizes left by the timing
+repair. The interface's register table now names release 1.6 with releases 1.0 to 1.4.
+
 Not done
 --------
 
 - No release run (``--release``) on s18's build and no DRC draw beyond s18's default one, for time.
-- The views and the lane-port data sheet of release 1.6 were not written: ``runs/views`` and the
-  integration notes give release 1.5's figures, as they say.
 - The clock report's gate check fails by under 0.1 ps on ``clockgate$_37`` (above), so ``make signoff``
   exits 1 on release 1.6.

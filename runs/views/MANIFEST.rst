@@ -2,21 +2,28 @@ Woldgate-TAP hand-off views
 ===========================
 
 The views were written from the layout in build folder ``flow`` at commit
-``ff11f4370f98a3e696bda1ef0207d8657cf92cc8``. The working tree was clean.
+``4a8dba1b3491a4ed00b76ae7896cf5fa16e82d05``. The working tree was not clean, 4 paths differ from the commit.
 
-All 147 stage inputs that the build folder records match the working tree.
+.. code-block:: text
+
+    M runs/layout.png
+    M runs/layout_small.png
+    M runs/signoff.csv
+    M runs/units.png
+
+All 46 stage inputs that the build folder records match the working tree.
 
 ============================  ===========  ================================================================
 file                          bytes        sha256
 ============================  ===========  ================================================================
-woldgate_tap.gds              183,464,344  d7f3de4c78352e824b40be8155321e6d6d2036fd4fdd597efca662fdfcc44d32
-woldgate_tap.lef                5,993,234  39c4072bbb11135bfcf7587ecc4afeec6b10155d214da8dfd089b3c61a0f7f29
-woldgate_tap.spef             238,069,658  0c4321507d943b0aa91aab7bd80343e1b62c41dfd068309e71ecec53ae2b97d1
-woldgate_tap.v                 25,012,623  b700c75feea6d170d2f1902bc4a73c33d30fdee03e2500a1cdc64a85899d04a1
-woldgate_tap_fast.lib           1,270,410  ec158539f3ac2f015a4b0853641fa17db61cc199b1d6a60cee5e7a979833955f
-woldgate_tap_func.sdc             201,869  2d8fd4c6652a46ecb914fcc37db3d0e2419958a6ca22d4c7dbab39dbb18f8fb0
-woldgate_tap_gray.rst               2,098  4ba6f3d97c84eb5810e0a2610e2b0a5d2f606d4f3efe52176e2ddf602bbfd863
-woldgate_tap_scan_chains.rst        1,760  e8c3cc11cb6fd6195b9a974447b16f2db224f0373b06168ba4030aca146a8d95
-woldgate_tap_shift.sdc          2,284,137  87b4a4ee869591635aa211632566c2697920662e4958a289b40d0bcd4ca91504
-woldgate_tap_slow.lib           1,257,376  0e0e11458e27611f4ec7a73e2f415047c5d6798f469216ad23eeebf1951a7cea
+woldgate_tap.gds              184,630,790  398eafa1c4a19830302e8b6a0a6d8044c1ff66addc1a73ae04e11c71775f8649
+woldgate_tap.lef                6,870,901  9869ab5245f2c72411d1bf29be6102abac30c25ae840d50caea35ca9bc58d20e
+woldgate_tap.spef             237,263,521  43c1c159d8d91447b7db268df9e26e21bf3a71df3c4606ae9a0e5862bbffb7ad
+woldgate_tap.v                 25,520,290  a5f5f54c1ba131589eb92317dde85fa3320e2155a50920742b737104b7aef2c0
+woldgate_tap_fast.lib           1,248,519  41365542af902d9a75a685482d59d1b9ef124173ef54a596f5d965a49c81eadf
+woldgate_tap_func.sdc             216,481  87ce477d9b8c4c236d8e7096ae6cfc722883247f6429e37180134b83dcec7270
+woldgate_tap_gray.rst               2,098  48ef53d29ffb3850799bc6ef342d3a7ed22453a2c9aec501e69054ab94040579
+woldgate_tap_scan_chains.rst        1,730  84e58090dd54f1393e24e827ebce71bfef2db90c9b9de23b7f626116664c9e54
+woldgate_tap_shift.sdc          2,289,093  a97a905eab8c98b0ddc25732d7ebd4fa793ff3fbd51d992fe1702d5056c34925
+woldgate_tap_slow.lib           1,260,706  f557414bd4bfbad2f6a95fac8f2f5208be7656193e2981d390ed6be6a9491999
 ============================  ===========  ================================================================

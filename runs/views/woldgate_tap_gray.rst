@@ -10,13 +10,13 @@ launch and 340 ps for the spread, and every time is in ps.
 ======================================================  ====  ===========  ===========  ===========  ===========  =======
 bus                                                     bits  launch slow  spread slow  launch fast  spread fast  verdict
 ======================================================  ====  ===========  ===========  ===========  ===========  =======
-count (48 bits)                                           48        390.7         66.9        234.9         38.9  ok
-link[0].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        406.0         77.5        235.7         39.5  ok
-link[0].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        227.5         41.5        130.9         22.7  ok
-link[1].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        393.0         60.6        234.4         34.9  ok
-link[1].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        213.2         35.7        120.7         19.5  ok
-link[2].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        392.6         59.2        234.2         34.5  ok
-link[2].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        203.0         34.1        113.1         17.6  ok
-link[3].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        393.2         66.7        233.3         39.4  ok
-link[3].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        232.4         39.6        134.7         21.7  ok
+count (48 bits)                                           48        375.5         59.3        226.4         34.7  ok
+link[0].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        369.2         74.1        216.6         40.4  ok
+link[0].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        215.7         35.4        123.3         19.4  ok
+link[1].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        369.9         57.1        218.7         32.0  ok
+link[1].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        211.0         39.4        117.2         20.3  ok
+link[2].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        378.3         64.9        224.9         38.5  ok
+link[2].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        216.0         34.2        124.0         18.8  ok
+link[3].u_lane_link.u_elastic_buffer.u_read_gray_sync      4        364.3         75.8        216.2         41.2  ok
+link[3].u_lane_link.u_elastic_buffer.u_write_gray_sync     4        229.0         38.4        132.4         21.6  ok
 ======================================================  ====  ===========  ===========  ===========  ===========  =======

@@ -62,7 +62,7 @@ typical-only timing and power views, so every figure that involves them is an es
 | lane clocks | 3998.8 ps | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met | s18; s16; s14; s12; s9; s8; s4 |
 | hold, functional mode | at least +5 ps (block margin for the top) | +9.6 ps (FF), +32.5 ps (SS) | +11.1 ps (FF), +30.9 ps (SS) | +11.1 ps (FF), +30.9 ps (SS) | +11.7 ps (FF), +29.4 ps (SS) | +11.7 ps (FF), +28.7 ps (SS) | +10.9 ps (FF), +29.9 ps (SS) | +10.3, +31.5 ps | s18; s16; s14; s12; s9; s8; s4 |
 | hold, shift mode | at least +5 ps | +10.8 ps (FF), +32.5 ps (SS) | +11.1 ps (FF), +30.9 ps (SS) | +11.1 ps (FF), +30.9 ps (SS) | +12.1 ps (FF), +29.4 ps (SS) | +11.9 ps (FF), +28.7 ps (SS) | +10.9 ps (FF), +29.9 ps (SS) | +10.3, +31.5 ps | s18; s16; s14; s12; s9; s8; s4 |
-| clock gates | setup and hold of every gate at SS and FF, both modes | met (within the slack rows above), 708 copies of the 251 gates | met (within the slack rows above), 690 copies of the 251 gates | met (within the slack rows above), 690 copies of the 251 gates | met (within the slack rows above), 688 copies of the 251 gates | met (within the slack rows above), 688 copies of the 251 gates | met (within the slack rows above) | no gates | s18; s16; s14; s12; s9; s8 |
+| clock gates | setup and hold of every gate at SS and FF, both modes | met (within the slack rows above), 708 gates: the 251 of the register banks, their 437 copies and the 20 of the SRAMs | met (within the slack rows above), 690 copies of the 251 gates | met (within the slack rows above), 690 copies of the 251 gates | met (within the slack rows above), 688 copies of the 251 gates | met (within the slack rows above), 688 copies of the 251 gates | met (within the slack rows above) | no gates | s18; s16; s14; s12; s9; s8 |
 | core clock insertion and skew | 380 ps, 60 ps | 291.0 ps, 33.3 ps (SS); 179.1 ps, 25.8 ps (FF) | 311.4 ps, 25.3 ps (SS); 198.8 ps, 24.8 ps (FF) | 311.4 ps, 25.3 ps (SS); 198.8 ps, 24.7 ps (FF) | 301.1 ps, 31.1 ps (SS); 193.0 ps, 26.5 ps (FF) | 300.4 ps, 30.9 ps (SS); 192.8 ps, 28.2 ps (FF) | 294.7 ps, 39.2 ps (SS); 182.7 ps, 26.9 ps (FF) | 279.1, 37.0 ps (SS); 168.8, 24.6 ps (FF) | clock report |
 | lane clock insertion and skew | 380 ps (the plan's own bound: 150 ps), 60 ps | 124.5 to 149.0 ps, 17.2 to 25.5 ps (SS); 79.3 to 94.3 ps, 15.0 to 23.6 ps (FF) | 125.2 to 148.4 ps, 18.9 to 30.3 ps (SS); 79.0 to 98.5 ps, 17.3 to 30.3 ps (FF) | 125.2 to 148.4 ps, 18.9 to 30.3 ps (SS); 79.0 to 98.5 ps, 17.3 to 30.3 ps (FF) | 112.7 to 141.0 ps, 6.6 to 14.2 ps (SS); 70.1 to 87.9 ps, 7.4 to 14.2 ps (FF) | 121.3 to 167.1 ps, 2.7 to 4.8 ps (SS), lane 3 over the plan's 150 ps; 74.8 to 102.3 ps, 3.4 to 4.8 ps (FF) | 121.3 to 144.3 ps, 2.8 to 6.0 ps (SS); 74.3 to 90.2 ps, 2.7 to 6.1 ps (FF) | 119.7 to 134.2 ps (SS); 74.0 to 82.9 ps (FF) | clock report |
 | east-edge port registers against the mean arrival | 25 ps | -8.7 to -2.1 ps of the mean 251.0 ps (SS); -8.5 to -3.7 ps of 152.9 ps (FF) | -5.5 to +1.0 ps of the mean 273.4 ps (SS); -3.3 to +2.3 ps of 167.7 ps (FF) | -5.5 to +1.0 ps of the mean 273.4 ps (SS); -3.3 to +2.3 ps of 167.7 ps (FF) | -8.9 to +0.1 ps of the mean 263.7 ps (SS); -3.0 to +2.7 ps of 161.7 ps (FF) | -5.6 to +3.9 ps of the mean 259.9 ps (SS); -2.0 to +4.0 ps of 160.5 ps (FF) | -11.8 to +1.8 ps of the mean 256.6 ps (SS); -9.5 to -0.0 ps of 156.8 ps (FF) | -4.3 to +1.1 ps (SS), -3.5 to +0.0 ps (FF) | clock report |
@@ -93,7 +93,7 @@ typical-only timing and power views, so every figure that involves them is an es
 | spare groups in the base | about 150 to 250, fixed at the floorplan, placed by reach (release 1.4) | 214, release 1.4's | release 1.4's 214, fixed; 9 cells of groups 101, 117, 118 and 120 in use, 210 complete | 214 (107 LVT, 107 RVT), 3,210 cells, 362 um2, all fixed where the floorplan put them | none | none | none | none | floorplan log; reach report |
 | placed logic cell to the nearest complete spare group | at most 15 um (release 1.4) | every one within 13.99 um | not judged after a change: at most 20.04 um to a group still complete, 765 cells beyond 15 um | 14.01 um, 99% within 12.93 um | - | - | - | - | reach report |
 | complete spare groups in each unit's area | at least 2 (release 1.4) | at least 4 | - | 4 to 72 | - | - | - | - | reach report |
-| spare flops | clocked from a free leaf, on a chain (release 1.4) | release 1.4's, on the chains (22,118 scan flops chained) | release 1.4's, none in use | 188 on core_clk, 26 on lane clocks, 3 to 7 buffers below the port, none under a gate; 12 chains shift 22,057 flops | - | - | - | - | reach report; scan shift simulation |
+| spare flops | clocked from a free leaf, on a chain (release 1.4) | 188 on core_clk, 26 on lane clocks, 3 to 6 buffers below the port, none under a gate; 12 chains shift 22,117 flops | release 1.4's, none in use | 188 on core_clk, 26 on lane clocks, 3 to 7 buffers below the port, none under a gate; 12 chains shift 22,057 flops | - | - | - | - | reach report; scan shift simulation |
 | base digest | equal over two builds of one commit (release 1.4) | not taken: a new layout | the rebuilt base's equal to release 1.4's; the changed layout's base layers equal to the base's | equal over two builds of commit 2520b29; release 1.4's in `runs/release-1.4-digest.txt` | - | - | - | - | `scripts/base_digest.py` |
 | cells added, moved or removed against the base | none (release 1.5, frozen checks pass) | -: a new layout | 0 added, 0 moved, 0 removed, 0 resized; 23 nets routed again | - | - | - | - | - | s16 frozen |
 | the two changes of release 1.5 | equivalence with the patched RTL, a bench case each | not carried (the tree's RTL and locked cases) | EQUIVALENT (the project's run); `filter_reset` and `revision` pass in the bench and the gate simulation | - | - | - | - | - | make eco-checks; s16 |
@@ -135,6 +135,11 @@ Closed for release 1.6 (`runs/release-1.6.rst`, doc/design_review.rst DR-62 and 
   records' period rules, where the sync search resumes, a stopped core clock, when `uplink_slots` applies,
   continuing records' kind and queue, the queues' sizes, a malformed and refused packet, the time base's
   sampling edge, bounds on lane settings and on the flush, and the IR figures and their basis).
+- Hand-off views of release 1.6: `make datasheet RUN=r37` in s18's checkout wrote the views, the Gray-bus
+  report, the scan chain list, the manifest and the lane-port data sheet, and exited 0, with all 616
+  cross-checks within 3 ps (`runs/views`). The integration notes give release 1.6's figures, among them
+  this data sheet, the clocks, the scan chains and the supply straps, and the interface's register table
+  names release 1.6 with releases 1.0 to 1.4.
 
 Closed for release 1.4 (doc/design_review.rst, DR-49 to DR-61, with a review of the plan by a reviewer
 who had no part in it):
@@ -182,11 +187,12 @@ Open, with their figures:
   sizes, and copies a level above their siblings whose SS and FF offsets differ by 12 ps or more. Taking out
   the buffers below fixed `clockgate$_37` in r32 to r36 but, on another copy, broke sign-off's clock slew
   (s17), so release 1.6 keeps them where that slows the clock edge.
-- Release 1.6 had no release run (`--release`) and no DRC draws beyond s18's default one, for time; its
-  views and lane-port data sheet were not written, so `runs/views` and the integration notes' figures are
-  release 1.5's, as they say.
+- Release 1.6 had no release run (`--release`) and no DRC draws beyond s18's default one, for time.
 - Release 1.6 does not carry release 1.5's metal-only changes (`filter` reset `3'b011`, the `revision`
   register), which the tree's RTL and the locked bench cases never took.
+- A metal-only fix on release 1.6 is not ready to make: the make targets for it run only at commit
+  e7d340a, on release 1.4's base, and release 1.6 has no recorded base digest (integration notes, Spare
+  cells and metal-only changes).
 - Release 1.4's DRC draws on s15's build (the default draw and seeds 21 to 37) checked 336 of the 340
   windows in the cell rows and 417 of the die's 500, with no marker of a judged rule; they stopped for
   time while each still added windows. The four row windows, 68 over the SRAMs and 11 at the edge that
@@ -259,6 +265,11 @@ clocks check on one gate copy's clock slew, and commit 4a8dba1 mends the tree st
   `make signoff` took 100 minutes and exited 1 on the clock report.
 - The release run (`--release`) was not made on release 1.6: s18 ended too close to the end of the work
   for its hour.
+- Hand-off: `make datasheet RUN=r37` in s18's checkout (at commit 4a8dba1, with no stage run again) wrote
+  the views, the Gray-bus report, the scan chain list, the manifest and the lane-port data sheet, and
+  exited 0 in 20 minutes; all 616 cross-checks agreed within 3 ps. The data sheet gives every lane tree
+  within 150 ps and records the clock report's failing gate check. `runs/views` holds release 1.6's text
+  files, and the integration notes carry the data sheet.
 - CI runs the two new bench runs at 2 and 3 symbols a cycle too, and sign-off's `grid` and `routing`
   checks on the final layout it builds. `.ci/run` on a clean clone of commit ad36551 (before the last
   change of the tree stage) with a bare environment passed in 62 minutes 33 seconds.
