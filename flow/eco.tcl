@@ -61,10 +61,97 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
   -output_drc $build_dir/reports/eco_drc.rpt
 set route_violations [detailed_route_num_drvs]
+time_extracted 8_eco
+
+# Give a copy still beyond the bound another threshold
+# The sizing above works on the wires of the first routing, before this
+# stage's repair and routing move them. On the routed result a copy can still
+# lie beyond the plan's 10 ps at one corner: clockgate$_37 read +10.0 ps at SS
+# in flow run r37, where every size of the copy and of its buffers below had
+# been tried. A cell of another threshold has the same footprint and pins, so
+# the swap keeps every placement and wire, and the extraction above stays
+# true. A copy more than 9 ps from its siblings at SS or FF (the bound less
+# 1 ps for the difference between this two-corner session and the clock
+# report's one-corner sessions) tries the other thresholds of the copy, then
+# of its buffers below all at one threshold, and keeps the one that brings its
+# registers closest. The project's don't-use list keeps the tree's own repair
+# off the other thresholds of ICG; this step names them on purpose, and SLVT
+# stays where the clock path needs it.
+proc threshold_twin {master vt} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem]} { return "" }
+  if {![llength [get_lib_cells -quiet ${stem}$vt]]} { return "" }
+  return ${stem}$vt
+}
+
+proc gate_siblings {name} {
+  set net [get_nets -of_objects [get_pins $name/CLK]]
+  set level 0
+  set siblings [registers_below $net]
+  while {![llength $siblings] && $level < 3} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver] || ![string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} break
+    set net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+    incr level
+    set siblings [registers_below $net]
+  }
+  return $siblings
+}
+
+proc swap_gate_thresholds {beyond} {
+  array unset ::clock_register
+  foreach cell [all_registers -edge_triggered -cells] { set ::clock_register([get_full_name $cell]) 1 }
+  set before {}
+  set after {}
+  set swapped {}
+  foreach gate [get_cells -quiet -filter "ref_name =~ ICG*"] {
+    set name [get_full_name $gate]
+    if {![llength [get_nets -quiet -of_objects [get_pins $name/CLK]]]} continue
+    set gated_net [get_nets -of_objects [get_pins $name/GCLK]]
+    set gated [registers_below $gated_net]
+    if {![llength $gated]} continue
+    set free {}
+    set siblings [gate_siblings $name]
+    foreach scene {slow fast} { dict set free $scene [mean_arrival $siblings $scene] }
+    if {[dict get $free slow] eq "" || [dict get $free fast] eq "" || [mean_arrival $gated slow] eq ""} continue
+    set offset [copy_offset $gated $free]
+    lappend before $offset
+    if {abs($offset) > $beyond} {
+      set start $offset
+      set buffers [lmap pin [clock_loads $gated_net] {
+        set inst [get_cells -of_objects $pin]
+        if {![string match BUF* [get_property $inst ref_name]]} continue
+        set inst
+      }]
+      foreach insts [list [list $gate] $buffers] {
+        if {![llength $insts] || abs($offset) <= $beyond} continue
+        set kept [lmap inst $insts { get_property $inst ref_name }]
+        set best $kept
+        foreach vt {L R SL} {
+          set masters [lmap master $kept { threshold_twin $master $vt }]
+          if {"" in $masters || $masters eq $kept} continue
+          foreach inst $insts master $masters { replace_cell $inst $master }
+          set trial [copy_offset $gated $free]
+          if {abs($trial) < abs($offset)} {
+            set offset $trial
+            set best $masters
+          }
+        }
+        foreach inst $insts master $best { replace_cell $inst $master }
+      }
+      lappend swapped [format "%s %s %+.1f to %+.1f ps" $name [get_property $gate ref_name] $start $offset]
+    }
+    lappend after $offset
+  }
+  if {![llength $before]} { error "eco: no clock gate copy with free siblings" }
+  foreach line $swapped { puts "eco: threshold of $line" }
+  puts [format "eco: %d of %d gate copies beyond %.0f ps tried other thresholds; registers from %+.1f..%+.1f to %+.1f..%+.1f ps of their free siblings" \
+    [llength $swapped] [llength $before] $beyond \
+    [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
+}
+swap_gate_thresholds 9.0
+
 save_stage 8_eco
 write_verilog $build_dir/8_eco.v
-
-time_extracted 8_eco
 report_stage 8_eco
 
 # Check slew again on the repaired wires
