@@ -772,6 +772,20 @@ the mean arrival of each gate's registers with that of the free registers under
 the gate's own input net, or the next net up where that has none, at both
 corners and in both modes, within 10 ps.
 
+The flow balances the copies against those same free registers twice: after the
+tree, and again in the routed repair on the extracted wires of the first
+routing. Each copy more than 4 ps from its free siblings at SS or FF takes the
+size and threshold (LVT or RVT) of the copy, and of its buffers below at one
+size, that bring its registers closest. The routed repair's own timing repair
+and routing then move some wires again, so as its last step, on the extracted
+wires of its own routing, a copy still more than 9 ps away tries the other
+thresholds of the copy, SLVT among them, and then of its buffers below. A cell
+of another threshold has the same footprint and pins, so the swap moves no cell
+and no wire. In flow run r38 the step moved two copies to an SLVT ``ICGx4``:
+``clockgate$_37`` from +10.0 to +1.4 ps and ``clockgate$_83`` from +9.2 to
+-1.4 ps. They are the block's only SLVT clock cells: the other gates and the tree's
+buffers are LVT, or RVT where the balancing chose it, and every flop is LVT.
+
 The 20 SRAM clock pins (the clock of each of the 12 banks, and the write and read
 clocks of the four codeword buffers) are each driven by a gate of their own in
 the SRAM wrapper, an LVT ``ICGx4`` enabled by that port's access, so a macro sees
@@ -1177,7 +1191,7 @@ because the activity comes from a run without delays.
    * - worst static drop, VSS, release 1.6
      - 0.70%, 4.9 mV (estimate)
 
-The drop figures come from sign-off's drop check in sign-off run s18; releases 1.4
+The drop figures come from sign-off's drop check in sign-off run s19; releases 1.4
 and 1.5 read 2.87% and 1.75% (runs s14 and s16). Release 1.1
 read 1.00% and 1.02% (run s8 on flow run r18, whose grid is that of flow run r10),
 and release 1.0 read 1.35% and 1.26% (run s4), so the gating took the drop down

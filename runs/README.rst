@@ -61,6 +61,7 @@ r34 (release-1.6)       uncommitted      final, GDS  +28.4    0        +9.4     
 r35 (release-1.6)       uncommitted      final, GDS  +26.5    0        +10.5    0        0     31076 
 r36 (release-1.6)       ad36551          final, GDS  +26.5    0        +10.5    0        0     31076 
 r37 (release-1.6)       4a8dba1          final, GDS  +39.1    0        +9.4     0        0     31140 
+r38 (release-1.6)       568894a          final, GDS  +39.1    0        +9.4     0        0     31140 
 e7 (release-1.5)        760b99d          change, GDS +14.1    0        +11.1    -        0     31002 
 ======================= ================ =========== ======== ======== ======== ======== ===== ======
 
@@ -106,7 +107,7 @@ final DEF, netlist and base digest, and made the change of release 1.5 on it (ch
 ``release-1.5.rst``); e7's row is the change stage's report, whose global routing is incremental over the
 23 touched nets and gives no overflow figure.
 
-Runs r31 to r37 are release 1.6, from the RTL with the two faults mended, built with 8 threads
+Runs r31 to r38 are release 1.6, from the RTL with the two faults mended, built with 8 threads
 (``release-1.6.rst``). The machine was replaced before them: ``make final`` at commit e7d340a there gave
 r30 again, with release 1.4's stage figures to the last digit. Run r31 is the new RTL at commit e72c802 in
 the working tree; r32, r34 and r35 tried the tree stage's and the routed repair's changes of commit
@@ -114,7 +115,11 @@ ad36551 in turn (r32 in r31's build folder, r35 in a copy of the working tree), 
 synthesis. ``make final`` at ad36551 built r36 in the working tree, and ``make signoff`` built it again
 in a clean checkout of that commit (sign-off run s17), to the same final DEF and netlist byte for byte;
 sign-off failed it on one gate copy's clock slew. ``make signoff`` built r37 in a clean checkout of commit
-4a8dba1 (sign-off run s18), and it is release 1.6.
+4a8dba1 (sign-off run s18), which missed the clock report's gate bound on one copy. Run r38 is r37 with
+the routed repair's threshold step of commit 568894a: ``make final`` ran the routed repair and the final
+stage again in a build folder holding s18's earlier stages, and ``make signoff`` built it again from
+nothing in a clean checkout of 568894a (sign-off run s19), to the same final DEF and netlist byte for
+byte. r38 is release 1.6.
 
 Runs r15 to r18 are the gated design of release 1.1, built with 8 threads. Run r15 was made from a
 working tree on top of commit 2f42ac7, and r16 from the working tree while commit f926537 was written, with
@@ -153,7 +158,8 @@ Records
 - e1 to e5: release 1.5's change tried on r26, and the netlist of its equivalence check (``e1-eco-trial.rst``)
 - e6: release 1.5's change tried on r30 in s14's build (``release-1.4.rst``)
 - e7: release 1.5's change on r30 rebuilt by ``make signoff-eco`` (``release-1.5.rst``)
-- r31 to r37: the two RTL faults mended, lane 2's tree and the gate copies' small subtrees
+- r31 to r38: the two RTL faults mended, lane 2's tree, the gate copies' small subtrees and their
+  thresholds on the routed layout
   (``release-1.6.rst``)
 
 Sign-off runs and the mutant runs have records of their own:
@@ -177,8 +183,8 @@ Sign-off runs and the mutant runs have records of their own:
 - s16, the release run of release 1.5 and its DRC draws: make signoff-eco on commit 760b99d (flow run r30
   built again, change build e7), and the release run of the change's configuration on s16's build
   (``release-1.5.rst``)
-- s17 and s18: make signoff on commits ad36551 (flow run r36 built again) and 4a8dba1 (flow run r37),
-  release 1.6 (``release-1.6.rst``)
+- s17, s18 and s19: make signoff on commits ad36551 (flow run r36 built again), 4a8dba1 (flow run r37)
+  and 568894a (flow run r38), release 1.6 (``release-1.6.rst``)
 
 Run r9 is r8's settings run again in ``build/flow`` by ``make FLOW_THREADS=4 final``,
 in 14 minutes on 4 threads. Its stage figures equal r8's to the last digit. Its routed netlist was proved

@@ -3,7 +3,10 @@ Release 1.6
 
 Release 1.6 of Woldgate-TAP mends two faults of the RTL found on release 1.5, and makes CI check the
 supplies and routing of the last layout that it builds. It is a new layout from the tree's RTL, flow run
-r37, built from nothing by ``make signoff`` in a clean checkout of commit 4a8dba1 (sign-off run s18). The
+r38, built from nothing by ``make signoff`` in a clean checkout of commit 568894a (sign-off run s19), and it
+is signed off: the sign-off command gave SIGNOFF PASS and every project check passed. The first build of
+the release, flow run r37 at commit 4a8dba1 (sign-off run s18), passed sign-off but missed the clock
+report's gate bound on one copy; r38 is r37 with the routed repair's threshold step (below). The
 die, the rows, every pin and the spare groups are release 1.4's. Release 1.5's metal-only change
 (``filter`` reset ``3'b011`` and the ``revision`` register) was made on a patched copy, and the tree's RTL,
 model and locked bench cases never carried it, so release 1.6 does not either: ``filter`` resets to
@@ -182,6 +185,115 @@ while ``make signoff`` still ran its checks: ``make equiv`` proved the routed ne
 passed the four-state reset check (3,000 core cycles, 0 faults).``make signoff``'s own runs of the last two passed as well, and the target ended after 100 minutes with
 ``signoff: FAIL: clock_report``, exit 1: every check passed but the clock report.
 
+Threshold step and sign-off run s19
+-----------------------------------
+
+Three changes of the tree stage and the routed repair (r32, r35 and r36, r37) had each mended the worst
+copy of the run before and left another; on r37 ``clockgate$_37`` stood at +10.0 ps at SS. That copy is
+an LVT ``ICGx4`` driving three ``BUFx6f`` over five registers, hung on a leaf net that has no free
+register, so its free siblings are the 1,459 registers under the net a level up. The routed repair had
+already tried every size of the copy and of its buffers at LVT and RVT on the wires of the first routing,
+and none brought it closer; its own timing repair and routing then left it at +10.0 ps.
+
+A trial on r37's final layout, timed as the clock report times it (one corner a session, on the final
+SPEF), gave the copy's offset at SS and FF for each swap of one footprint:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells swapped
+     - SS
+     - FF
+   * - none (r37)
+     - +10.02 ps
+     - +1.89 ps
+   * - the three buffers to SLVT
+     - +5.65 ps
+     - +0.49 ps
+   * - the copy to SLVT
+     - +1.43 ps
+     - -1.08 ps
+   * - both
+     - -2.65 ps
+     - -2.46 ps
+   * - the copy to ``ICGx5`` (a larger footprint, so a move and new wires)
+     - +9.20 ps
+     - +2.12 ps
+
+With the copy at SLVT, the worst hold slack of paths from and to its five registers stayed at +15.2 ps
+(FF) and +41.7 ps (SS), setup into them fell from +122.6 to +114.7 ps at SS, and the copy's own enable
+has +220.9 ps of setup and +228.8 ps of hold at SS (+416.8 and +116.3 ps at FF).
+
+Commit 568894a ends the routed repair with a step that does this for any copy: on the extracted wires of
+the stage's own routing, a copy more than 9 ps from its free siblings at SS or FF (the plan's 10 ps less
+1 ps for the difference between the stage's two-corner session and the clock report's one-corner
+sessions) tries the other thresholds of the copy, and then of its buffers below at one threshold, and
+keeps the one that brings its registers closest. A cell of another threshold has the same footprint and
+pins, so no cell moves and no net is routed again. The project's don't-use list keeps the tree's own
+repair off SLVT and RVT gates; the step names them on purpose.
+
+``make final`` at 568894a in a build folder holding s18's stages up to detailed routing (whose inputs are
+unchanged) ran the routed repair and the final stage again: flow run r38. The routed repair's report is
+r37's to the last digit, and the step printed::
+
+   eco: threshold of clockgate$_37 ICGx4_ASAP7_75t_SL +10.0 to +1.4 ps
+   eco: threshold of clockgate$_83 ICGx4_ASAP7_75t_SL +9.2 to -1.4 ps
+   eco: 2 of 708 gate copies beyond 9 ps tried other thresholds; registers from -5.8..+10.0 to -5.8..+5.2 ps of their free siblings
+
+``make signoff`` in a clean checkout of commit 568894a with the locked limits beside it (sign-off run
+s19) built r38 again from nothing, to the same final DEF, netlist and abstract byte for byte, the same
+SPEF but for its date line and the same GDS but for the date fields of its 291 library and structure
+records. The flow took 28 minutes at 8 threads and ``signoff run signoff/woldgate_tap.toml -j 4
+--record`` 56 minutes:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 53 s
+   PASS  size         2 of 2 items passed, 60 s
+   PASS  structure    6 of 6 items passed, 71 s
+   PASS  grid         7 of 7 items passed, 102 s
+   PASS  placement    4 of 4 items passed, 180 s
+   PASS  crossings    8 of 8 items passed, 285 s
+   PASS  lvs          7 of 7 items passed, 426 s
+   PASS  equiv        6 of 6 items passed, 945 s
+   PASS  power        7 of 7 items passed, 1214 s
+   PASS  rtl          7 of 7 items passed, 1367 s
+   PASS  coverage     3 of 3 items passed, 1400 s
+   PASS  macros       15 of 15 items passed, 1456 s
+   PASS  bench        16 of 16 items passed, 1474 s
+   PASS  electrical   13 of 13 items passed, 1548 s
+   PASS  parasitics   3 of 3 items passed, 1551 s
+   PASS  ir           2 of 2 items passed, 1558 s
+   PASS  slack        45 of 45 items passed, 1559 s
+   PASS  corners      11 of 11 items passed, 1560 s
+   PASS  routing      6 of 6 items passed, 2026 s
+   PASS  gatesim      18 of 18 items passed, 2167 s
+   PASS  exceptions   3 of 3 items passed, 2564 s
+   PASS  constrained  19 of 19 items passed, 2564 s
+   PASS  clocks       22 of 22 items passed, 2565 s
+   PASS  sdc          26 of 26 items passed, 2565 s
+   PASS  drc          3 of 3 items passed, 2870 s
+   PASS  mutants      2 of 2 items passed, 3357 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS woldgate_tap: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every project check passed: floorplan, routing, SLVT share (10.1%), Gray-bus report, clock report, hold
+buffers (4,143 within 6,000), reach report, scan shift simulation (12 chains, 22,117 flops) and four-state
+reset simulation (3,000 core cycles, 0 faults). The clock report's gate lines:
+
+.. code-block:: text
+
+   ok   func  slow register clock gates 708, their registers from -3.9 to +5.6 ps of the free siblings
+        (limit 10); farthest link[1].u_queues.u_control.g_control.u_bank.u_clock_gate.u_cell
+   ok   func  fast register clock gates 708, their registers from -5.1 to +3.6 ps of the free siblings
+        (limit 10); farthest clockgate$_226_clone3
+
+and the same in shift mode. ``make signoff`` ended after 99 minutes with ``signoff: every check passed``,
+exit 0. Against s18, sign-off's figures moved only in the last digits: setup at SS +39.445 to +39.365
+ps, at FF +139.627 to +139.667 ps, hold at FF +9.596 to +9.635 ps, power 91.007 to 91.008 mW. ``make
+equiv`` on r38 in the working tree proved the routed netlist equal to the RTL (EQUIVALENT, exit 0).
+
 Continuous integration
 ----------------------
 
@@ -200,7 +312,7 @@ Before and after
 
    * - figure
      - release 1.4 and 1.5 (r30, s14 and s16)
-     - release 1.6 (r37, s18)
+     - release 1.6 (r38, s19)
      - limit
    * - setup, SS, functional
      - +13.4 ps (1.4), +14.1 ps (1.5)
@@ -224,8 +336,8 @@ Before and after
      - 150 ps (plan)
    * - gate registers against free siblings
      - -4.1 to +6.4 (SS), -5.6 to +2.9 ps (FF)
-     - -3.9 to +10.0 (SS), -5.1 to +3.6 ps (FF)
-     - 10 ps: missed by under 0.1 ps at SS on one copy
+     - -3.9 to +5.6 (SS), -5.1 to +3.6 ps (FF); r37: +10.0 ps at SS on one copy
+     - 10 ps
    * - east-edge port registers
      - -5.5 to +1.0 ps (SS), -3.3 to +2.3 ps (FF)
      - -8.7 to -2.1 ps (SS), -8.5 to -3.7 ps (FF)
@@ -314,9 +426,17 @@ for ``VDD`` and ``VSS``, and the ``scan_en`` path, which the notes had given as 
 32 loads each, where the final netlist has buffers and inverters of several sizes left by the timing
 repair. The interface's register table now names release 1.6 with releases 1.0 to 1.4.
 
+On r38, ``make datasheet RUN=r38 FLOW_THREADS=4`` in the working tree at commit 568894a (the build
+folder of the threshold step, above, whose final DEF, netlist and abstract equal s19's) wrote them again
+and exited 0 in 21 minutes. All 616 cross-checks agreed within 3 ps (setup and hold within 0.19 ps, clock
+to output within 0.64 ps), and the clock report passed. The Gray-bus report, the scan chain list and every
+figure of the data sheet equal r37's; only the manifest's commit and checksums and the data sheet's
+clock report verdict changed. ``runs/views`` holds r38's files.
+
 Not done
 --------
 
-- No release run (``--release``) on s18's build and no DRC draw beyond s18's default one, for time.
-- The clock report's gate check fails by under 0.1 ps on ``clockgate$_37`` (above), so ``make signoff``
-  exits 1 on release 1.6.
+- No release run (``--release``) on s19's build and no DRC draw beyond s19's default one, for time.
+- The threshold step's 1 ps allowance for the difference between its two-corner session and the clock
+  report's one-corner sessions was not measured copy by copy; on r38 the step's session puts the copies
+  between -5.8 and +5.2 ps, and the clock report between -3.9 and +5.6 ps at SS and -5.1 and +3.6 ps at FF.

@@ -9,13 +9,13 @@ woldgate_tap,die_area_um2,46805.3
 woldgate_tap,die_aspect,1.29545
 woldgate_tap,excepted_endpoints,5512
 woldgate_tap,exceptions,10
-woldgate_tap,hold_slack_ns,0.009596
+woldgate_tap,hold_slack_ns,0.009635
 woldgate_tap,latency_variation_cycles,0
 woldgate_tap,max_delays_ns,0.678
 woldgate_tap,period_ns,0.6779
-woldgate_tap,power_mw,91.0071
-woldgate_tap,setup_slack_ns,0.039445
-woldgate_tap,standard_cell_power_mw,39.677
+woldgate_tap,power_mw,91.0083
+woldgate_tap,setup_slack_ns,0.039365
+woldgate_tap,standard_cell_power_mw,39.6782
 woldgate_tap,synth_cells,137523
 woldgate_tap,timed_endpoints,92218
 woldgate_tap,wire_length_um,863440

@@ -2,24 +2,17 @@ Woldgate-TAP hand-off views
 ===========================
 
 The views were written from the layout in build folder ``flow`` at commit
-``4a8dba1b3491a4ed00b76ae7896cf5fa16e82d05``. The working tree was not clean, 4 paths differ from the commit.
-
-.. code-block:: text
-
-    M runs/layout.png
-    M runs/layout_small.png
-    M runs/signoff.csv
-    M runs/units.png
+``568894ac9b9839db366fc32f869acb1639aca4c7``. The working tree was clean.
 
 All 46 stage inputs that the build folder records match the working tree.
 
 ============================  ===========  ================================================================
 file                          bytes        sha256
 ============================  ===========  ================================================================
-woldgate_tap.gds              184,630,790  398eafa1c4a19830302e8b6a0a6d8044c1ff66addc1a73ae04e11c71775f8649
-woldgate_tap.lef                6,870,901  9869ab5245f2c72411d1bf29be6102abac30c25ae840d50caea35ca9bc58d20e
-woldgate_tap.spef             237,263,521  43c1c159d8d91447b7db268df9e26e21bf3a71df3c4606ae9a0e5862bbffb7ad
-woldgate_tap.v                 25,520,290  a5f5f54c1ba131589eb92317dde85fa3320e2155a50920742b737104b7aef2c0
+woldgate_tap.gds              184,645,970  58a1811422afb65d74820a2905c3c9e2810db1419fd464592eeffb07db8a9325
+woldgate_tap.lef                6,870,989  6ecea8ac7b7e052853d4d6d3aa5ab71494109740ecde6ac242af4fe81e058644
+woldgate_tap.spef             237,263,529  86e0f87fa3f2d92011e17db23bfe9d2dc731626ec11313556ee9f0947c20e6d6
+woldgate_tap.v                 25,520,292  7ddec8788b914363cb966a557fdebf64feaca71d6415fbfd8c068249784a0836
 woldgate_tap_fast.lib           1,248,519  41365542af902d9a75a685482d59d1b9ef124173ef54a596f5d965a49c81eadf
 woldgate_tap_func.sdc             216,481  87ce477d9b8c4c236d8e7096ae6cfc722883247f6429e37180134b83dcec7270
 woldgate_tap_gray.rst               2,098  48ef53d29ffb3850799bc6ef342d3a7ed22453a2c9aec501e69054ab94040579

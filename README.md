@@ -7,18 +7,19 @@ frames of each lane, stamps every codeword with a Gray-coded core-cycle count, c
 layer's headers, and queues video and control records in 16 SRAMs. A merge sends the oldest record of
 eight queues, with configuration replies and time records, on one 64-bit credit-based output stream.
 
-[![Floorplan of woldgate_tap, flow run r37](runs/layout_small.png)](runs/layout.png)
+[![Floorplan of woldgate_tap, flow run r38](runs/layout_small.png)](runs/layout.png)
 
 Release 1.6 mends two faults of the RTL found on release 1.5: the merge dropped records at the top rate
 when the links' cable delays differed, because it sent a record still being made ahead of complete ones,
 and a lane reset while the lane clock was stopped could leave the link empty for good, because the flush
-took an acknowledge left from before. It is a new layout from the tree's RTL, flow run r37, built from
-nothing by `make signoff` in a clean checkout of commit 4a8dba1 (sign-off run s18): **SIGNOFF PASS** (28
-checks, with `--record`). Every project check passed but one: the clock report finds one gate copy at
-+10.0 ps against its free siblings at SS, just over the plan's 10 ps, so `make signoff` exits 1 (Closed
-and open). CI now also runs sign-off's supply and routing checks on the final layout that it builds
-(`runs/release-1.6.rst`). Release 1.6 carries neither of release 1.5's metal-only changes, which were made
-on a patched copy that the tree's RTL and locked bench cases never took.
+took an acknowledge left from before. It is a new layout from the tree's RTL, flow run r38, built from
+nothing by `make signoff` in a clean checkout of commit 568894a (sign-off run s19): **SIGNOFF PASS** (28
+checks, with `--record`), and every project check passed, exit 0, so release 1.6 is signed off. Its
+routed repair ends by giving a clock gate copy still beyond the plan's 10 ps another threshold of the same
+footprint; that moved two copies to SLVT and no wire (Release 1.6). CI now also runs sign-off's supply and
+routing checks on the final layout that it builds (`runs/release-1.6.rst`). Release 1.6 carries neither
+of release 1.5's metal-only changes, which were made on a patched copy that the tree's RTL and locked
+bench cases never took.
 
 Release 1.5 is the first fix made in metal only. On release 1.4's spare cells it changes the `filter`
 reset value of every link to `3'b011` and adds a read-only `revision` register at `8'h42`; every cell, its
@@ -44,7 +45,7 @@ below and stay as they were.
 
 ## Targets and results
 
-Figures of release 1.6 come from sign-off run s18 on flow run r37, commit 4a8dba1, and the project
+Figures of release 1.6 come from sign-off run s19 on flow run r38, commit 568894a, and the project
 checks that its `make signoff` ran, those of release 1.5 from sign-off run s16 on change build e7 (flow run
 r30 rebuilt), commit 760b99d, and its `make eco-checks`, those of release 1.4 from sign-off run s14 on flow run r30, commit
 1f3878b, those of release 1.3
@@ -56,13 +57,13 @@ report" and "Gray-bus report" are the project's own checks (`scripts/clock_repor
 `scripts/gray_report.py`), which `make signoff` runs after the sign-off command. The SRAMs have
 typical-only timing and power views, so every figure that involves them is an estimate.
 
-| target | limit | release 1.6 (r37) | release 1.5 (r30 with change e7) | release 1.4 (r30) | release 1.3 (r25) | release 1.2 (r23) | release 1.1 (r18) | release 1.0 (r14) | source |
+| target | limit | release 1.6 (r38) | release 1.5 (r30 with change e7) | release 1.4 (r30) | release 1.3 (r25) | release 1.2 (r23) | release 1.1 (r18) | release 1.0 (r14) | source |
 |---|---|---|---|---|---|---|---|---| --- |
-| core clock at SS, 0.63 V, 100 C | 677.9 ps | setup slack +39.4 ps (SS) | setup slack +14.1 ps (SS) | setup slack +13.4 ps (SS) | setup slack +48.9 ps (SS) | setup slack +30.7 ps (SS) | setup slack +29.1 ps (SS) | +34.8 ps | s18; s16; s14; s12; s9; s8; s4 |
-| lane clocks | 3998.8 ps | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met | s18; s16; s14; s12; s9; s8; s4 |
-| hold, functional mode | at least +5 ps (block margin for the top) | +9.6 ps (FF), +32.5 ps (SS) | +11.1 ps (FF), +30.9 ps (SS) | +11.1 ps (FF), +30.9 ps (SS) | +11.7 ps (FF), +29.4 ps (SS) | +11.7 ps (FF), +28.7 ps (SS) | +10.9 ps (FF), +29.9 ps (SS) | +10.3, +31.5 ps | s18; s16; s14; s12; s9; s8; s4 |
-| hold, shift mode | at least +5 ps | +10.8 ps (FF), +32.5 ps (SS) | +11.1 ps (FF), +30.9 ps (SS) | +11.1 ps (FF), +30.9 ps (SS) | +12.1 ps (FF), +29.4 ps (SS) | +11.9 ps (FF), +28.7 ps (SS) | +10.9 ps (FF), +29.9 ps (SS) | +10.3, +31.5 ps | s18; s16; s14; s12; s9; s8; s4 |
-| clock gates | setup and hold of every gate at SS and FF, both modes | met (within the slack rows above), 708 gates: the 251 of the register banks, their 437 copies and the 20 of the SRAMs | met (within the slack rows above), 690 copies of the 251 gates | met (within the slack rows above), 690 copies of the 251 gates | met (within the slack rows above), 688 copies of the 251 gates | met (within the slack rows above), 688 copies of the 251 gates | met (within the slack rows above) | no gates | s18; s16; s14; s12; s9; s8 |
+| core clock at SS, 0.63 V, 100 C | 677.9 ps | setup slack +39.4 ps (SS) | setup slack +14.1 ps (SS) | setup slack +13.4 ps (SS) | setup slack +48.9 ps (SS) | setup slack +30.7 ps (SS) | setup slack +29.1 ps (SS) | +34.8 ps | s19; s16; s14; s12; s9; s8; s4 |
+| lane clocks | 3998.8 ps | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met | s19; s16; s14; s12; s9; s8; s4 |
+| hold, functional mode | at least +5 ps (block margin for the top) | +9.6 ps (FF), +32.5 ps (SS) | +11.1 ps (FF), +30.9 ps (SS) | +11.1 ps (FF), +30.9 ps (SS) | +11.7 ps (FF), +29.4 ps (SS) | +11.7 ps (FF), +28.7 ps (SS) | +10.9 ps (FF), +29.9 ps (SS) | +10.3, +31.5 ps | s19; s16; s14; s12; s9; s8; s4 |
+| hold, shift mode | at least +5 ps | +10.8 ps (FF), +32.5 ps (SS) | +11.1 ps (FF), +30.9 ps (SS) | +11.1 ps (FF), +30.9 ps (SS) | +12.1 ps (FF), +29.4 ps (SS) | +11.9 ps (FF), +28.7 ps (SS) | +10.9 ps (FF), +29.9 ps (SS) | +10.3, +31.5 ps | s19; s16; s14; s12; s9; s8; s4 |
+| clock gates | setup and hold of every gate at SS and FF, both modes | met (within the slack rows above), 708 gates: the 251 of the register banks, their 437 copies and the 20 of the SRAMs | met (within the slack rows above), 690 copies of the 251 gates | met (within the slack rows above), 690 copies of the 251 gates | met (within the slack rows above), 688 copies of the 251 gates | met (within the slack rows above), 688 copies of the 251 gates | met (within the slack rows above) | no gates | s19; s16; s14; s12; s9; s8 |
 | core clock insertion and skew | 380 ps, 60 ps | 291.0 ps, 33.3 ps (SS); 179.1 ps, 25.8 ps (FF) | 311.4 ps, 25.3 ps (SS); 198.8 ps, 24.8 ps (FF) | 311.4 ps, 25.3 ps (SS); 198.8 ps, 24.7 ps (FF) | 301.1 ps, 31.1 ps (SS); 193.0 ps, 26.5 ps (FF) | 300.4 ps, 30.9 ps (SS); 192.8 ps, 28.2 ps (FF) | 294.7 ps, 39.2 ps (SS); 182.7 ps, 26.9 ps (FF) | 279.1, 37.0 ps (SS); 168.8, 24.6 ps (FF) | clock report |
 | lane clock insertion and skew | 380 ps (the plan's own bound: 150 ps), 60 ps | 124.5 to 149.0 ps, 17.2 to 25.5 ps (SS); 79.3 to 94.3 ps, 15.0 to 23.6 ps (FF) | 125.2 to 148.4 ps, 18.9 to 30.3 ps (SS); 79.0 to 98.5 ps, 17.3 to 30.3 ps (FF) | 125.2 to 148.4 ps, 18.9 to 30.3 ps (SS); 79.0 to 98.5 ps, 17.3 to 30.3 ps (FF) | 112.7 to 141.0 ps, 6.6 to 14.2 ps (SS); 70.1 to 87.9 ps, 7.4 to 14.2 ps (FF) | 121.3 to 167.1 ps, 2.7 to 4.8 ps (SS), lane 3 over the plan's 150 ps; 74.8 to 102.3 ps, 3.4 to 4.8 ps (FF) | 121.3 to 144.3 ps, 2.8 to 6.0 ps (SS); 74.3 to 90.2 ps, 2.7 to 6.1 ps (FF) | 119.7 to 134.2 ps (SS); 74.0 to 82.9 ps (FF) | clock report |
 | east-edge port registers against the mean arrival | 25 ps | -8.7 to -2.1 ps of the mean 251.0 ps (SS); -8.5 to -3.7 ps of 152.9 ps (FF) | -5.5 to +1.0 ps of the mean 273.4 ps (SS); -3.3 to +2.3 ps of 167.7 ps (FF) | -5.5 to +1.0 ps of the mean 273.4 ps (SS); -3.3 to +2.3 ps of 167.7 ps (FF) | -8.9 to +0.1 ps of the mean 263.7 ps (SS); -3.0 to +2.7 ps of 161.7 ps (FF) | -5.6 to +3.9 ps of the mean 259.9 ps (SS); -2.0 to +4.0 ps of 160.5 ps (FF) | -11.8 to +1.8 ps of the mean 256.6 ps (SS); -9.5 to -0.0 ps of 156.8 ps (FF) | -4.3 to +1.1 ps (SS), -3.5 to +0.0 ps (FF) | clock report |
@@ -72,24 +73,24 @@ typical-only timing and power views, so every figure that involves them is an es
 | tapped throughput, four lanes at the top rate | at least 64 Gb/s | 64.01 Gb/s | 64.01 Gb/s | 64.01 Gb/s | 64.01 Gb/s | 64.01 Gb/s | 64.01 Gb/s | 64.01 Gb/s | bench workload |
 | latency, last symbol out of the elastic buffer to the first payload word, at 4 symbols a cycle (`SYMBOLS_PER_CYCLE`), the only size within the limit (41 cycles at 3 and 47 at 2, Woldgate-TAP plan, section Latency) | at most 40 cycles, constant | 38 cycles for every codeword | 38 cycles for every codeword | 38 cycles for every codeword | 38 cycles for every codeword | 38 cycles for every codeword | 38 cycles for every codeword | 38 cycles | bench latency |
 | deskew of one event on four links | at most 2 cycles | 1.439 cycles | 1.439 cycles | 1.439 cycles | 1.439 cycles | 1.439 cycles | 1.439 cycles | 1.439 cycles | bench deskew |
-| power on the workload, as sign-off counts it | at most 140 mW | 91.0 mW (release bound: 92 mW) | 90.1 mW (release bound: 92 mW) | 90.3 mW (release bound: 92 mW) | 89.6 mW (release bound: 92 mW) | 90.0 mW (release 1.2's bound: 92 mW) | 89.0 mW | 181.8 mW | s18; s16; s14; s12; s9; s8; s4 |
-| standard cells' power (total less the SRAMs' part) | at most 50 mW | 39.7 mW (release bound: 40 mW) | 38.9 mW (release bound: 40 mW) | 38.9 mW (release bound: 40 mW) | 38.2 mW (release bound: 40 mW) | 38.7 mW (release 1.2's bound: 40 mW) | 37.7 mW | 58.2 mW | s18; s16; s14; s12; s9; s8; s4 |
-| die area | at most 48,100 um2 | 46,805 um2 (246.24 x 190.08 um), fixed | 46,805 um2 (246.24 x 190.08 um), fixed | 46,805 um2 (246.24 x 190.08 um), fixed | 46,805 um2 (246.24 x 190.08 um), fixed | 46,805 um2 (246.24 x 190.08 um), fixed | 46,805 um2 (246.24 x 190.08 um) | 48,027 um2 | s18; s16; s14; s12; s9; s8; s4 |
-| die aspect | 1.25 to 1.35 | 1.295 | 1.295 | 1.295 | 1.295 | 1.295 | 1.295 | 1.296 | s18; s16; s14; s12; s9; s8; s4 |
-| utilization | about 63% at the start | 64.1% at the floorplan with the spare groups, 67.9% after routing | release 1.4's: 64.1% at the floorplan, 67.6% after routing | 64.1% at the floorplan with the spare groups, 67.6% after routing | 63.3% at the floorplan, 67% after routing | 63.3% at the floorplan, 67% after routing | 63.1% at the floorplan, 67.7% placed | 63.1%, 66.1% | s18, r37; r30; r25; r23; r18, s8 |
+| power on the workload, as sign-off counts it | at most 140 mW | 91.0 mW (release bound: 92 mW) | 90.1 mW (release bound: 92 mW) | 90.3 mW (release bound: 92 mW) | 89.6 mW (release bound: 92 mW) | 90.0 mW (release 1.2's bound: 92 mW) | 89.0 mW | 181.8 mW | s19; s16; s14; s12; s9; s8; s4 |
+| standard cells' power (total less the SRAMs' part) | at most 50 mW | 39.7 mW (release bound: 40 mW) | 38.9 mW (release bound: 40 mW) | 38.9 mW (release bound: 40 mW) | 38.2 mW (release bound: 40 mW) | 38.7 mW (release 1.2's bound: 40 mW) | 37.7 mW | 58.2 mW | s19; s16; s14; s12; s9; s8; s4 |
+| die area | at most 48,100 um2 | 46,805 um2 (246.24 x 190.08 um), fixed | 46,805 um2 (246.24 x 190.08 um), fixed | 46,805 um2 (246.24 x 190.08 um), fixed | 46,805 um2 (246.24 x 190.08 um), fixed | 46,805 um2 (246.24 x 190.08 um), fixed | 46,805 um2 (246.24 x 190.08 um) | 48,027 um2 | s19; s16; s14; s12; s9; s8; s4 |
+| die aspect | 1.25 to 1.35 | 1.295 | 1.295 | 1.295 | 1.295 | 1.295 | 1.295 | 1.296 | s19; s16; s14; s12; s9; s8; s4 |
+| utilization | about 63% at the start | 64.1% at the floorplan with the spare groups, 67.9% after routing | release 1.4's: 64.1% at the floorplan, 67.6% after routing | 64.1% at the floorplan with the spare groups, 67.6% after routing | 63.3% at the floorplan, 67% after routing | 63.3% at the floorplan, 67% after routing | 63.1% at the floorplan, 67.7% placed | 63.1%, 66.1% | s19, r38; r30; r25; r23; r18, s8 |
 | east-edge register region | the port registers' own region | release 1.4's | release 1.4's | 12 x 93.7 um (1,124 um2) beside the east pins | 12 x 93.7 um (1,124 um2) beside the east pins | 12 x 93.7 um (1,124 um2) beside the east pins | 12 x 93.7 um (1,124 um2) beside the east pins | 12 um x full height (2,284 um2) | floorplan |
-| global routing overflow before detailed routing | 0 | 0 gcell edges | release 1.4's (0); the change's 23 nets routed again with no router violation | 0 gcell edges | 0 gcell edges | 0 gcell edges | 0 gcell edges | 18 | r37, r30; r25, r23 and r18 flow logs |
-| signal routing layers | M1 to M7 | M2 to M7 in detail, 0 router violations | M2 to M7 in detail, 0 router violations | M2 to M7 in detail, 0 router violations | M2 to M7 in detail, 0 router violations | M2 to M7 in detail, 0 router violations | M2 to M7 in detail, 0 router violations | same | s18; s16; s14; s12; s9; s8 |
-| static IR drop per rail | at most 3% | 1.50% (VDD, 10.5 mV), 0.70% (VSS, 4.9 mV) | 2.87% (VDD, 20.1 mV), 1.75% (VSS, 12.3 mV) | 2.87% (VDD, 20.1 mV), 1.75% (VSS, 12.3 mV) | 0.73% (VDD, 5.1 mV), 0.69% (VSS, 4.9 mV) | 0.80% (VDD, 5.6 mV), 0.69% (VSS, 4.9 mV) | 1.00% (VDD, 7.0 mV), 1.02% (VSS, 7.1 mV) | 1.35% (VDD), 1.26% (VSS) | s18; s16; s14; s12; s9; s8; s4 |
-| DRC | no rule beyond a stock block's | 0 markers of a judged rule in s18's default draw (100 of 500 windows); no other draw | 0 markers of a judged rule in 402 of 500 windows over the default draw and 13 seeds, all 19 changed windows among them | 0 markers in 417 of 500 windows over the default draw and seeds 21 to 37, 336 of the 340 in the cell rows, the rest located | 0 markers in 390 of 500 windows over the default draw and seeds 11 to 20, the 110 others located | 0 markers in 395 of 500 windows over the default draw and ten seeds (the record's 385 was miscounted) | 0 markers in 100 of 500 windows | 0 in 383 of 500 over ten seeds | s18; s16 and its DRC draws; s14, s15's DRC draws; s12 and its DRC draws; s9 and its DRC draws; s8; release 1.0 |
-| LVS | clean | pass | pass | pass | pass | pass | pass | pass | s18; s16; s14; s12; s9; s8; s4 |
+| global routing overflow before detailed routing | 0 | 0 gcell edges | release 1.4's (0); the change's 23 nets routed again with no router violation | 0 gcell edges | 0 gcell edges | 0 gcell edges | 0 gcell edges | 18 | r38, r30; r25, r23 and r18 flow logs |
+| signal routing layers | M1 to M7 | M2 to M7 in detail, 0 router violations | M2 to M7 in detail, 0 router violations | M2 to M7 in detail, 0 router violations | M2 to M7 in detail, 0 router violations | M2 to M7 in detail, 0 router violations | M2 to M7 in detail, 0 router violations | same | s19; s16; s14; s12; s9; s8 |
+| static IR drop per rail | at most 3% | 1.50% (VDD, 10.5 mV), 0.70% (VSS, 4.9 mV) | 2.87% (VDD, 20.1 mV), 1.75% (VSS, 12.3 mV) | 2.87% (VDD, 20.1 mV), 1.75% (VSS, 12.3 mV) | 0.73% (VDD, 5.1 mV), 0.69% (VSS, 4.9 mV) | 0.80% (VDD, 5.6 mV), 0.69% (VSS, 4.9 mV) | 1.00% (VDD, 7.0 mV), 1.02% (VSS, 7.1 mV) | 1.35% (VDD), 1.26% (VSS) | s19; s16; s14; s12; s9; s8; s4 |
+| DRC | no rule beyond a stock block's | 0 markers of a judged rule in s19's default draw (100 of 500 windows); no other draw | 0 markers of a judged rule in 402 of 500 windows over the default draw and 13 seeds, all 19 changed windows among them | 0 markers in 417 of 500 windows over the default draw and seeds 21 to 37, 336 of the 340 in the cell rows, the rest located | 0 markers in 390 of 500 windows over the default draw and seeds 11 to 20, the 110 others located | 0 markers in 395 of 500 windows over the default draw and ten seeds (the record's 385 was miscounted) | 0 markers in 100 of 500 windows | 0 in 383 of 500 over ten seeds | s18; s16 and its DRC draws; s14, s15's DRC draws; s12 and its DRC draws; s9 and its DRC draws; s8; release 1.0 |
+| LVS | clean | pass | pass | pass | pass | pass | pass | pass | s19; s16; s14; s12; s9; s8; s4 |
 | SLVT share of the logic cells | at most 32% | 10.1% | 3.1% | 3.1% | 8.0% | 6.2% | 3.2% | 3.5% | SLVT report |
-| size | about 80,000 instances; at most 160,000 cells synthesized | 137,523 synthesized cells, 153,781 placed logic cells | 139,223 cells in the patched copy's synthesis, 153,887 placed logic cells, 9 spares in use | 137,366 synthesized cells, 153,887 placed logic cells, 3,210 of them spares | 137,366 synthesized cells, 149,837 placed logic cells | 137,366 synthesized cells, 150,335 placed logic cells | 137,366 synthesized cells, 156,946 placed logic cells | 143,729, 157,493 | s18; s16; s14; s12; s9; s8; s4 |
-| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.6%, 98.7%; 27 of 30 and 17 of 20 | 99.6%, 98.7% (the copy's bench); 27 of 30 and 16 of 20 | 99.6%, 98.7%; 27 of 30 and 16 of 20 | 99.6%, 98.7%; 27 of 30 and 16 of 20 | 99.6%, 98.7%; 27 of 30 and 16 of 20 | 99.6%, 98.7%; 27 of 30 and 16 of 20 | 99.6%, 98.7%; 26 of 30, 16 of 20 | s18; s16; s14; s12; s9; s8; s4 |
+| size | about 80,000 instances; at most 160,000 cells synthesized | 137,523 synthesized cells, 153,781 placed logic cells | 139,223 cells in the patched copy's synthesis, 153,887 placed logic cells, 9 spares in use | 137,366 synthesized cells, 153,887 placed logic cells, 3,210 of them spares | 137,366 synthesized cells, 149,837 placed logic cells | 137,366 synthesized cells, 150,335 placed logic cells | 137,366 synthesized cells, 156,946 placed logic cells | 143,729, 157,493 | s19; s16; s14; s12; s9; s8; s4 |
+| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.6%, 98.7%; 27 of 30 and 17 of 20 | 99.6%, 98.7% (the copy's bench); 27 of 30 and 16 of 20 | 99.6%, 98.7%; 27 of 30 and 16 of 20 | 99.6%, 98.7%; 27 of 30 and 16 of 20 | 99.6%, 98.7%; 27 of 30 and 16 of 20 | 99.6%, 98.7%; 27 of 30 and 16 of 20 | 99.6%, 98.7%; 26 of 30, 16 of 20 | s19; s16; s14; s12; s9; s8; s4 |
 | hold buffers |  | 4,143 (336.2 um2); release bound: 6,000 | 4,243 (release 1.4's); release bound: 6,000 | 4,243 (344.7 um2), none on shift-mode crossings; release bound: 6,000 | 3,832 (311.3 um2), none on shift-mode crossings; release bound: 6,000 | 4,190 (347.3 um2), none on shift-mode crossings; release 1.2's bound: 6,000 | 10,956 (870.5 um2), none on shift-mode crossings | 5,173 (407.8 um2) | `scripts/hold_buffers.py` |
-| flow's final setup against sign-off's | within 2 ps, or below it (release 1.2) | flow 39.1 against 39.4 ps (SS), 139.4 against 139.6 ps (FF); shift 7017.7 against 7026.1 ps (SS), 7704.2 against 7709.7 ps (FF) | change stage 14.1 against 14.1 ps (SS), 127.2 against 126.7 ps (FF); shift 6945.4 against 6969.3 ps (SS), 7692.4 against 7694.8 ps (FF) | flow 14.1 against 13.4 ps (SS), 127.2 against 127.2 ps (FF); shift 6945.4 against 6969.3 ps (SS), 7692.2 against 7694.8 ps (FF) | flow 46.7 against 48.9 ps (SS), 147.2 against 148.1 ps (FF); shift 6980.2 against 6987.4 ps (SS), 7700.0 against 7704.0 ps (FF) | flow 30.2 against 30.7 ps (SS), 137.9 against 137.6 ps (FF); shift 6968.6 against 6974.4 ps (SS), 7680.9 against 7686.4 ps (FF) | 32.2 against 29.1 ps (SS), 137.0 against 130.8 ps (FF) | 2.2 ps apart (func), 31.6 ps (shift) | r37 final report, s18; r30; r25 final report; s12; r23 final report; s9; s8 |
+| flow's final setup against sign-off's | within 2 ps, or below it (release 1.2) | flow 39.1 against 39.4 ps (SS), 139.4 against 139.7 ps (FF); shift 7017.7 against 7026.1 ps (SS), 7704.2 against 7709.7 ps (FF) | change stage 14.1 against 14.1 ps (SS), 127.2 against 126.7 ps (FF); shift 6945.4 against 6969.3 ps (SS), 7692.4 against 7694.8 ps (FF) | flow 14.1 against 13.4 ps (SS), 127.2 against 127.2 ps (FF); shift 6945.4 against 6969.3 ps (SS), 7692.2 against 7694.8 ps (FF) | flow 46.7 against 48.9 ps (SS), 147.2 against 148.1 ps (FF); shift 6980.2 against 6987.4 ps (SS), 7700.0 against 7704.0 ps (FF) | flow 30.2 against 30.7 ps (SS), 137.9 against 137.6 ps (FF); shift 6968.6 against 6974.4 ps (SS), 7680.9 against 7686.4 ps (FF) | 32.2 against 29.1 ps (SS), 137.0 against 130.8 ps (FF) | 2.2 ps apart (func), 31.6 ps (shift) | r38 final report, s19; r30; r25 final report; s12; r23 final report; s9; s8 |
 | die, core, rows and pins | unchanged from release 1.1 (release 1.2) | equal to release 1.4's: SIZE 246.24 BY 190.08, 480 pins, 1,926 rows (DEF compared) | equal to release 1.4's (frozen: ports, pins, pin order and outline 0 changes) | equal to release 1.3's: SIZE 246.24 BY 190.08, 480 pins and 558 shapes, 1,926 rows | equal to release 1.2's: SIZE 246.24 BY 190.08, 480 pins and 558 shapes, 1,926 rows | equal: SIZE 246.24 BY 190.08, 480 pins and 558 shapes, 1,926 rows | outline and pins moved from 1.0 | 249.48 x 192.51 um | `scripts/compare_abstract.py` |
-| registers of each clock gate against their free neighbours | about 10 ps (plan) | -3.9 to +10.0 ps (SS), -5.1 to +3.6 ps (FF); `clockgate$_37` just over 10 ps at SS: missed | -4.1 to +6.4 ps (SS), -5.6 to +2.9 ps (FF), all 690 gates within 10 ps | -4.1 to +6.4 ps (SS), -5.6 to +2.9 ps (FF), all 690 gates within 10 ps | -4.0 to +7.5 ps (SS), -7.0 to +3.0 ps (FF), all 708 gates within 10 ps | -15.4 to +10.0 ps (SS), 81 of 708 gates beyond 10 ps: missed | not checked | no gates | clock report |
+| registers of each clock gate against their free neighbours | about 10 ps (plan) | -3.9 to +5.6 ps (SS), -5.1 to +3.6 ps (FF), all 708 gates within 10 ps | -4.1 to +6.4 ps (SS), -5.6 to +2.9 ps (FF), all 690 gates within 10 ps | -4.1 to +6.4 ps (SS), -5.6 to +2.9 ps (FF), all 690 gates within 10 ps | -4.0 to +7.5 ps (SS), -7.0 to +3.0 ps (FF), all 708 gates within 10 ps | -15.4 to +10.0 ps (SS), 81 of 708 gates beyond 10 ps: missed | not checked | no gates | clock report |
 | spare groups in the base | about 150 to 250, fixed at the floorplan, placed by reach (release 1.4) | 214, release 1.4's | release 1.4's 214, fixed; 9 cells of groups 101, 117, 118 and 120 in use, 210 complete | 214 (107 LVT, 107 RVT), 3,210 cells, 362 um2, all fixed where the floorplan put them | none | none | none | none | floorplan log; reach report |
 | placed logic cell to the nearest complete spare group | at most 15 um (release 1.4) | every one within 13.99 um | not judged after a change: at most 20.04 um to a group still complete, 765 cells beyond 15 um | 14.01 um, 99% within 12.93 um | - | - | - | - | reach report |
 | complete spare groups in each unit's area | at least 2 (release 1.4) | at least 4 | - | 4 to 72 | - | - | - | - | reach report |
@@ -135,11 +136,17 @@ Closed for release 1.6 (`runs/release-1.6.rst`, doc/design_review.rst DR-62 and 
   records' period rules, where the sync search resumes, a stopped core clock, when `uplink_slots` applies,
   continuing records' kind and queue, the queues' sizes, a malformed and refused packet, the time base's
   sampling edge, bounds on lane settings and on the flush, and the IR figures and their basis).
-- Hand-off views of release 1.6: `make datasheet RUN=r37` in s18's checkout wrote the views, the Gray-bus
-  report, the scan chain list, the manifest and the lane-port data sheet, and exited 0, with all 616
-  cross-checks within 3 ps (`runs/views`). The integration notes give release 1.6's figures, among them
-  this data sheet, the clocks, the scan chains and the supply straps, and the interface's register table
-  names release 1.6 with releases 1.0 to 1.4.
+- Gate copies: the clock report holds all 708 gates within 10 ps of their free siblings, -3.9 to +5.6 ps
+  at SS and -5.1 to +3.6 ps at FF. On flow run r37 (sign-off run s18) one copy, `clockgate$_37`, read
+  +10.0 ps at SS and `make signoff` exited 1. The routed repair's last step now gives a copy still more
+  than 9 ps away another threshold of the copy or of its buffers below, which keeps every cell and wire:
+  on r38 it moved `clockgate$_37` (+10.0 to +1.4 ps) and `clockgate$_83` (+9.2 to -1.4 ps) to an SLVT
+  `ICGx4`, and every slack figure of the routed repair's report stayed as it was.
+- Hand-off views of release 1.6: `make datasheet RUN=r38` wrote the views, the Gray-bus report, the scan
+  chain list, the manifest and the lane-port data sheet, and exited 0, with all 616 cross-checks within 3
+  ps and the clock report passing (`runs/views`). The integration notes give release 1.6's figures, among
+  them this data sheet, the clocks, the scan chains and the supply straps, and the interface's register
+  table names release 1.6 with releases 1.0 to 1.4.
 
 Closed for release 1.4 (doc/design_review.rst, DR-49 to DR-61, with a review of the plan by a reviewer
 who had no part in it):
@@ -179,15 +186,11 @@ Closed for release 1.5 (`runs/release-1.5.rst`; tried on the base before release
 
 Open, with their figures:
 
-- Release 1.6, gate copies: the clock report finds one copy, `clockgate$_37` (five registers under three
-  BUFx4), at +10.0 ps against its free siblings at SS (limit 10, the plan's), so that project check fails in
-  `make signoff` and the target exits 1; sign-off's own clocks check passes. Three changes of the tree
-  stage and the routed repair (flow runs r32, r35 and r36, `runs/release-1.6.rst`) each mended the worst
-  copy of the run before: copies with several buffers below, which only the first layout on estimated wires
-  sizes, and copies a level above their siblings whose SS and FF offsets differ by 12 ps or more. Taking out
-  the buffers below fixed `clockgate$_37` in r32 to r36 but, on another copy, broke sign-off's clock slew
-  (s17), so release 1.6 keeps them where that slows the clock edge.
-- Release 1.6 had no release run (`--release`) and no DRC draws beyond s18's default one, for time.
+- Release 1.6 had no release run (`--release`) and no DRC draws beyond s19's default one, for time.
+- The routed repair's threshold step judges the gate copies in its own two-corner session, with 1 ps
+  allowed for its difference from the clock report's one-corner sessions; that allowance was not measured
+  copy by copy (on r38 the step puts the copies between -5.8 and +5.2 ps, the clock report between -3.9
+  and +5.6 ps at SS and -5.1 and +3.6 ps at FF).
 - Release 1.6 does not carry release 1.5's metal-only changes (`filter` reset `3'b011`, the `revision`
   register), which the tree's RTL and the locked bench cases never took.
 - A metal-only fix on release 1.6 is not ready to make: the make targets for it run only at commit
@@ -211,7 +214,7 @@ Open, with their figures:
   limit.
 - Sign-off's RTL check proves all but 1,019 (release 1.4) and 1,029 (release 1.5) of its 67,638 compare
   points, and 1,028 of 67,843 in release 1.6, which rest on 20,000 random cycles (the decoders'
-  Chien-Forney sums), as in earlier releases; the project's equivalence runs are full proofs (`make equiv` on s18's build: EQUIVALENT, exit 0).
+  Chien-Forney sums), as in earlier releases; the project's equivalence runs are full proofs (`make equiv` on r38: EQUIVALENT, exit 0).
 - The SRAM figures are estimates on typical-only views.
 
 ## RTL freeze
@@ -238,9 +241,12 @@ unchanged.
 
 ## Release 1.6
 
-Release 1.6 is flow run r37, built from the tree's RTL by `make signoff` in a clean checkout of commit
-4a8dba1 (sign-off run s18). The run before it, r36 at commit ad36551 (sign-off run s17), failed sign-off's
-clocks check on one gate copy's clock slew, and commit 4a8dba1 mends the tree stage's rule that caused it.
+Release 1.6 is flow run r38, built from the tree's RTL by `make signoff` in a clean checkout of commit
+568894a (sign-off run s19), and it is signed off. The run before it, r37 at commit 4a8dba1 (sign-off run
+s18), passed sign-off but missed the clock report's gate bound on one copy by under 0.1 ps, and commit
+568894a adds the routed repair's threshold step that brings such a copy in. Before that, r36 at commit
+ad36551 (sign-off run s17) failed sign-off's clocks check on one gate copy's clock slew, and commit 4a8dba1
+mends the tree stage's rule that caused it.
 
 - The merge passes over records still being made while any waiting record is complete; each record queue
   counts its trailers (interface, section Order; plan, section Output capacity). Bench run `cable_skew`
@@ -256,20 +262,28 @@ clocks check on one gate copy's clock slew, and commit 4a8dba1 mends the tree st
 - Sign-off run s17 (r36, commit ad36551): SIGNOFF FAIL on one check, clocks: 83.7 ps of clock slew at TT
   (limit 60) at five registers of a gate copy whose buffers below the tree stage had taken out; every other
   check passed. The tree stage now keeps such buffers where taking them out slows the clock edge.
-- Sign-off run s18 (r37, commit 4a8dba1): SIGNOFF PASS, 28 checks (frozen, antenna, rebuilt, levels,
+- Sign-off run s18 (r37, commit 4a8dba1): SIGNOFF PASS, 28 checks, with `--record`; every project check
+  passed but the clock report, which found `clockgate$_37` +10.0 ps late against its free siblings at SS
+  (limit 10), so `make signoff` exited 1 after 100 minutes.
+- The routed repair's last step gives a gate copy still more than 9 ps from its free siblings at SS or FF
+  another threshold of the copy, then of its buffers below; the cells of one size share footprint and
+  pins, so no cell moves and no net is routed again. Rebuilt from r37's unchanged stages up to detailed
+  routing, it moved `clockgate$_37` (+10.0 to +1.4 ps) and `clockgate$_83` (+9.2 to -1.4 ps) to an SLVT
+  `ICGx4`; these are the only SLVT clock cells (plan, section Clock plan).
+- Sign-off run s19 (r38, commit 568894a): SIGNOFF PASS, 28 checks (frozen, antenna, rebuilt, levels,
   faults and record have nothing to judge here), with `--record`, which wrote `runs/signoff.csv`; setup
   +39.4 ps at SS, hold +9.6 ps (functional) and +10.8 ps (shift) at FF, 91.0 mW on the workload (39.7 mW
-  in the standard cells), static drop 1.50% of VDD and 0.70% of VSS. Of the project checks the floorplan,
-  routing, SLVT share, Gray-bus report, hold buffers and reach report passed, and the clock report failed
-  on one gate copy; the scan shift (12 chains, 22,117 flops) and four-state reset simulations passed.
-  `make signoff` took 100 minutes and exited 1 on the clock report.
-- The release run (`--release`) was not made on release 1.6: s18 ended too close to the end of the work
-  for its hour.
-- Hand-off: `make datasheet RUN=r37` in s18's checkout (at commit 4a8dba1, with no stage run again) wrote
-  the views, the Gray-bus report, the scan chain list, the manifest and the lane-port data sheet, and
-  exited 0 in 20 minutes; all 616 cross-checks agreed within 3 ps. The data sheet gives every lane tree
-  within 150 ps and records the clock report's failing gate check. `runs/views` holds release 1.6's text
-  files, and the integration notes carry the data sheet.
+  in the standard cells), static drop 1.50% of VDD and 0.70% of VSS. Every project check passed: the
+  floorplan, routing, SLVT share (10.1%), Gray-bus report, clock report (gate registers -3.9 to +5.6 ps at
+  SS, -5.1 to +3.6 ps at FF), hold buffers (4,143) and reach report, and the scan shift (12 chains, 22,117
+  flops) and four-state reset simulations. `make signoff` took 99 minutes and exited 0.
+- The release run (`--release`) was not made on release 1.6, for time.
+- Hand-off: `make datasheet RUN=r38` in the working tree at commit 568894a, on a build folder whose final
+  DEF, netlist and abstract equal s19's byte for byte, wrote the views, the Gray-bus report, the scan chain
+  list, the manifest and the lane-port data sheet, and exited 0 in 21 minutes; all 616 cross-checks agreed
+  within 3 ps, and the clock report passed. The views' text files equal r37's but for the manifest's
+  checksums and the data sheet's clock report verdict. `runs/views` holds release 1.6's text files, and
+  the integration notes carry the data sheet.
 - CI runs the two new bench runs at 2 and 3 symbols a cycle too, and sign-off's `grid` and `routing`
   checks on the final layout it builds. `.ci/run` on a clean clone of commit ad36551 (before the last
   change of the tree stage) with a bare environment passed in 62 minutes 33 seconds.
