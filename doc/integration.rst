@@ -717,7 +717,8 @@ then writes the lane-port data sheet from the views and the clock report, and fa
 if the block disagrees with the views in any of its cross-checks. The views and data
 sheet of release 1.6 were written by ``make datasheet RUN=r38`` from flow run r38 at
 commit 568894a, whose final layout and netlist sign-off run s19 built again byte for
-byte, and the block agreed with the views in all 616 cross-checks. Beside the views, ``make views`` writes the Gray-bus report, the scan
+byte, and the block agreed with the views in all 616 cross-checks. Beside the
+views, ``make views`` writes the Gray-bus report, the scan
 chain list and a manifest with the commit and each file's checksum, and checks that
 neither SDC reads a file. The text files of the release, with the lane-port data
 sheet, are kept in ``runs/views``.

@@ -302,7 +302,12 @@ passed in 62 minutes 33 seconds: it installed Debian's numpy and pytest for the 
 unit test, the model tests, sign-off's function checks, the bench at 2 and 3 symbols a cycle with the two
 new runs, the flow to the final layout, and sign-off's ``grid`` (7 of 7) and ``routing`` (6 of 6) checks on
 it. Commit 4a8dba1 changes only the tree stage's rule for a copy's buffers below, so CI's layout differs
-from that dry run's; the landing CI runs on the final commit.
+from that dry run's; the landing CI of commit 7cf8ea2, which holds it, passed in 62 minutes.
+
+``.ci/run`` on a clean clone of commit 568894a, the routed repair's threshold step, with the same bare
+environment passed in 66 minutes 32 seconds. Its routed repair gave ``clockgate$_37`` and
+``clockgate$_83`` an SLVT ``ICGx4``, as in r38, and sign-off's ``grid`` and ``routing`` checks passed on its
+final layout. Commit 475a2db and the commit that records this run change only documents and records.
 
 Before and after
 ----------------

@@ -285,8 +285,9 @@ mends the tree stage's rule that caused it.
   checksums and the data sheet's clock report verdict. `runs/views` holds release 1.6's text files, and
   the integration notes carry the data sheet.
 - CI runs the two new bench runs at 2 and 3 symbols a cycle too, and sign-off's `grid` and `routing`
-  checks on the final layout it builds. `.ci/run` on a clean clone of commit ad36551 (before the last
-  change of the tree stage) with a bare environment passed in 62 minutes 33 seconds.
+  checks on the final layout it builds. `.ci/run` on a clean clone of commit 568894a (the routed repair's
+  threshold step) with a bare environment and a HOME that does not exist passed in 66 minutes 32 seconds;
+  its routed repair moved the same two copies.
 
 The release record (`runs/release-1.6.rst`) has the faults, the tests, the layout runs and the
 before-and-after table.
